@@ -1,0 +1,15 @@
+# Farbauti-SCD build: RTL to placed database for both levels
+SHELL := /bin/bash
+.DEFAULT_GOAL := place
+
+-include flow/tile/tile.mk
+-include flow/top/top.mk
+
+.PHONY: place test model
+place: tile-place top-place
+
+model:
+	python3 -m model.gen_cases
+
+test:
+	bash .ci/run
