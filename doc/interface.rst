@@ -110,8 +110,9 @@ One beat is one round of one patch, with ``syn_tlast`` high.
    * - [127:104]
      - ignored
 
-The first accepted beat after a core reset sets the expected round of every
-patch to its round number. Each later beat is checked against its patch's
+The first beat after a core reset that names a patch from 0 to 7 with
+``syn_tlast`` high sets the expected round of every patch to its round number
+(``FIRST_ROUND``). Each later beat is checked against its patch's
 expected round E, with d = round - E taken as a signed 16-bit difference:
 
 .. list-table::

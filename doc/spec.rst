@@ -183,8 +183,13 @@ R:
    * - grown by S with an older stamp, or the event of S
      - if S is ``RETIRED``, nothing; otherwise touch (R, S) is recorded
 
-So the owner of every vertex and the set of touches after a phase do not
-depend on the order in which the lanes work. For each region the phase keeps
+When three or more regions claim one vertex in the same phase, every claimer
+that does not end as its owner touches the owner, and the owner touches every
+other claimer, so each claimer's record holds the lowest ID among the other
+claimers. Hardware that handles the claims one at a time records the touches
+it sees and then replays each displaced or losing claimer against the final
+owner before resolution. So the owner of every vertex and the set of touches
+after a phase do not depend on the order in which the lanes work. For each region the phase keeps
 only the lowest-ID region touched (``touch_min``).
 
 An edge from v to the boundary vertex reads the boundary vertex word of v's
@@ -273,11 +278,16 @@ phase-k claims are written into the remote claim bits of the boundary vertex
 words; claims for rounds that this tile does not hold are dropped.
 
 The busy flag of phase k is set when the tile has a region in ``GROW`` after
-local resolution, or when any merged neighbour's ``MARK`` of phase k - 1 (or
-phase 0, taken as busy) was busy. A neighbour whose ``MARK`` was not busy has
-left the round, and no message of this round is sent to it or awaited from it
-afterwards. Regions never return to ``GROW`` within a round, so the busy flag
-dies out along a group within eight phases of its last growing region.
+local resolution. A tile leaves the round after the first phase whose own
+``MARK`` is not busy, and every tile of a group takes part in phase 1. A
+neighbour whose ``MARK`` was not busy has left the round, and no message of
+this round is sent to it or awaited from it afterwards. Regions never return
+to ``GROW`` within a round, so a tile that has left never needs its neighbour
+again in that round.
+
+The steps of a phase are, in order: growth, local resolution, the busy flag,
+``CLAIM`` and ``MARK`` exchange and settle, the remote claim bits, and last
+the bucket overflow, stall and phase-limit rules.
 
 Stall and phase limit
 ~~~~~~~~~~~~~~~~~~~~~
@@ -285,14 +295,15 @@ Stall and phase limit
 If a phase claimed no vertex and regions remain in ``GROW``, or at the end of
 phase 30, every region still in ``GROW`` pairs with the boundary at its home
 key: west when its check has px <= 5, else east, at row
-``min(6, max(0, (py + 1) div 2))``. Each such pair is counted in
-``STALL_PAIRS``.
+``min(6, max(0, (py + 1) div 2))``. Each such pair, and each pair made by the
+bucket overflow rule, is counted in ``STALL_PAIRS``. A phase counts as having
+claimed no vertex when this tile claimed none.
 
 Growth stops
 ~~~~~~~~~~~~
 
 Growth of a round stops after the phase in which no region is left in ``GROW``
-(an unmerged tile), or whose busy flag is clear (a merged tile).
+(an unmerged tile), or after the phase that the tile leaves (a merged tile).
 
 Retirement and corrections
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,0 +1,193 @@
+import argparse
+import os
+
+import numpy
+
+from .estimate import round_cycles
+from .lattice import SLOT_OF_CHECK, WINDOW
+from .noise import PatchNoise, syndrome_of_mask
+from .top import TILES, Decoder, syndrome_beat
+
+FLUSH_ROUNDS = WINDOW
+TILE_COUNTERS_IN_META = ("EARLY_RETIRE", "STALL_PAIRS", "BUCKET_OVERFLOW", "SEARCH_FAIL")
+TOP_COUNTERS_IN_META = ("ING_STALE", "ING_RANGE", "ING_MISSING", "FIRST_ROUND")
+SEAM_CTRL = (2, 3, 1, 0, 2, 1, 0, 0)
+
+
+class Case:
+    def __init__(self, name, beats, ctrl=(0,) * TILES, noises=None):
+        self.name = name
+        self.beats = beats
+        self.ctrl = tuple(ctrl)
+        self.noises = noises
+
+
+# STREAMS
+
+def noisy_stream(seed, probabilities, rounds):
+    rng = numpy.random.default_rng(seed)
+    noises = [PatchNoise(p, rng) for p in probabilities]
+    table = []
+    for r in range(rounds):
+        table.append([noise.measure() for noise in noises])
+    table.append([noise.final() for noise in noises])
+    for r in range(FLUSH_ROUNDS):
+        table.append([0] * TILES)
+    return table, noises
+
+
+def interleave(table, first_round, patches=range(TILES)):
+    beats = []
+    for r, row in enumerate(table):
+        for patch in patches:
+            beats.append(syndrome_beat(patch, first_round + r, row[patch]))
+    return beats
+
+
+def clean_case(name, seed, probabilities, rounds, first_round, ctrl=(0,) * TILES):
+    table, noises = noisy_stream(seed, probabilities, rounds)
+    return Case(name, interleave(table, first_round), ctrl, noises)
+
+
+def malformed_case():
+    first = 300
+    table, _ = noisy_stream(6006, [0.005] * TILES, 30)
+    rng = numpy.random.default_rng(6007)
+    beats = []
+    for r, row in enumerate(table):
+        number = first + r
+        for patch in range(TILES):
+            if patch == 3 and r in (18, 19, 20):
+                continue
+            if patch == 4 and r == 15:
+                beats.append(syndrome_beat(4, number, row[4], last=False))
+            beats.append(syndrome_beat(patch, number, row[patch]))
+            if patch == 1 and r == 5:
+                beats.append(beats[-1])
+            if patch == 2 and r == 10:
+                beats.append(syndrome_beat(2, number - 4, int(rng.integers(1 << 40))))
+            if patch == 6 and r == 24:
+                beats.append(syndrome_beat(6, number + 101, row[6]))
+        if r == 12:
+            beats.append(syndrome_beat(9, number, row[0]))
+    return Case("malformed", beats)
+
+
+def check(px, py):
+    return 1 << SLOT_OF_CHECK[(px, py)]
+
+
+def window_case():
+    first = 65500
+    rounds = 40
+    rng = numpy.random.default_rng(7007)
+    noise = PatchNoise(0.005, rng)
+
+    # patch 0: a time-like pair, a lone event that fails its search through it, then the same
+    # address and region ID again after the pair's round retires
+    patch0 = [0] * rounds
+    patch0[0] = check(5, 5)
+    patch0[1] = check(5, 5)
+    patch0[2] = check(7, 5)
+    for r in range(3, 24):
+        patch0[r] = noise.measure() if r % 3 == 0 else 0
+    patch0[24] = check(5, 5)
+    patch0[25] = check(5, 5) | check(3, 3)
+    patch0[26] = check(4, 4) | check(6, 6)
+    for r in range(27, rounds):
+        patch0[r] = noise.measure()
+
+    # patch 1: bursts of 65 events, so the region table fills before the window does
+    patch1 = [0] * rounds
+    for r in range(6):
+        slots = rng.choice(84, size=65, replace=False)
+        patch1[r] = sum(1 << int(s) for s in slots)
+    for r in range(6, rounds):
+        patch1[r] = noise.measure()
+
+    table = [[patch0[r], patch1[r]] + [0] * (TILES - 2) for r in range(rounds)]
+    table += [[0] * TILES for _ in range(FLUSH_ROUNDS)]
+    beats = []
+    for r, row in enumerate(table):
+        for patch in (0, 1):
+            beats.append(syndrome_beat(patch, (first + r) & 0xFFFF, row[patch]))
+    return Case("window", beats)
+
+
+def all_cases():
+    return [
+        clean_case("workload", 1001, [0.005] * TILES, 150, 1000),
+        clean_case("peak", 1002, [0.01] * TILES, 40, 500),
+        clean_case("stream", 1003, [0.005] * TILES, 50, 7),
+        clean_case("stream2", 1004, [0.005] * TILES, 30, 40000),
+        clean_case("seams", 1005, [0.0, 0.015, 0.003, 0.005, 0.01, 0.0, 0.005, 0.005], 40, 2000, SEAM_CTRL),
+        malformed_case(),
+        window_case(),
+    ]
+
+
+# FILES
+
+def meta_words(case, decoder):
+    words = [len(case.beats)]
+    words += [len(decoder.packets[t]) for t in range(TILES)]
+    words += list(case.ctrl)
+    for name in TILE_COUNTERS_IN_META:
+        words += [decoder.tiles[t].counters[name] for t in range(TILES)]
+    words += [decoder.ingress.counters[name] for name in TOP_COUNTERS_IN_META]
+    return words
+
+
+def write_case(case, directory):
+    decoder = Decoder(case.ctrl, trace=True).run(case.beats)
+    path = os.path.join(directory, case.name)
+    os.makedirs(path, exist_ok=True)
+    with open(os.path.join(path, "syn.hex"), "w") as out:
+        for tdata, last in case.beats:
+            out.write(f"{(int(last) << 128) | tdata:033x}\n")
+    with open(os.path.join(path, "exp.hex"), "w") as out:
+        for t in range(TILES):
+            for beat in decoder.beats(t):
+                out.write(f"{beat:016x}\n")
+    with open(os.path.join(path, "meta.hex"), "w") as out:
+        for word in meta_words(case, decoder):
+            out.write(f"{word:08x}\n")
+    return decoder
+
+
+def report(case, decoder):
+    packets = [len(decoder.packets[t]) for t in range(TILES)]
+    cycles = max(sum(round_cycles(record, 4) for record in tile.trace) for tile in decoder.tiles)
+    print(f"{case.name}: {len(case.beats)} beats, packets {packets}, about {cycles} cycles at 4 lanes")
+    for name in ("EARLY_RETIRE", "STALL_PAIRS", "BUCKET_OVERFLOW", "SEARCH_FAIL"):
+        print(f"  {name:16s} {[decoder.tiles[t].counters[name] for t in range(TILES)]}")
+    print(f"  {'seam pairs':16s} {[decoder.tiles[t].seam_pairs for t in range(TILES)]}")
+    print(f"  {'3-way ties':16s} {[decoder.tiles[t].tie_triples for t in range(TILES)]}")
+    print("  " + ", ".join(f"{k} {v}" for k, v in decoder.top_counters().items()))
+    if case.noises is not None:
+        failures = 0
+        for t, noise in enumerate(case.noises):
+            total = 0
+            for _, _, mask in decoder.packets[t]:
+                total ^= mask
+            assert syndrome_of_mask(total) == syndrome_of_mask(noise.error_bits()), f"tile {t} syndrome"
+            residual = total ^ noise.error_bits()
+            failures += sum((residual >> (13 * y)) & 1 for y in range(13)) % 2
+        print(f"  syndrome check passed, logical failures {failures} of {TILES} patches")
+
+
+def main():
+    """Write every case into tests/cases: python3 -m model.gen_cases [--out DIR] [--only NAME ...]"""
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
+    parser.add_argument("--only", nargs="*")
+    arguments = parser.parse_args()
+    for case in all_cases():
+        if arguments.only and case.name not in arguments.only:
+            continue
+        decoder = write_case(case, arguments.out)
+        report(case, decoder)
+
+
+if __name__ == "__main__":
+    main()
