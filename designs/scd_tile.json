@@ -64,8 +64,22 @@
     "inc": [],
     "instance": "dut.u_tile0",
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=peak",
+      "+test=cadence",
+      "+test=backpressure +seed=7",
+      "+test=seams",
+      "+test=ring",
+      "+test=malformed",
+      "+test=reset_core",
+      "+test=reset_both +seed=5",
+      "+test=reset_beat",
+      "+test=window"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40
   },
   "spec": "doc/spec.rst",
   "model": "model/tile.py",
