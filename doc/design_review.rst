@@ -167,7 +167,8 @@ Second review
    * - The search hop reads a vertex bank but must follow pointers that live
        only in the region table, so a hop needs two memories in series.
      - high
-     - Event vertex words hold the partner and parent pointers as vertex
-       addresses, so a hop reads vertex banks alone and the pointer is the
-       next bank address.
+     - Searches run one at a time on the resolver, and a hop reads the
+       region table alone: cycle A reads the entry, cycle B selects the next
+       region ID as the table address. No hop needs two memories, and the
+       single port never gets two reads in a cycle.
      - placed timing of the tile at SS; bench runs

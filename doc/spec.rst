@@ -141,9 +141,9 @@ Every detection event starts a region. A region has:
   is an alternative neighbour that a later search can use. It is set once and
   then kept until the region retires.
 
-The region table holds these fields. The event vertex word repeats partner
-and parent as pointers to event vertex addresses, so that a search can follow
-them by reading vertex banks alone.
+The region table holds these fields, and a search follows them there by
+region ID. The partner and parent fields of the event vertex word are written
+as ``NONE`` at intake and are not read in this version.
 
 Round intake
 ~~~~~~~~~~~~
@@ -188,7 +188,9 @@ that does not end as its owner touches the owner, and the owner touches every
 other claimer, so each claimer's record holds the lowest ID among the other
 claimers. Hardware that handles the claims one at a time records the touches
 it sees and then replays each displaced or losing claimer against the final
-owner before resolution. So the owner of every vertex and the set of touches
+owner before resolution. The tile replays at most 16 such claimers a phase,
+and beyond that a claimer keeps only the touches it saw, so the result can
+then depend on the lanes' order. No case of the bench reaches that number. So the owner of every vertex and the set of touches
 after a phase do not depend on the order in which the lanes work. For each region the phase keeps
 only the lowest-ID region touched (``touch_min``).
 
@@ -273,8 +275,8 @@ the neighbour claimed the same key in phase k. The tile goes through its
 eligible keys in ascending order (west before east, then row, then window
 slot) and pairs the owner of each with the seam at that key if the owner is
 still in ``GROW``. So every region pairs at its lowest eligible key, and the
-decision about one region does not depend on any other. Last, the neighbour's
-phase-k claims are written into the remote claim bits of the boundary vertex
+decision about one region does not depend on any other. Messages of phase k are read only while the tile is in its own
+phase k. Last, the neighbour's phase-k claims are written into the remote claim bits of the boundary vertex
 words; claims for rounds that this tile does not hold are dropped.
 
 The busy flag of phase k is set when the tile has a region in ``GROW`` after
@@ -421,12 +423,20 @@ access and is registered in that cycle.
 Search hop
 ~~~~~~~~~~
 
-A hop is two cycles. In cycle A the bank takes the address and returns the
-word, which is registered beside the bank. In cycle B the word crosses the
-crossbar, its region ID and pointers are compared, the next pointer is
-selected and arbitrated back to a bank address. The pointer is the vertex
-address itself, so the next bank number is its upper three bits. Four hops
-return within ten cycles when no bank is contended.
+A search runs on the resolver, one at a time in ascending ID of R, so the
+sequential order of the decoding rule holds exactly. A hop is two cycles. In
+cycle A the region table takes the region ID as its address and returns the
+entry, which is registered beside the table. In cycle B the entry's state,
+partner and parent are compared with the regions already on the path, and the
+next region ID is selected and muxed back to the table address. Four hops
+return within ten cycles, and no vertex bank is used, so the lanes are not
+held up.
+
+This departs from a hop over the vertex banks. Such a hop reads a vertex word
+and would need the pointers there, and a search through the crossbar would
+cross the long axis of the tile twice a hop. With searches one at a time the
+region table's single port is never asked for two reads in a cycle, and the
+hop stays at the north end of the tile.
 
 .. list-table:: Cycle B at SS, ps
    :header-rows: 1
@@ -435,25 +445,22 @@ return within ten cycles when no bank is contended.
      - plan
    * - clock to Q
      - 60
-   * - read data to the crossbar (up to 100 um)
-     - 60
-   * - crossbar select
-     - 90
-   * - region compare
-     - 80
-   * - next-address select and bank number
+   * - read data to the resolver (up to 40 um)
+     - 30
+   * - state lookup and region compare
+     - 150
+   * - next-ID select
      - 110
-   * - bank arbitration and address mux
-     - 120
-   * - wire to the bank (up to 110 um)
-     - 65
+   * - address mux
+     - 60
+   * - wire to the table (up to 40 um)
+     - 30
    * - SRAM setup (50 ps) with 10% derate
      - 55
    * - total
-     - 640
+     - 495
 
-The period less 40 ps of uncertainty and the OCV derate leaves about 1,150 ps,
-so the plan keeps about 500 ps in hand.
+The period less 40 ps of uncertainty and the OCV derate leaves about 1,150 ps.
 
 Throughput
 ~~~~~~~~~~

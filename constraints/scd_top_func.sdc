@@ -1,0 +1,71 @@
+source /opt/signoff/sdc.tcl
+
+# CLOCKS
+create_clock -name clk -period 1250 [get_ports clk]
+create_clock -name ring_clk -period 20000 [get_ports ring_clk]
+set_clock_uncertainty -setup 40 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# MODE
+# Functional mode holds the scan enable and the reset bypass off.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# SYNDROME INPUT
+set core_arrival [at_mean_arrival clk]
+set syndrome_inputs [get_ports {syn_tdata[*] syn_tvalid syn_tlast}]
+set_input_delay {*}$core_arrival -max 625 $syndrome_inputs
+set_input_delay {*}$core_arrival -min 0 $syndrome_inputs
+set_output_delay {*}$core_arrival -max 625 [get_ports syn_tready]
+set_output_delay {*}$core_arrival -min 0 [get_ports syn_tready]
+
+# CORRECTIONS
+set_input_delay {*}$core_arrival -max 500 [get_ports cor_tready]
+set_input_delay {*}$core_arrival -min 0 [get_ports cor_tready]
+set correction_outputs [get_ports {cor_tdata[*] cor_tvalid cor_tlast}]
+set_output_delay {*}$core_arrival -max 500 $correction_outputs
+set_output_delay {*}$core_arrival -min 0 $correction_outputs
+
+# REGISTER RING
+set ring_arrival [at_mean_arrival ring_clk]
+set_input_delay {*}$ring_arrival -max 9000 [get_ports {ring_in[*]}]
+set_input_delay {*}$ring_arrival -min 0 [get_ports {ring_in[*]}]
+set_output_delay {*}$ring_arrival -max 9000 [get_ports {ring_out[*]}]
+set_output_delay {*}$ring_arrival -min 0 [get_ports {ring_out[*]}]
+
+# SCAN PORTS
+# The chains carry no functional data, but their ports keep ordinary budgets
+# so that no endpoint is left unconstrained in this mode.
+set_input_delay {*}$core_arrival -max 625 [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
+set_input_delay {*}$core_arrival -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
+set_output_delay {*}$core_arrival -max 625 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+set_output_delay {*}$core_arrival -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+set_input_delay {*}$ring_arrival -max 9000 [get_ports {scan_in[3]}]
+set_input_delay {*}$ring_arrival -min 0 [get_ports {scan_in[3]}]
+set_output_delay {*}$ring_arrival -max 9000 [get_ports {scan_out[3]}]
+set_output_delay {*}$ring_arrival -min 0 [get_ports {scan_out[3]}]
+
+# RESETS
+# Both resets are asserted asynchronously and released through the
+# synchronizers of each level, so their paths get a bound instead of a budget.
+set_input_delay {*}$core_arrival 0 [get_ports rst_n]
+set_input_delay {*}$ring_arrival 0 [get_ports ring_rst_n]
+set_max_delay -ignore_clock_latency 1250 -from [get_ports {rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# CLOCK CROSSINGS
+# clk and ring_clk are asynchronous and every crossing goes through a
+# synchronizer or handshake, so each direction is bounded to one core period
+# and has no hold check.
+set_max_delay -ignore_clock_latency 1250 -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay -ignore_clock_latency 1250 -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

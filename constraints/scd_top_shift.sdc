@@ -1,0 +1,56 @@
+source /opt/signoff/sdc.tcl
+
+# CLOCKS
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 40 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# MODE
+# Shift holds the scan enable on and lets the tester own reset through the
+# synchronizer bypass.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# CORE DOMAIN PORTS
+set core_arrival [at_mean_arrival clk]
+set core_inputs [get_ports {syn_tdata[*] syn_tvalid syn_tlast cor_tready scan_in[0] scan_in[1] scan_in[2]}]
+set core_outputs [get_ports {syn_tready cor_tdata[*] cor_tvalid cor_tlast scan_out[0] scan_out[1] scan_out[2]}]
+set_input_delay {*}$core_arrival -max 5000 $core_inputs
+set_input_delay {*}$core_arrival -min 0 $core_inputs
+set_output_delay {*}$core_arrival -max 5000 $core_outputs
+set_output_delay {*}$core_arrival -min 0 $core_outputs
+
+# RING DOMAIN PORTS
+set ring_arrival [at_mean_arrival ring_clk]
+set ring_inputs [get_ports {ring_in[*] scan_in[3]}]
+set ring_outputs [get_ports {ring_out[*] scan_out[3]}]
+set_input_delay {*}$ring_arrival -max 5000 $ring_inputs
+set_input_delay {*}$ring_arrival -min 0 $ring_inputs
+set_output_delay {*}$ring_arrival -max 5000 $ring_outputs
+set_output_delay {*}$ring_arrival -min 0 $ring_outputs
+
+# RESETS
+# The resets stay asynchronous to both shift clocks, so their paths through
+# the bypass and into the synchronizers get a bound instead of a budget.
+set_input_delay {*}$core_arrival 0 [get_ports rst_n]
+set_input_delay {*}$ring_arrival 0 [get_ports ring_rst_n]
+set_max_delay -ignore_clock_latency 1250 -from [get_ports {rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# CLOCK CROSSINGS
+# The shift clocks come from separate tester channels with no fixed phase, so
+# the functional crossings keep the same bound as in functional mode and have
+# no hold check.
+set_max_delay -ignore_clock_latency 1250 -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay -ignore_clock_latency 1250 -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -1,0 +1,68 @@
+set platform $::env(PLATFORM_DIR)
+set build $::env(TOP_BUILD)
+set views $::env(TILE_VIEWS)
+set_thread_count 4
+
+# LIBRARIES AT SS
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $views/scd_tile.lef
+foreach vt {LVT SLVT} {
+  foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*] {
+    read_liberty $lib
+  }
+}
+read_liberty $views/scd_tile_SS.lib
+
+# STRICT CONSTRAINTS
+# OpenSTA only warns about a name that matches nothing, so the warnings are
+# caught and turned into a failure.
+proc read_constraints {sdc} {
+  tee -variable messages -quiet [list read_sdc $sdc]
+  set misses [regexp -all -inline -line {^.*(not found|STA-\d+).*$} $messages]
+  if {[llength $misses] > 0} {
+    puts $messages
+    error "$sdc: constraints that match nothing"
+  }
+}
+
+proc require_constrained {} {
+  tee -variable messages -quiet {check_setup -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks}
+  if {[string trim $messages] ne ""} {
+    puts $messages
+    error "check_setup is not clean"
+  }
+}
+
+proc require_supplies {} {
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+        incr open
+      }
+    }
+  }
+  if {$open > 0} {
+    error "$open supply pins are unconnected"
+  }
+}
+
+# TILE INSTANCES BY QUERY
+proc tile_instances {} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "scd_tile"} {
+      lappend names [$inst getName]
+    }
+  }
+  set tiles {}
+  foreach name [lsort -dictionary $names] {
+    lappend tiles [$block findInst $name]
+  }
+  return $tiles
+}

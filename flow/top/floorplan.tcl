@@ -1,0 +1,126 @@
+source [file dirname [info script]]/common.tcl
+
+read_verilog $build/1_synth.v
+link_design scd_top
+read_constraints constraints/scd_top_func.sdc
+
+# TILE OUTLINE
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set tile_master [[ord::get_db] findMaster scd_tile]
+set tile_width [expr {double([$tile_master getWidth]) / $dbu}]
+set tile_height [expr {double([$tile_master getHeight]) / $dbu}]
+set site_width 0.054
+set row_height 0.270
+
+# DIE OUTLINE
+# Channels and ends are whole sites, so every tile origin stays on the site
+# grid and every row in the end columns starts at a site edge.
+set channel [expr {floor(10.0 / $site_width) * $site_width}]
+set end_margin [expr {ceil(5.0 / $site_width) * $site_width}]
+set die_width [expr {8 * $tile_width + 7 * $channel + 2 * $end_margin}]
+
+# South strip from the synthesized cell area, with the growth of the scan
+# flops added, at 40% utilization over the full width.
+set cell_area 0.0
+set scan_growth 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive flavor]} {
+    set scan_master [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$flavor]
+    set scan_area [expr {double([$scan_master getWidth]) * [$scan_master getHeight] / $dbu / $dbu}]
+    set scan_growth [expr {$scan_growth + $scan_area - $area}]
+  }
+}
+set strip_rows [expr {int(ceil(($cell_area + $scan_growth) / 0.40 / $die_width / $row_height / 2.0)) * 2}]
+# Two rows of margin under the strip keep the lowest rail's vias inside the die.
+set south_margin [expr {2 * $row_height}]
+set strip_height [expr {$south_margin + $strip_rows * $row_height}]
+set die_height [expr {$tile_height + $strip_height}]
+puts [format "outline: tile %.3f x %.3f, channel %.3f, ends %.3f, cells %.1f um2 + scan %.1f um2" \
+  $tile_width $tile_height $channel $end_margin $cell_area $scan_growth]
+puts [format "outline: strip %d rows %.3f, die %.3f x %.3f" $strip_rows $strip_height $die_width $die_height]
+
+initialize_floorplan -die_area "0 0 $die_width $die_height" -core_area "0 $south_margin $die_width $die_height" \
+  -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+
+# TILES
+# One row, all R0, flush with the north edge above the strip.
+set index 0
+foreach tile [tile_instances] {
+  set x [expr {$end_margin + $index * ($tile_width + $channel)}]
+  place_macro -macro_name [$tile getName] -location "$x $strip_height" -orientation R0 -exact
+  $tile setPlacementStatus FIRM
+  incr index
+}
+if {$index != 8} {
+  error "expected eight scd_tile instances, found $index"
+}
+
+# MACRO LEGALITY
+set die [$block getDieArea]
+set previous ""
+foreach tile [tile_instances] {
+  set box [$tile getBBox]
+  if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+    error "[$tile getName] lies outside the die"
+  }
+  if {[$tile getOrient] ne "R0"} {
+    error "[$tile getName] is not R0"
+  }
+  if {[$box xMin] % round($site_width * $dbu) != 0 || [$box yMin] % round($row_height * $dbu) != 0} {
+    error "[$tile getName] is off the site grid"
+  }
+  if {$previous ne ""} {
+    set gap [expr {double([$box xMin] - [[$previous getBBox] xMax]) / $dbu}]
+    if {$gap < 0 || $gap > 10.0} {
+      error "channel of $gap um before [$tile getName]"
+    }
+  }
+  set previous $tile
+}
+set first [[lindex [tile_instances] 0] getBBox]
+set last [[lindex [tile_instances] end] getBBox]
+if {[$first xMin] < 5.0 * $dbu || [$die xMax] - [$last xMax] < 5.0 * $dbu} {
+  error "end columns narrower than 5 um"
+}
+
+# ROWS
+# Rows stay in the south strip and in the two end columns, which hold the
+# end-seam ties. The channels get none, so no cell lands between two tiles.
+cut_rows -halo_width_x 0 -halo_width_y 0.54
+set west_end [$first xMin]
+set east_end [$last xMax]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $strip_height * $dbu && [$box xMin] >= $west_end && [$box xMax] <= $east_end} {
+    odb::dbRow_destroy $row
+  }
+}
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
+
+# TOP PINS
+# All on the south edge: the syndrome input west of centre towards the
+# ingress, corrections east of it, and the rest beside them.
+proc south_span {from to} {
+  global die_width
+  return [format "bottom:%.3f-%.3f" [expr {$from * $die_width}] [expr {$to * $die_width}]]
+}
+set_io_pin_constraint -pin_names [get_ports {syn_*}] -region [south_span 0.25 0.50]
+set_io_pin_constraint -pin_names [get_ports {cor_*}] -region [south_span 0.50 0.66]
+set_io_pin_constraint -pin_names [get_ports {clk ring_clk rst_n ring_rst_n ring_in* ring_out* scan_* test_mode}] \
+  -region [south_span 0.66 0.76]
+place_pins -hor_layers M4 -ver_layers M5 -exclude left:* -exclude right:* -exclude top:*
+
+# TIES
+# One tie cell a load, so the idle end seams are tied beside their own tile.
+repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
+
+write_db $build/2_floorplan.odb

@@ -1,0 +1,73 @@
+TOP_BUILD   := build/scd_top
+TOP_SCRATCH := build/top_flow
+TOP_TILE_BUILD ?= build/scd_tile
+TOP_TILE_VIEWS := $(TOP_TILE_BUILD)/views
+TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
+TOP_OPENROAD := openroad -exit -no_init -threads 4
+
+# The platform sets its own list, so the extra entry must come from the command line.
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+TOP_TILE_DATABASE := $(firstword $(wildcard $(addprefix $(TOP_TILE_BUILD)/,6_final.odb 5_place.odb 4_scan.odb 3_pdn.odb 2_floorplan.odb)))
+TOP_TILE_SDC  ?= constraints/scd_tile_func.sdc
+TOP_TILE_FIRST ?= $(if $(wildcard flow/tile/tile.mk),tile-place)
+TOP_TILE_VIEW_FILES := $(TOP_TILE_VIEWS)/scd_tile.lef $(foreach c,SS TT FF,$(TOP_TILE_VIEWS)/scd_tile_$(c).lib)
+
+# STAGE WITH CONTENT STAMP
+# $(1) stage, $(2) outputs, $(3) inputs, $(4) command. The stage runs again
+# only when the sha256 of its inputs differs from the one kept beside it.
+define top_stage
+	@mkdir -p $(TOP_BUILD) $(TOP_SCRATCH)
+	@stamp=$$(sha256sum $(3) | sha256sum | cut -d' ' -f1); \
+	if [ "$$stamp" = "$$(cat $(TOP_BUILD)/$(1).sha256 2>/dev/null)" ] && ls $(2) >/dev/null 2>&1; then \
+	  echo "$(1): up to date"; \
+	else \
+	  rm -f $(TOP_BUILD)/$(1).sha256; \
+	  start=$$(date +%s); \
+	  ( $(4) ) || exit 1; \
+	  echo $$stamp > $(TOP_BUILD)/$(1).sha256; \
+	  echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
+	fi
+endef
+
+.PHONY: tile-views top-synth top-floorplan top-place
+
+# TILE VIEWS
+tile-views: $(TOP_TILE_FIRST)
+	@test -n "$(TOP_TILE_DATABASE)" || { echo "tile-views: no scd_tile database in $(TOP_TILE_BUILD)"; exit 1; }
+	@mkdir -p $(TOP_TILE_VIEWS)
+	$(call top_stage,tile_views,$(TOP_TILE_VIEW_FILES),$(TOP_TILE_DATABASE) $(TOP_TILE_SDC) flow/top/tile_views.tcl flow/top/top.mk,\
+	  for corner in SS TT FF; do \
+	    PLATFORM_DIR=$(TOP_PLATFORM) TILE_DIR=$(TOP_TILE_BUILD) VIEWS_DIR=$(TOP_TILE_VIEWS) VIEW_CORNER=$$corner TILE_SDC=$(TOP_TILE_SDC) \
+	      $(TOP_OPENROAD) flow/top/tile_views.tcl > $(TOP_TILE_VIEWS)/views_$$corner.log 2>&1 \
+	      || { tail -20 $(TOP_TILE_VIEWS)/views_$$corner.log; exit 1; }; \
+	  done)
+
+# SYNTHESIS
+TOP_RTL := $(sort $(wildcard rtl/*.sv))
+top-synth: tile-views
+	$(call top_stage,1_synth,$(TOP_BUILD)/1_synth.v,$(TOP_RTL) constraints/scd_top_func.sdc flow/top/config.mk flow/top/top.mk $(TOP_TILE_VIEWS)/scd_tile.lef $(TOP_TILE_VIEWS)/scd_tile_SS.lib,\
+	  rm -rf $(TOP_SCRATCH)/orfs && \
+	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/top/config.mk) \
+	    WORK_HOME=$(abspath $(TOP_SCRATCH)/orfs) TOP_TILE_VIEWS=$(abspath $(TOP_TILE_VIEWS)) \
+	    DONT_USE_CELLS="$(TOP_DONT_USE)" NUM_CORES=4 synth > $(TOP_SCRATCH)/synth.log 2>&1 \
+	    || { tail -30 $(TOP_SCRATCH)/synth.log; exit 1; }; \
+	  cp $(TOP_SCRATCH)/orfs/results/asap7/scd_top/base/1_2_yosys.v $(TOP_BUILD)/1_synth.v && \
+	  cp $(TOP_SCRATCH)/orfs/results/asap7/scd_top/base/1_synth.odb $(TOP_BUILD)/1_synth.odb)
+
+# PHYSICAL STAGES
+TOP_ENV := PLATFORM_DIR=$(TOP_PLATFORM) TOP_BUILD=$(TOP_BUILD) TILE_VIEWS=$(TOP_TILE_VIEWS)
+TOP_COMMON := flow/top/top.mk flow/top/common.tcl $(TOP_TILE_VIEW_FILES)
+
+top-floorplan: top-synth
+	$(call top_stage,2_floorplan,$(TOP_BUILD)/2_floorplan.odb,$(TOP_BUILD)/1_synth.v constraints/scd_top_func.sdc flow/top/floorplan.tcl $(TOP_COMMON),\
+	  $(TOP_ENV) $(TOP_OPENROAD) flow/top/floorplan.tcl > $(TOP_BUILD)/2_floorplan.log 2>&1 || { tail -30 $(TOP_BUILD)/2_floorplan.log; exit 1; })
+	$(call top_stage,3_pdn,$(TOP_BUILD)/3_pdn.odb,$(TOP_BUILD)/2_floorplan.odb flow/top/pdn.tcl $(TOP_COMMON),\
+	  $(TOP_ENV) $(TOP_OPENROAD) flow/top/pdn.tcl > $(TOP_BUILD)/3_pdn.log 2>&1 || { tail -30 $(TOP_BUILD)/3_pdn.log; exit 1; })
+
+top-place: top-floorplan
+	$(call top_stage,4_scan,$(TOP_BUILD)/4_scan.odb,$(TOP_BUILD)/3_pdn.odb constraints/scd_top_func.sdc flow/top/scan.tcl $(TOP_COMMON),\
+	  $(TOP_ENV) $(TOP_OPENROAD) flow/top/scan.tcl > $(TOP_BUILD)/4_scan.log 2>&1 || { tail -30 $(TOP_BUILD)/4_scan.log; exit 1; })
+	$(call top_stage,5_place,$(TOP_BUILD)/5_place.odb,$(TOP_BUILD)/4_scan.odb constraints/scd_top_func.sdc constraints/scd_top_shift.sdc flow/top/place.tcl $(TOP_COMMON),\
+	  $(TOP_ENV) $(TOP_OPENROAD) flow/top/place.tcl > $(TOP_BUILD)/5_place.log 2>&1 || { tail -30 $(TOP_BUILD)/5_place.log; exit 1; }; \
+	  $(TOP_ENV) TOP_MODE=shift $(TOP_OPENROAD) flow/top/place.tcl > $(TOP_BUILD)/5_place_shift.log 2>&1 || { tail -30 $(TOP_BUILD)/5_place_shift.log; exit 1; })
