@@ -116,3 +116,17 @@ puts [format "cells %d (SLVT %.1f%%), cell area %.1f um2, macro area %.1f um2, c
 
 write_db $build/5_place.odb
 write_def $build/5_place.def
+
+# TIMING AFTER BUFFERING
+# The database above is the one utilization is judged on. The reset tree and
+# scan_en are unbuffered there, so the stage also reports timing after
+# repair_design, which is what the clock-tree stage will start from.
+repair_design
+estimate_parasitics -placement
+puts "after repair_design:"
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+tee -quiet -file $reports/5_place_func_repaired.rpt {
+  report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {fanout capacitance slew} -digits 1
+}
