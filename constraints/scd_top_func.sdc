@@ -42,15 +42,16 @@ set_output_delay {*}$ring_arrival -max 9000 [get_ports {ring_out[*]}]
 set_output_delay {*}$ring_arrival -min 0 [get_ports {ring_out[*]}]
 
 # SCAN PORTS
-# The chains carry no functional data, but their ports keep ordinary budgets
-# so that no endpoint is left unconstrained in this mode.
+# The chains carry no functional data, but their ports keep budgets of half
+# the period of their chain's clock, so that no endpoint is left unconstrained
+# in this mode.
 set_input_delay {*}$core_arrival -max 625 [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
 set_input_delay {*}$core_arrival -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
 set_output_delay {*}$core_arrival -max 625 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
 set_output_delay {*}$core_arrival -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
-set_input_delay {*}$ring_arrival -max 9000 [get_ports {scan_in[3]}]
+set_input_delay {*}$ring_arrival -max 10000 [get_ports {scan_in[3]}]
 set_input_delay {*}$ring_arrival -min 0 [get_ports {scan_in[3]}]
-set_output_delay {*}$ring_arrival -max 9000 [get_ports {scan_out[3]}]
+set_output_delay {*}$ring_arrival -max 10000 [get_ports {scan_out[3]}]
 set_output_delay {*}$ring_arrival -min 0 [get_ports {scan_out[3]}]
 
 # RESETS
@@ -58,8 +59,21 @@ set_output_delay {*}$ring_arrival -min 0 [get_ports {scan_out[3]}]
 # synchronizers of each level, so their paths get a bound instead of a budget.
 set_input_delay {*}$core_arrival 0 [get_ports rst_n]
 set_input_delay {*}$ring_arrival 0 [get_ports ring_rst_n]
+# OpenSTA skips clear-to-output arcs unless told, and the bound must run
+# through the synchronizers' clear to the handshake gates behind them.
+set ::sta_preset_clear_arcs_enabled 1
 set_max_delay -ignore_clock_latency 1250 -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+# rst_n resets the top and every tile at once. A handshake between them that
+# rst_n changes, through a tile's own synchronizer clear or through a link
+# synchronizer of the top, ends at a register that its own synchronizer holds
+# in reset within the bound above, whatever it samples. So these paths are
+# false, and the bound stays on the synchronizers, the registers behind them
+# and the top's own outputs.
+set tile_handshake_outputs [get_pins {u_tile*/disp_ready u_tile*/res_valid u_tile*/seam_*_rx_credit u_tile*/seam_*_tx_valid}]
+set tile_handshake_inputs [get_pins {u_tile*/disp_valid u_tile*/res_ready u_tile*/seam_*_rx_valid u_tile*/seam_*_tx_credit}]
+set_false_path -setup -from [get_ports rst_n] -through $tile_handshake_outputs
+set_false_path -setup -from [get_ports rst_n] -to $tile_handshake_inputs
 
 # CLOCK CROSSINGS
 # clk and ring_clk are asynchronous and every crossing goes through a

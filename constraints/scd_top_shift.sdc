@@ -43,8 +43,26 @@ set_output_delay {*}$ring_arrival -min 0 $ring_outputs
 # the bypass and into the synchronizers get a bound instead of a budget.
 set_input_delay {*}$core_arrival 0 [get_ports rst_n]
 set_input_delay {*}$ring_arrival 0 [get_ports ring_rst_n]
+# OpenSTA skips clear-to-output arcs unless told, and the bound must run
+# through the synchronizers' clear to the handshake gates behind them.
+set ::sta_preset_clear_arcs_enabled 1
 set_max_delay -ignore_clock_latency 1250 -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+# rst_n resets the top and every tile at once. A handshake between them that
+# rst_n changes, through a tile's own synchronizer clear or through a link
+# synchronizer of the top, ends at a register that its own synchronizer holds
+# in reset within the bound above, whatever it samples. So these paths are
+# false, and the bound stays on the synchronizers, the registers behind them
+# and the top's own outputs.
+set tile_handshake_outputs [get_pins {u_tile*/disp_ready u_tile*/res_valid u_tile*/seam_*_rx_credit u_tile*/seam_*_tx_valid}]
+set tile_handshake_inputs [get_pins {u_tile*/disp_valid u_tile*/res_ready u_tile*/seam_*_rx_valid u_tile*/seam_*_tx_credit}]
+set_false_path -setup -from [get_ports rst_n] -through $tile_handshake_outputs
+set_false_path -setup -from [get_ports rst_n] -to $tile_handshake_inputs
+# In shift the bypass takes rst_n straight to the handshake gates of the
+# functional outputs, whose budget of half the shift period leaves nothing for
+# the bound. The tester observes only scan_out while shifting, so the reset's
+# paths to the other outputs are false here. They are bounded in func.
+set_false_path -setup -from [get_ports rst_n] -to [get_ports {syn_tready cor_tvalid}]
 
 # CLOCK CROSSINGS
 # The shift clocks come from separate tester channels with no fixed phase, so

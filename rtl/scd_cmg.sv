@@ -1,7 +1,8 @@
 // Correction merge: whole packets from the eight results links, round-robin.
 module scd_cmg (
   input  logic         clk,
-  input  logic         rst_n,                  // synchronized core reset
+  input  logic         rst_n,                  // synchronized core reset of the merge
+  input  logic [7:0]   link_rst_n,             // synchronized core reset at each tile
   input  logic         scan_en,
 
   // RESULTS LINKS, TILE t IN BITS [64 t +: 64]
@@ -38,7 +39,7 @@ module scd_cmg (
       .WIDTH (64)
     ) u_slice (
       .clk       (clk),
-      .rst_n     (rst_n),
+      .rst_n     (link_rst_n[tile]),
       .scan_en   (scan_en),
       .in_data   (res_data[64*tile +: 64]),
       .in_valid  (res_valid[tile]),

@@ -3,7 +3,7 @@ module scd_disp #(
   parameter int DEPTH = 2                      // rounds a FIFO holds
 ) (
   input  logic         clk,
-  input  logic         rst_n,                  // synchronized core reset
+  input  logic [7:0]   link_rst_n,             // synchronized core reset at each tile
   input  logic         scan_en,
 
   // ROUNDS FROM THE INGRESS
@@ -34,6 +34,9 @@ module scd_disp #(
     logic               accept;
     logic               round_done;
     logic               popped;
+    logic               rst_n;
+
+    assign rst_n = link_rst_n[tile];
 
     // ROUND STORE
     for (genvar index = 0; index < DEPTH; index++) begin : gen_entry

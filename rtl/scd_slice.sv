@@ -33,8 +33,10 @@ module scd_slice #(
   assign out_valid = main_valid & rst_n;
   assign out_data  = main_data;
 
-  assign accept    = in_valid & in_ready;
-  assign take      = out_valid & out_ready;
+  // The state below takes the reset first, so the ungated terms serve it and
+  // the reset reaches no register through the handshake.
+  assign accept    = in_valid & ready_q;
+  assign take      = main_valid & out_ready;
   assign main_open = take | ~main_valid;
   assign main_load = main_open & (skid_valid | accept);
   assign skid_load = accept & ~main_open;

@@ -6,7 +6,6 @@ module scd_tctl (
   input  logic        ring_rst_n,
   input  logic        test_mode,
   input  logic        scan_en,
-  output logic        core_rst_sync,           // synchronized core reset of the top
 
   // RING ENDS
   input  logic [7:0]  ring_in,
@@ -30,6 +29,7 @@ module scd_tctl (
   // the three ring_clk edges the ring side may take to see a cut-short request.
   localparam int STATUS_GUARD = 64;
 
+  logic        core_rst_sync;
   logic        ring_rst_sync;
   logic [7:0]  address;
   logic [15:0] read_data;

@@ -29,7 +29,9 @@ module scd_top (
   output logic [3:0]   scan_out
 );
 
-  logic              core_rst_sync;
+  logic              ingress_rst_sync;        // syndrome ingress
+  logic              merge_rst_sync;          // correction merge
+  logic [7:0]        link_rst_sync;           // links of u_tile<t>, beside the tile
   logic [7:0]        push_valid;
   logic [15:0]       push_number;
   logic [83:0]       push_events;
@@ -72,7 +74,6 @@ module scd_top (
     .ring_rst_n      (ring_rst_n),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
-    .core_rst_sync   (core_rst_sync),
     .ring_in         (ring_in),
     .ring_to_tiles   (ring_link[0]),
     .ring_from_tiles (ring_link[8]),
@@ -83,10 +84,44 @@ module scd_top (
     .first_round     (first_round)
   );
 
+  // CORE RESETS
+  // The ingress, the merge and each tile's dispatch and results slices take
+  // their reset from a synchronizer of their own, so that neither a
+  // synchronized reset nor its clear runs along the strip. The synchronizers
+  // are kept as cells of their own, because synthesis would otherwise merge
+  // the identical flops into one. They may release one cycle apart, which is
+  // harmless: the ingress pushes a round at the earliest three cycles after
+  // its own release.
+  (* keep_hierarchy *)
+  scd_rst_sync u_ingress_rst_sync (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .rst_n_sync (ingress_rst_sync)
+  );
+
+  (* keep_hierarchy *)
+  scd_rst_sync u_merge_rst_sync (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .rst_n_sync (merge_rst_sync)
+  );
+
+  for (genvar tile = 0; tile < 8; tile++) begin : gen_link_reset
+    (* keep_hierarchy *)
+    scd_rst_sync u_rst_sync (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .test_mode  (test_mode),
+      .rst_n_sync (link_rst_sync[tile])
+    );
+  end
+
   // SYNDROME INGRESS
   scd_sin u_sin (
     .clk         (clk),
-    .rst_n       (core_rst_sync),
+    .rst_n       (ingress_rst_sync),
     .scan_en     (scan_en),
     .syn_tdata   (syn_tdata[103:0]),
     .syn_tvalid  (syn_tvalid),
@@ -105,7 +140,7 @@ module scd_top (
   // DISPATCH
   scd_disp u_disp (
     .clk         (clk),
-    .rst_n       (core_rst_sync),
+    .link_rst_n  (link_rst_sync),
     .scan_en     (scan_en),
     .push_valid  (push_valid),
     .push_number (push_number),
@@ -119,7 +154,8 @@ module scd_top (
   // CORRECTION MERGE
   scd_cmg u_cmg (
     .clk        (clk),
-    .rst_n      (core_rst_sync),
+    .rst_n      (merge_rst_sync),
+    .link_rst_n (link_rst_sync),
     .scan_en    (scan_en),
     .res_data   (res_data),
     .res_valid  (res_valid),

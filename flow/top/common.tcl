@@ -66,3 +66,47 @@ proc tile_instances {} {
   }
   return $tiles
 }
+
+# TILE LEGALITY
+# One row, all R0, on the site grid, in name order from west to east with
+# channels of at most 10 um and end columns of at least 5 um. Every stage
+# that reads a database with the tiles placed runs this.
+proc require_legal_tiles {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set site [[lindex [$block getRows] 0] getSite]
+  set die [$block getDieArea]
+  set tiles [tile_instances]
+  if {[llength $tiles] != 8} {
+    error "expected eight scd_tile instances, found [llength $tiles]"
+  }
+  set row_y [[[lindex $tiles 0] getBBox] yMin]
+  set previous ""
+  foreach tile $tiles {
+    set box [$tile getBBox]
+    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+      error "[$tile getName] lies outside the die"
+    }
+    if {[$tile getOrient] ne "R0"} {
+      error "[$tile getName] is not R0"
+    }
+    if {[$box xMin] % [$site getWidth] != 0 || [$box yMin] % [$site getHeight] != 0} {
+      error "[$tile getName] is off the site grid"
+    }
+    if {[$box yMin] != $row_y} {
+      error "[$tile getName] is off the row of [[lindex $tiles 0] getName]"
+    }
+    if {$previous ne ""} {
+      set gap [expr {double([$box xMin] - [[$previous getBBox] xMax]) / $dbu}]
+      if {$gap < 0 || $gap > 10.0} {
+        error "channel of $gap um before [$tile getName]"
+      }
+    }
+    set previous $tile
+  }
+  set first [[lindex $tiles 0] getBBox]
+  set last [[lindex $tiles end] getBBox]
+  if {[$first xMin] - [$die xMin] < 5.0 * $dbu || [$die xMax] - [$last xMax] < 5.0 * $dbu} {
+    error "end columns narrower than 5 um"
+  }
+}

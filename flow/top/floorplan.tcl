@@ -59,44 +59,16 @@ foreach tile [tile_instances] {
   $tile setPlacementStatus FIRM
   incr index
 }
-if {$index != 8} {
-  error "expected eight scd_tile instances, found $index"
-}
 
 # MACRO LEGALITY
-set die [$block getDieArea]
-set previous ""
-foreach tile [tile_instances] {
-  set box [$tile getBBox]
-  if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
-    error "[$tile getName] lies outside the die"
-  }
-  if {[$tile getOrient] ne "R0"} {
-    error "[$tile getName] is not R0"
-  }
-  if {[$box xMin] % round($site_width * $dbu) != 0 || [$box yMin] % round($row_height * $dbu) != 0} {
-    error "[$tile getName] is off the site grid"
-  }
-  if {$previous ne ""} {
-    set gap [expr {double([$box xMin] - [[$previous getBBox] xMax]) / $dbu}]
-    if {$gap < 0 || $gap > 10.0} {
-      error "channel of $gap um before [$tile getName]"
-    }
-  }
-  set previous $tile
-}
-set first [[lindex [tile_instances] 0] getBBox]
-set last [[lindex [tile_instances] end] getBBox]
-if {[$first xMin] < 5.0 * $dbu || [$die xMax] - [$last xMax] < 5.0 * $dbu} {
-  error "end columns narrower than 5 um"
-}
+require_legal_tiles
 
 # ROWS
 # Rows stay in the south strip and in the two end columns, which hold the
 # end-seam ties. The channels get none, so no cell lands between two tiles.
 cut_rows -halo_width_x 0 -halo_width_y 0.54
-set west_end [$first xMin]
-set east_end [$last xMax]
+set west_end [[[lindex [tile_instances] 0] getBBox] xMin]
+set east_end [[[lindex [tile_instances] end] getBBox] xMax]
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMin] >= $strip_height * $dbu && [$box xMin] >= $west_end && [$box xMax] <= $east_end} {
@@ -107,14 +79,17 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 
 # TOP PINS
 # All on the south edge: the syndrome input west of centre towards the
-# ingress, corrections east of it, and the rest beside them.
+# ingress, corrections east of it, and the rest beside them. rst_n enters at
+# the centre, between the two, because its clear must reach every link
+# synchronizer along the strip within one core period.
 proc south_span {from to} {
   global die_width
   return [format "bottom:%.3f-%.3f" [expr {$from * $die_width}] [expr {$to * $die_width}]]
 }
 set_io_pin_constraint -pin_names [get_ports {syn_*}] -region [south_span 0.25 0.50]
 set_io_pin_constraint -pin_names [get_ports {cor_*}] -region [south_span 0.50 0.66]
-set_io_pin_constraint -pin_names [get_ports {clk ring_clk rst_n ring_rst_n ring_in* ring_out* scan_* test_mode}] \
+set_io_pin_constraint -pin_names [get_ports rst_n] -region [south_span 0.49 0.51]
+set_io_pin_constraint -pin_names [get_ports {clk ring_clk ring_rst_n ring_in* ring_out* scan_* test_mode}] \
   -region [south_span 0.66 0.76]
 place_pins -hor_layers M4 -ver_layers M5 -exclude left:* -exclude right:* -exclude top:*
 

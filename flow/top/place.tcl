@@ -9,8 +9,13 @@ if {[info exists ::env(TOP_MODE)] && $::env(TOP_MODE) eq "shift"} {
   # OpenSTA passes no clock edge through an ICG whose SE is held at 1, which
   # would leave every gated register unclocked here. The enable is freed for
   # this check only; sign-off times the gated registers with it held.
+  # The tester launches it alike for both shift clocks, so each domain times
+  # it against its own clock and no crossing bound applies to it.
   unset_case_analysis [get_ports scan_en]
   set_input_delay 0 -clock clk [get_ports scan_en]
+  set_input_delay 0 -clock ring_clk -add_delay [get_ports scan_en]
+  set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+  set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
   source $platform/setRC.tcl
   estimate_parasitics -placement
   require_constrained
@@ -20,6 +25,7 @@ if {[info exists ::env(TOP_MODE)] && $::env(TOP_MODE) eq "shift"} {
 }
 
 read_db $build/4_scan.odb
+require_legal_tiles
 read_constraints constraints/scd_top_func.sdc
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
@@ -30,15 +36,77 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # PORT BUFFERS
 buffer_ports -buffer_cell BUFx4_ASAP7_75t_L
 
+# LINK SYNCHRONIZERS
+# The synchronizer of each tile's links is fixed in the highest strip row under
+# that tile's rst_n pin, so that its clear and its output stay beside the tile.
+set block [ord::get_db_block]
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+proc occupied {row from to} {
+  global block
+  set box [$row getBBox]
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} {
+      continue
+    }
+    set other [$inst getBBox]
+    if {[$other yMin] < [$box yMax] && [$other yMax] > [$box yMin] && [$other xMin] < $to && [$other xMax] > $from} {
+      return [$other xMax]
+    }
+  }
+  return -1
+}
+foreach tile [tile_instances] {
+  regexp {(\d+)$} [$tile getName] -> index
+  set pin [[$tile findITerm rst_n] getBBox]
+  set target {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= [[$tile getBBox] yMin] && [$box xMin] <= [$pin xMin] && [$box xMax] > [$pin xMin] \
+          && ($target eq "" || [$box yMin] > [[$target getBBox] yMin])} {
+      set target $row
+    }
+  }
+  set x [expr {[$pin xMin] / $site_width * $site_width}]
+  set placed 0
+  foreach inst [$block getInsts] {
+    if {![regexp "^gen_link_reset.$index.\\.u_rst_sync/" [string map {\\ ""} [$inst getName]]]} {
+      continue
+    }
+    set width [[$inst getMaster] getWidth]
+    while {[set blocker [occupied $target $x [expr {$x + $width}]]] >= 0} {
+      set x [expr {($blocker + $site_width - 1) / $site_width * $site_width}]
+    }
+    $inst setOrient [$target getOrient]
+    $inst setLocation $x [[$target getBBox] yMin]
+    $inst setPlacementStatus FIRM
+    set x [expr {$x + $width}]
+    incr placed
+  }
+  if {$placed == 0} {
+    error "no link synchronizer for [$tile getName]"
+  }
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -skip_io -density 0.6
 
 # ELECTRICAL REPAIR
 # Resets, scan enable and the dispatch buses span the whole strip, so their
 # long nets are buffered before timing is read.
+# The scan enable and test mode are held by case analysis here, and
+# repair_design leaves a constant net alone, so both are freed while it runs.
 estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
+# TIMING REPAIR
+# The reset bound runs from the rst_n pin along the strip to each link
+# synchronizer and on to the registers behind it, which the long-wire
+# buffering of repair_design leaves far too slow.
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
 global_connect
 require_supplies
 estimate_parasitics -placement
