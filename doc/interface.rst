@@ -330,7 +330,13 @@ the target: it sets acknowledge, on a read replaces symbols 2 and 3 with the
 register's value, and on a write takes them into the register. Other nodes
 pass a frame on with the hop count less one if it is not zero. A frame that
 comes back without acknowledge addressed no node. Frames must be separated by
-at least one idle symbol.
+at least one idle symbol. The path from ``ring_in`` to ``ring_out`` is one
+``ring_clk`` cycle a node plus the top's output register, ten cycles in all.
+
+A ring reset ends at the second rising edge of ``ring_clk`` after
+``ring_rst_n`` rises, when the nodes' synchronizers release. Until then every
+node holds its frame state and ``ring_out`` at 0 and passes nothing on, so a
+frame may start at the third rising edge at the earliest.
 
 Tile registers
 ~~~~~~~~~~~~~~

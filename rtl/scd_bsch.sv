@@ -4,6 +4,7 @@ module scd_bsch
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   input  logic                phase_start,
   output logic [10:0]         stamp,
@@ -154,7 +155,16 @@ module scd_bsch
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic buffer_clk;
+
+  scd_cg u_buffer_cg (
+    .clk        (clk),
+    .enable     (read_stage1 | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk) begin
     if (read_stage1) begin
       buffer[buffer_tail] <= read_data;
     end

@@ -4,6 +4,7 @@ module scd_cres
 (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
 
   output logic [511:0]  region_state,
   output logic          any_grow,
@@ -21,6 +22,7 @@ module scd_cres
 
   // TOUCH RECORDS
   input  logic          touch_valid,
+  input  logic          touch_enable,
   input  logic [1:0]    touch_kind,
   input  logic [7:0]    touch_region,
   input  logic [7:0]    touch_other,
@@ -63,6 +65,7 @@ module scd_cres
     C_RC_WAIT2,
     C_RC_DATA,
     C_RES_PICK,
+    C_RES_CHECK,
     C_RES_R_WAIT,
     C_RES_R,
     C_RES_S_WAIT,
@@ -78,6 +81,7 @@ module scd_cres
     C_RES_STEP2,
     C_RES_STEP3,
     C_STALL_PICK,
+    C_STALL_CHECK,
     C_STALL_WAIT,
     C_STALL_WRITE,
     C_SEAM_WAIT,
@@ -102,7 +106,12 @@ module scd_cres
   end
 
   assign any_grow = |grow_vector;
-  assign free_id  = first256(free_vector);
+
+  // Allocations are at least two cycles apart and no region is freed during intake, so
+  // the lowest free ID is taken from a register.
+  always_ff @(posedge clk) begin
+    free_id <= first256(free_vector);
+  end
 
   function automatic logic [1:0] state_of(input logic [511:0] states, input logic [7:0] id);
     return states[id*2 +: 2];
@@ -161,10 +170,17 @@ module scd_cres
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rt_read_stage1) begin
-      rdata_q <= rt_rdata;
-    end
+  logic rdata_clk;
+
+  scd_cg u_rdata_cg (
+    .clk        (clk),
+    .enable     (rt_read_stage1 | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    rdata_q <= rt_rdata;
   end
 
   assign pwb_rdata = rdata_q;
@@ -226,7 +242,16 @@ module scd_cres
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic recheck_clk;
+
+  scd_cg u_recheck_cg (
+    .clk        (clk),
+    .enable     (recheck_push | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (recheck_clk)
+  );
+
+  always_ff @(posedge recheck_clk) begin
     if (recheck_push) begin
       recheck[recheck_tail] <= {(touch_region > touch_other) ? touch_region : touch_other, touch_vertex};
     end
@@ -261,6 +286,9 @@ module scd_cres
   logic [7:0]   first_flagged;
   logic [7:0]   first_grow;
   logic [7:0]   touched;
+  logic [7:0]   pick_id;
+  logic         pick_any;
+  logic         pick_grows;
 
   assign data_pkind    = rdata_q[RT_PKIND +: 2];
   assign data_pval     = rdata_q[RT_PVAL +: 8];
@@ -269,6 +297,19 @@ module scd_cres
   assign first_flagged = first256(flagged);
   assign first_grow    = first256(grow_vector);
   assign touched       = rdata_q[RT_TMIN +: 8];
+
+  // One state lookup serves the pick check and the first two search hops
+  logic [7:0]   lookup_id;
+  logic [1:0]   lookup_state;
+  always_comb begin
+    case (state)
+      C_RES_CHECK: lookup_id = pick_id;
+      C_RES_R:     lookup_id = touched;
+      default:     lookup_id = data_aval;
+    endcase
+  end
+  assign lookup_state = state_of(region_state, lookup_id);
+  assign pick_grows   = (lookup_state == ST_GROW);
 
   // Commit writes, one region a cycle
   logic [7:0]   commit_id;
@@ -333,7 +374,9 @@ module scd_cres
     touch_ready = 1'b0;
     case (state)
       C_IDLE: begin
-        if (touch_valid && !clear_en && !alloc_valid && !pwb_read) begin
+        // Lanes only touch during growth, when the clear, intake and writeback ports are quiet.
+        // The registered growth state stands in for those late requests.
+        if (touch_valid && touch_enable) begin
           touch_ready = 1'b1;
           fsm_en      = 1'b1;
           fsm_addr    = touch_region;
@@ -350,15 +393,14 @@ module scd_cres
         fsm_we    = 1'b1;
         fsm_wdata = touch_entry;
       end
-      C_RES_PICK: begin
-        if (|flagged && state_of(region_state, first_flagged) == ST_GROW) begin
+      C_RES_CHECK: begin
+        if (pick_any && pick_grows) begin
           fsm_en   = 1'b1;
-          fsm_addr = first_flagged;
+          fsm_addr = pick_id;
         end
       end
       C_RES_R: begin
-        if (rdata_q[RT_TVALID] && (state_of(region_state, touched) == ST_GROW
-                                   || state_of(region_state, touched) == ST_PAIRED)) begin
+        if (rdata_q[RT_TVALID] && (lookup_state == ST_GROW || lookup_state == ST_PAIRED)) begin
           fsm_en   = 1'b1;
           fsm_addr = touched;
         end
@@ -371,7 +413,7 @@ module scd_cres
       end
       C_RES_T: begin
         if (data_akind == KIND_REGION && data_aval != id_r && data_aval != id_s
-            && state_of(region_state, data_aval) != ST_RETIRED) begin
+            && lookup_state != ST_RETIRED) begin
           fsm_en   = 1'b1;
           fsm_addr = data_aval;
         end
@@ -411,10 +453,10 @@ module scd_cres
           fsm_wdata[RT_AVAL +: 8]  = id_r;
         end
       end
-      C_STALL_PICK: begin
-        if (any_grow) begin
+      C_STALL_CHECK: begin
+        if (pick_any) begin
           fsm_en   = 1'b1;
-          fsm_addr = first_grow;
+          fsm_addr = pick_id;
         end
       end
       C_STALL_WRITE: begin
@@ -522,22 +564,29 @@ module scd_cres
         end
 
         // LOCAL RESOLUTION
+        // The lowest flagged region is registered before its state and table entry are read
         C_RES_PICK: begin
-          if (!(|flagged)) begin
-            state <= C_IDLE;
-          end else begin
+          pick_id  <= first_flagged;
+          pick_any <= |flagged;
+          if (|flagged) begin
             flagged[first_flagged] <= 1'b0;
-            id_r                   <= first_flagged;
-            if (state_of(region_state, first_flagged) == ST_GROW) begin
-              state <= C_RES_R_WAIT;
-            end
+          end
+          state <= C_RES_CHECK;
+        end
+        C_RES_CHECK: begin
+          id_r <= pick_id;
+          if (!pick_any) begin
+            state <= C_IDLE;
+          end else if (pick_grows) begin
+            state <= C_RES_R_WAIT;
+          end else begin
+            state <= C_RES_PICK;
           end
         end
         C_RES_R_WAIT: begin
           state <= C_RES_R;
         end
         C_RES_R: begin
-          entry_r  <= rdata_q;
           id_s     <= touched;
           searched <= 1'b0;
           if (fsm_en) begin
@@ -551,7 +600,6 @@ module scd_cres
           state <= C_RES_S;
         end
         C_RES_S: begin
-          entry_s <= rdata_q;
           id_t    <= data_pval;
           level   <= 3'd1;
           if (data_pkind == KIND_REGION) begin
@@ -567,7 +615,6 @@ module scd_cres
           state <= C_RES_T;
         end
         C_RES_T: begin
-          entry_t <= rdata_q;
           id_u    <= data_aval;
           level   <= 3'd2;
           if (fsm_en) begin
@@ -583,7 +630,6 @@ module scd_cres
           state <= C_RES_U;
         end
         C_RES_U: begin
-          entry_w <= rdata_q;
           id_w    <= data_pval;
           level   <= 3'd3;
           if (fsm_en) begin
@@ -632,8 +678,13 @@ module scd_cres
 
         // STALL, PHASE LIMIT AND OVERFLOW PAIRS
         C_STALL_PICK: begin
-          id_r <= first_grow;
-          if (any_grow) begin
+          pick_id  <= first_grow;
+          pick_any <= any_grow;
+          state    <= C_STALL_CHECK;
+        end
+        C_STALL_CHECK: begin
+          id_r <= pick_id;
+          if (pick_any) begin
             state <= C_STALL_WAIT;
           end else begin
             state <= C_IDLE;
@@ -663,6 +714,27 @@ module scd_cres
     end
   end
 
+  // SEARCH ENTRIES
+  // Each entry is loaded in one search state only, so each has its own clock gate
+  logic [3:0]  entry_load;
+  logic [3:0]  entry_clk;
+
+  assign entry_load = {state == C_RES_U, state == C_RES_T, state == C_RES_S, state == C_RES_R};
+
+  for (genvar e = 0; e < 4; e++) begin : g_entry_cg
+    scd_cg u_entry_cg (
+      .clk        (clk),
+      .enable     (entry_load[e] | ~rst_n),
+      .test_enable(scan_en),
+      .gated_clk  (entry_clk[e])
+    );
+  end
+
+  always_ff @(posedge entry_clk[0]) entry_r <= rdata_q;
+  always_ff @(posedge entry_clk[1]) entry_s <= rdata_q;
+  always_ff @(posedge entry_clk[2]) entry_t <= rdata_q;
+  always_ff @(posedge entry_clk[3]) entry_w <= rdata_q;
+
   // STATE ARRAY
   logic       write_any;
   logic [7:0] write_id;
@@ -687,13 +759,18 @@ module scd_cres
       free_count   <= 9'd256;
     end else begin
       if (write_any) begin
-        region_state[write_id*2 +: 2] <= write_value;
+        for (int r = 0; r < 256; r++) begin
+          if (write_id == 8'(r)) begin
+            region_state[r*2 +: 2] <= write_value;
+          end
+        end
       end
       free_count <= free_count - 9'(alloc_valid) + 9'(pwb_state_write && pwb_state_value == ST_FREE);
     end
   end
 
   assign ready = (state == C_IDLE);
-  assign idle = (state == C_IDLE) && !touch_valid && !resolve_start && !stall_start && !seam_pair_valid;
+  // The window manager asks for idle only in states that never start a resolution or stall
+  assign idle = (state == C_IDLE) && !touch_valid && !seam_pair_valid;
 
 endmodule

@@ -15,8 +15,7 @@ module scd_lane
   input  logic [1:0]    merge,              // [0] west, [1] east
   input  logic [4:0]    oldest_slot,
   input  logic [4:0]    newest_slot,
-  input  logic [255:0]  grow_vector,
-  input  logic [255:0]  retired_vector,
+  input  logic [511:0]  region_state,
 
   // CROSSBAR PORT
   output logic          req,
@@ -57,16 +56,36 @@ module scd_lane
   } lane_state_t;
 
   lane_state_t          state;
+
+  // RESPONSE REGISTER
+  // Responses cross the crossbar on long wires, so they are registered before the
+  // region-state lookups that classify them.
+  logic                 response_valid;
+  logic [2:0]           response_tag;
+  logic [31:0]          response_word;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      response_valid <= 1'b0;
+    end else begin
+      response_valid <= rsp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    response_tag  <= rsp_tag;
+    response_word <= rsp_word;
+  end
   logic [4:0]           vertex_w;
   logic [6:0]           vertex_s;
   logic [7:0]           owner;
   logic [10:0]          owner_event;
   logic [6:0]           target_valid;
-  logic [6:0]           target_issued;
   logic [6:0]           target_done;
   logic [6:0]           target_handled;
-  logic [6:0][4:0]      target_w;
-  logic [6:0][6:0]      target_s;
+  logic [3:0][6:0]      target_s;           // space neighbours only, the others share the vertex slot
+  logic [6:0][10:0]     target_addr;
+  logic [10:0]          vertex_address;
   logic [6:0][2:0]      result_kind;
   logic [6:0][7:0]      result_other;
   logic [6:0]           result_eligible;
@@ -78,17 +97,17 @@ module scd_lane
   logic [3:0]           v_px;
   logic [6:0][4:0]      next_w;
   logic [6:0][6:0]      next_s;
+  logic [6:0][10:0]     next_addr;
   logic [6:0]           next_valid;
   logic                 v_west;
   logic                 v_east;
   logic [2:0]           v_bdy_row;
 
-  assign v_p  = slot_row(vertex_s);
-  assign v_px = slot_px(vertex_s);
   assign v_west = (v_px == 4'd0);
   assign v_east = (v_px == 4'd11);
   assign v_bdy_row = v_p[3:1];
 
+  // Row and column are kept from the pop, so that no neighbour address needs a division
   always_comb begin
     logic [3:0] np;
     logic [3:0] nx;
@@ -99,6 +118,7 @@ module scd_lane
                       && (d[1] ? (v_px != 4'd11) : (v_px != 4'd0));
       next_w[d] = vertex_w;
       next_s[d] = check_slot(np, nx);
+      next_addr[d] = vertex_addr_b0(vertex_w, next_s[d], check_bank(np, nx));
     end
     next_valid[4] = (vertex_w != oldest_slot);
     next_w[4]     = (vertex_w == 5'd0) ? 5'd23 : vertex_w - 5'd1;
@@ -109,6 +129,9 @@ module scd_lane
     next_valid[6] = v_west || v_east;
     next_w[6]     = vertex_w;
     next_s[6]     = 7'(BOUNDARY_SLOT);
+    next_addr[4]  = vertex_addr_b0(next_w[4], vertex_s, check_bank(v_p, v_px));
+    next_addr[5]  = vertex_addr_b0(next_w[5], vertex_s, check_bank(v_p, v_px));
+    next_addr[6]  = vertex_addr_b0(vertex_w, 7'(BOUNDARY_SLOT), 3'd0);
   end
 
   // VERTEX WORD CHECK
@@ -116,34 +139,80 @@ module scd_lane
   logic        word_live;
   logic        owner_grows;
 
-  assign word_owner  = rsp_word[29:22];
-  assign word_live   = rsp_word[31];
-  assign owner_grows = grow_vector[word_owner];
+  assign word_owner  = response_word[29:22];
+  assign word_live   = response_word[31];
+  assign owner_grows = (region_state[word_owner*2 +: 2] == ST_GROW);
 
   // ISSUE
-  logic [6:0]  issue_pending;
-  logic [2:0]  issue_tag;
-  logic        bdy_merged;
+  // The pending set, the lowest pending tag and its address are registered, so that
+  // a request leaves the lane straight from flops. The boundary read of an unmerged
+  // side is never pending.
+  logic [6:0]       issue_pending;
+  logic [2:0]       issue_tag;
+  logic [10:0]      issue_addr;
+  logic [6:0]       load_pending;
+  logic [2:0]       load_tag;
+  logic [6:0]       advance_pending;
+  logic [2:0]       advance_tag;
+  logic [6:0]       pending_next;
+  logic [2:0]       tag_next;
+  logic [10:0]      addr_next;
 
-  assign bdy_merged = bdy_side ? merge[1] : merge[0];
-
-  always_comb begin
-    issue_pending = target_valid & ~target_issued;
-    if (!bdy_merged) begin
-      issue_pending[6] = 1'b0;
-    end
-    issue_tag = 3'd0;
+  function automatic logic [2:0] lowest7(input logic [6:0] v);
+    logic [2:0] index;
+    index = 3'd0;
     for (int t = 6; t >= 0; t--) begin
-      if (issue_pending[t]) begin
-        issue_tag = 3'(t);
+      if (v[t]) begin
+        index = 3'(t);
       end
     end
+    return index;
+  endfunction
+
+  // Both candidates are ready before the grant, which then only selects
+  always_comb begin
+    load_pending = next_valid;
+    if (!(v_west ? merge[0] : merge[1])) begin
+      load_pending[6] = 1'b0;
+    end
+    load_tag = lowest7(load_pending);
+    advance_pending = issue_pending;
+    advance_pending[issue_tag] = 1'b0;
+    advance_tag = lowest7(advance_pending);
+  end
+
+  always_comb begin
+    pending_next = issue_pending;
+    tag_next     = issue_tag;
+    addr_next    = issue_addr;
+    if (state == L_WAIT && response_valid) begin
+      pending_next = load_pending;
+      tag_next     = load_tag;
+      addr_next    = next_addr[load_tag];
+    end else if (state == L_WORK && gnt) begin
+      pending_next = advance_pending;
+      tag_next     = advance_tag;
+      addr_next    = target_addr[advance_tag];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_pending <= '0;
+    end else begin
+      issue_pending <= pending_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    issue_tag  <= tag_next;
+    issue_addr <= addr_next;
   end
 
   always_comb begin
     req       = 1'b0;
     req_op    = OP_READ;
-    req_addr  = vertex_addr(vertex_w, vertex_s);
+    req_addr  = vertex_address;
     req_wdata = {2'b10, owner, stamp, owner_event};
     req_tag   = 3'd7;
     if (state == L_READ) begin
@@ -151,7 +220,7 @@ module scd_lane
     end else if (state == L_WORK && |issue_pending) begin
       req      = 1'b1;
       req_op   = (issue_tag == 3'd6) ? OP_READ : OP_CLAIM;
-      req_addr = vertex_addr(target_w[issue_tag], target_s[issue_tag]);
+      req_addr = issue_addr;
       req_tag  = issue_tag;
     end
   end
@@ -170,20 +239,20 @@ module scd_lane
   logic [2:0]  rsp_kind;
   logic        rsp_eligible;
 
-  assign other         = rsp_word[29:22];
-  assign other_retired = retired_vector[other];
-  assign rsp_eligible  = bdy_side ? rsp_word[5'd7 + 5'(bdy_row)] : rsp_word[5'(bdy_row)];
+  assign other         = response_word[29:22];
+  assign other_retired = (region_state[other*2 +: 2] == ST_RETIRED);
+  assign rsp_eligible  = bdy_side ? response_word[5'd7 + 5'(bdy_row)] : response_word[5'(bdy_row)];
 
   always_comb begin
-    if (rsp_tag == 3'd6) begin
+    if (response_tag == 3'd6) begin
       rsp_kind = R_MARK;
-    end else if (rsp_word == 32'd0) begin
+    end else if (response_word == 32'd0) begin
       rsp_kind = R_PUSH;
     end else if (other == owner) begin
       rsp_kind = R_NONE;
-    end else if (rsp_word[31:30] == 2'b10 && rsp_word[21:11] == stamp) begin
+    end else if (response_word[31:30] == 2'b10 && response_word[21:11] == stamp) begin
       rsp_kind = R_BOTH;
-    end else if (rsp_word[31] && !other_retired) begin
+    end else if (response_word[31] && !other_retired) begin
       rsp_kind = R_ONE;
     end else begin
       rsp_kind = R_NONE;
@@ -197,14 +266,39 @@ module scd_lane
   logic        handle_any;
   logic        handle_done;
 
-  assign ready_set = target_done & ~target_handled;
+  logic [6:0]  done_next;
+  logic [6:0]  handled_next;
+  logic [6:0]  ready_next;
+
+  assign ready_set  = target_done & ~target_handled;
   assign handle_any = |ready_set;
 
+  // The next result to hand on is picked a cycle ahead from the next done and handled sets
   always_comb begin
-    handle_tag = 3'd0;
+    done_next    = target_done;
+    handled_next = target_handled;
+    if (state == L_WAIT && response_valid) begin
+      done_next    = '0;
+      handled_next = '0;
+      if (!(v_west ? merge[0] : merge[1])) begin
+        done_next[6] = next_valid[6];
+      end
+    end else if (state == L_WORK) begin
+      if (response_valid) begin
+        done_next[response_tag] = 1'b1;
+      end
+      if (handle_done) begin
+        handled_next[handle_tag] = 1'b1;
+      end
+    end
+    ready_next = done_next & ~handled_next;
+  end
+
+  always_ff @(posedge clk) begin
+    handle_tag <= 3'd0;
     for (int t = 6; t >= 0; t--) begin
-      if (ready_set[t]) begin
-        handle_tag = 3'(t);
+      if (ready_next[t]) begin
+        handle_tag <= 3'(t);
       end
     end
   end
@@ -213,12 +307,12 @@ module scd_lane
 
   always_comb begin
     push_valid    = 1'b0;
-    push_entry    = {target_w[handle_tag], target_s[handle_tag]};
+    push_entry    = {next_w[handle_tag], (handle_tag < 3'd4) ? target_s[handle_tag[1:0]] : next_s[handle_tag]};
     touch_valid   = 1'b0;
     touch_kind    = TOUCH_ONE;
     touch_region  = owner;
     touch_other   = result_other[handle_tag];
-    touch_vertex  = vertex_addr(target_w[handle_tag], target_s[handle_tag]);
+    touch_vertex  = target_addr[handle_tag];
     mark_valid    = 1'b0;
     mark_side     = bdy_side;
     mark_row      = bdy_row;
@@ -262,7 +356,6 @@ module scd_lane
     if (!rst_n) begin
       state          <= L_IDLE;
       target_valid   <= '0;
-      target_issued  <= '0;
       target_done    <= '0;
       target_handled <= '0;
     end else begin
@@ -278,33 +371,21 @@ module scd_lane
           end
         end
         L_WAIT: begin
-          if (rsp_valid) begin
+          if (response_valid) begin
             if (word_live && owner_grows) begin
               state <= L_WORK;
             end else begin
               state <= L_IDLE;
             end
             target_valid   <= next_valid;
-            target_issued  <= '0;
-            target_done    <= '0;
-            target_handled <= '0;
-            if (!(v_west ? merge[0] : merge[1])) begin
-              target_issued[6] <= 1'b1;
-              target_done[6]   <= next_valid[6];
-            end
+            target_done    <= done_next;
+            target_handled <= handled_next;
           end
         end
         L_WORK: begin
-          if (gnt) begin
-            target_issued[issue_tag] <= 1'b1;
-          end
-          if (rsp_valid) begin
-            target_done[rsp_tag] <= 1'b1;
-          end
-          if (handle_done) begin
-            target_handled[handle_tag] <= 1'b1;
-          end
-          if ((target_handled | (handle_done ? (7'd1 << handle_tag) : 7'd0)) == target_valid) begin
+          target_done    <= done_next;
+          target_handled <= handled_next;
+          if (handled_next == target_valid) begin
             state <= L_IDLE;
           end
         end
@@ -317,24 +398,27 @@ module scd_lane
 
   always_ff @(posedge clk) begin
     if (state == L_IDLE && pop_valid) begin
-      vertex_w <= pop_entry[11:7];
-      vertex_s <= pop_entry[6:0];
+      vertex_w       <= pop_entry[11:7];
+      vertex_s       <= pop_entry[6:0];
+      v_p            <= slot_row(pop_entry[6:0]);
+      v_px           <= slot_px(pop_entry[6:0]);
+      vertex_address <= vertex_addr(pop_entry[11:7], pop_entry[6:0]);
     end
-    if (state == L_WAIT && rsp_valid) begin
+    if (state == L_WAIT && response_valid) begin
       owner       <= word_owner;
-      owner_event <= (rsp_word[31:30] == 2'b11) ? vertex_addr(vertex_w, vertex_s) : rsp_word[10:0];
-      target_w    <= next_w;
-      target_s    <= next_s;
+      owner_event <= (response_word[31:30] == 2'b11) ? vertex_address : response_word[10:0];
+      target_s    <= next_s[3:0];
+      target_addr <= next_addr;
       bdy_side    <= v_east;
       bdy_row     <= v_bdy_row;
     end
-    if (state == L_WAIT && rsp_valid) begin
+    if (state == L_WAIT && response_valid) begin
       result_kind[6] <= R_BDY;
     end
-    if (rsp_valid && state == L_WORK) begin
-      result_kind[rsp_tag]     <= rsp_kind;
-      result_other[rsp_tag]    <= other;
-      result_eligible[rsp_tag] <= rsp_eligible;
+    if (response_valid && state == L_WORK) begin
+      result_kind[response_tag]     <= rsp_kind;
+      result_other[response_tag]    <= other;
+      result_eligible[response_tag] <= rsp_eligible;
     end
   end
 

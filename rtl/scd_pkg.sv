@@ -98,6 +98,22 @@ package scd_pkg;
     return t[3:1];
   endfunction
 
+  // Bank offset b0 of the check in row p at px
+  function automatic logic [2:0] check_bank(input logic [3:0] p, input logic [3:0] px);
+    logic [6:0] t;
+    t = 7'(3 * px) + 7'd17 - 7'(p);
+    return t[3:1];
+  endfunction
+
+  // Vertex address from a slot whose bank offset is already known
+  function automatic logic [10:0] vertex_addr_b0(input logic [4:0] w, input logic [6:0] s, input logic [2:0] b0);
+    logic [2:0] bank;
+    logic [7:0] row;
+    bank = b0 + 3'(3 * w[2:0]);
+    row  = 8'(85 * w[4:3]) + 8'(s);
+    return {bank, row};
+  endfunction
+
   function automatic logic [10:0] vertex_addr(input logic [4:0] w, input logic [6:0] s);
     logic [2:0] bank;
     logic [7:0] row;

@@ -246,6 +246,7 @@ module scd_pwb
     endcase
   end
 
-  assign idle = (state == P_IDLE) && !commit_valid && !packet_start;
+  // The window manager samples idle only in states where it sends no commit or packet start
+  assign idle = (state == P_IDLE);
 
 endmodule

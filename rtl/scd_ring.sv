@@ -54,6 +54,7 @@ module scd_ring (
   // FRAMES
   scd_ring_hop u_hop (
     .ring_clk   (ring_clk),
+    .rst_n      (ring_rst_sync),
     .ring_in    (ring_in),
     .ring_out   (ring_out),
     .address    (address),

@@ -1,6 +1,7 @@
 // Frame handling of one register ring node.
 module scd_ring_hop (
   input  logic        ring_clk,
+  input  logic        rst_n,                   // synchronized ring reset
   input  logic [7:0]  ring_in,
   output logic [7:0]  ring_out,                // registered
   output logic [7:0]  address,
@@ -45,20 +46,29 @@ module scd_ring_hop (
   end
 
   // FRAME STATE
-  // These flops have no reset. The frame position follows the last three
-  // symbols, so the idle ring during a reset clears it, and a frame sent in
-  // the first ring cycle after the reset is seen although the synchronized
-  // reset is still low. The low byte of a read is held from symbol 2, so that
-  // both halves come from one value of the register.
+  // The low byte of a read is held from symbol 2, so that both halves come from
+  // one value of the register.
   always_ff @(posedge ring_clk) begin
-    ring_out   <= out_next;
-    at_symbol1 <= start;
-    at_symbol2 <= at_symbol1;
-    at_symbol3 <= at_symbol2;
-    if (start) begin
-      target   <= hit;
-      is_write <= ring_in[6];
+    if (!rst_n) begin
+      ring_out   <= 8'd0;
+      at_symbol1 <= 1'b0;
+      at_symbol2 <= 1'b0;
+      at_symbol3 <= 1'b0;
+      target     <= 1'b0;
+      is_write   <= 1'b0;
+    end else begin
+      ring_out   <= out_next;
+      at_symbol1 <= start;
+      at_symbol2 <= at_symbol1;
+      at_symbol3 <= at_symbol2;
+      if (start) begin
+        target   <= hit;
+        is_write <= ring_in[6];
+      end
     end
+  end
+
+  always_ff @(posedge ring_clk) begin
     if (at_symbol1) begin
       address <= ring_in;
     end

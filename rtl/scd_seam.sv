@@ -4,6 +4,7 @@ module scd_seam
 (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
 
   // PINS, [0] west and [1] east
   input  logic [127:0]  rx_data,
@@ -63,9 +64,7 @@ module scd_seam
   // KEY BITMAPS, index {row, window slot}
   logic [1:0][6:0][23:0] reached;
   logic [1:0][6:0][23:0] remote;
-  logic [1:0][6:0][23:0] to_send;
   logic [511:0]          work;
-  logic [511:0]          work_next;
 
   // PIN REGISTERS
   logic              idle_exchange;
@@ -95,6 +94,10 @@ module scd_seam
   logic [1:0][63:0]      send_data;
   logic [1:0][7:0]       send_index;
   logic [1:0]            send_any;
+  logic [1:0]            sending;
+  logic [1:0][8:0]       send_cursor;
+  logic [1:0][255:0]     send_keys;
+  logic [1:0][511:0]     send_mask;
   logic                  busy_q;
 
   logic [255:0] held_mask;
@@ -104,6 +107,15 @@ module scd_seam
       held_mask[r*32 +: 24] = held;
     end
   end
+
+  // Bits at and above a cursor
+  function automatic logic [511:0] from_cursor(input logic [9:0] cursor);
+    logic [511:0] v;
+    for (int i = 0; i < 512; i++) begin
+      v[i] = (10'(i) >= cursor);
+    end
+    return v;
+  endfunction
 
   function automatic logic [255:0] flatten(input logic [6:0][23:0] keys);
     logic [255:0] v;
@@ -117,8 +129,10 @@ module scd_seam
   always_comb begin
     for (int side = 0; side < 2; side++) begin
       head[side]       = fifo[side][fifo_head[side]];
-      send_index[side] = first256(flatten(to_send[side]));
-      send_any[side]   = |flatten(to_send[side]);
+      send_mask[side]  = from_cursor({1'b0, send_cursor[side]});
+      send_keys[side]  = flatten(reached[side]) & send_mask[side][255:0] & {256{sending[side]}};
+      send_index[side] = first256(send_keys[side]);
+      send_any[side]   = |send_keys[side];
       send[side]       = (credits[side] != 3'd0) && (send_any[side] || mark_pending[side]);
       if (send_any[side]) begin
         send_data[side] = {MSG_CLAIM, 49'd0, send_index[side][4:0], 5'd0, send_index[side][7:5]};
@@ -187,12 +201,27 @@ module scd_seam
     end
   end
 
+  for (genvar side = 0; side < 2; side++) begin : g_tx
+    logic        tx_clk;
+    logic [63:0] data_q;
+
+    scd_cg u_tx_cg (
+      .clk        (clk),
+      .enable     (send[side] | ~rst_n),
+      .test_enable(scan_en),
+      .gated_clk  (tx_clk)
+    );
+
+    always_ff @(posedge tx_clk) begin
+      data_q <= send_data[side];
+    end
+
+    assign tx_data_q[side] = data_q;
+  end
+
   always_ff @(posedge clk) begin
     for (int side = 0; side < 2; side++) begin
       rx_data_q[side] <= rx_data[side*64 +: 64];
-      if (send[side]) begin
-        tx_data_q[side] <= send_data[side];
-      end
       if (rx_valid_q[side]) begin
         fifo[side][fifo_tail[side]] <= rx_data_q[side];
       end
@@ -203,11 +232,13 @@ module scd_seam
                          && ((mark_seen | ~(merge & in_round)) == 2'b11);
 
   // KEY BITMAPS
+  // Reached keys hold still from the exchange to the next phase, so claims are sent in
+  // ascending order by a cursor over them rather than from a copy.
   always_ff @(posedge clk) begin
     if (!rst_n || phase_start) begin
       reached  <= '0;
       remote   <= '0;
-      to_send  <= '0;
+      sending  <= '0;
     end else begin
       if (mark_valid) begin
         reached[mark_side][mark_row][mark_slot] <= 1'b1;
@@ -222,15 +253,12 @@ module scd_seam
           remote[side][head[side][2:0]][head[side][12:8]] <= 1'b1;
         end
         if (send[side] && send_any[side]) begin
-          to_send[side][send_index[side][7:5]][send_index[side][4:0]] <= 1'b0;
+          send_cursor[side] <= 9'(send_index[side]) + 9'd1;
         end
       end
       if (exchange_start) begin
-        for (int side = 0; side < 2; side++) begin
-          if (merge[side] && in_round[side]) begin
-            to_send[side] <= reached[side];
-          end
-        end
+        sending     <= merge & in_round;
+        send_cursor <= '0;
       end
     end
   end
@@ -244,13 +272,40 @@ module scd_seam
   logic [10:0]  bdy_addr;
   logic [31:0]  word;
   logic [7:0]   owner;
+  logic [7:0]   owner_q;
+  logic         owner_grows;
+  logic         work_any;
+  logic [1:0]   work_age;                  // cycles since the cursor or pass last changed
+  logic         work_ready;
+  logic         remote_pass;
+  logic [9:0]   work_cursor;
 
-  assign work_index = first512(work);
+  // Settle walks reached and remote keys, then the remote claims of held rounds. Both
+  // sets hold still while the port walks them, so a cursor marks the keys done.
+  always_comb begin
+    for (int side = 0; side < 2; side++) begin
+      if (remote_pass) begin
+        work[side*256 +: 256] = flatten(remote[side]) & held_mask;
+      end else begin
+        work[side*256 +: 256] = flatten(reached[side]) & flatten(remote[side]);
+      end
+    end
+    work = work & from_cursor(work_cursor);
+  end
+
+  // The lowest work key and its addresses are registered in two steps, so a pick waits
+  // two cycles after every change of the cursor.
+  always_ff @(posedge clk) begin
+    work_index <= first512(work);
+    work_any   <= |work;
+    key_addr   <= vertex_addr(work_slot, key_slot(work_side, work_row));
+    bdy_addr   <= vertex_addr(work_slot, 7'(BOUNDARY_SLOT));
+  end
+
   assign work_side  = work_index[8];
   assign work_row   = work_index[7:5];
   assign work_slot  = work_index[4:0];
-  assign key_addr   = vertex_addr(work_slot, key_slot(work_side, work_row));
-  assign bdy_addr   = vertex_addr(work_slot, 7'(BOUNDARY_SLOT));
+  assign work_ready = (work_age == 2'd2);
 
   logic [10:0] access_addr;
   always_ff @(posedge clk) begin
@@ -262,27 +317,22 @@ module scd_seam
   assign owner = word[29:22];
 
   always_comb begin
-    work_next = work;
-    work_next[work_index] = 1'b0;
-  end
-
-  always_comb begin
     seq_en     = 1'b0;
     seq_we     = 1'b0;
     seq_addr   = key_addr;
     seq_wdata  = '0;
     pair_valid = 1'b0;
-    pair_id    = owner;
+    pair_id    = owner_q;
     pair_key   = {work_side, work_row};
     case (state)
       E_SETTLE_PICK: begin
-        seq_en = |work;
+        seq_en = work_ready && work_any;
       end
       E_SETTLE_PAIR: begin
-        pair_valid = cres_ready && (region_state[owner*2 +: 2] == ST_GROW);
+        pair_valid = cres_ready && owner_grows;
       end
       E_REMOTE_PICK: begin
-        seq_en   = |work;
+        seq_en   = work_ready && work_any;
         seq_addr = bdy_addr;
       end
       E_REMOTE_DATA: begin
@@ -297,11 +347,24 @@ module scd_seam
     endcase
   end
 
+  // The owner's state is sampled with the word, because the resolver is idle during settle
+  always_ff @(posedge clk) begin
+    if (state == E_SETTLE_DATA) begin
+      owner_q     <= owner;
+      owner_grows <= (region_state[owner*2 +: 2] == ST_GROW);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state <= E_IDLE;
-      work  <= '0;
+      state       <= E_IDLE;
+      remote_pass <= 1'b0;
+      work_cursor <= '0;
+      work_age    <= '0;
     end else begin
+      if (!work_ready) begin
+        work_age <= work_age + 2'd1;
+      end
       case (state)
         E_IDLE: begin
           if (exchange_start) begin
@@ -310,20 +373,20 @@ module scd_seam
         end
         E_EXCHANGE: begin
           if (idle_exchange) begin
-            for (int side = 0; side < 2; side++) begin
-              work[side*256 +: 256] <= flatten(reached[side]) & flatten(remote[side]);
-            end
-            state <= E_SETTLE_PICK;
+            remote_pass <= 1'b0;
+            work_cursor <= '0;
+            work_age    <= '0;
+            state       <= E_SETTLE_PICK;
           end
         end
         E_SETTLE_PICK: begin
-          if (|work) begin
+          if (work_ready && work_any) begin
             state <= E_SETTLE_WAIT;
-          end else begin
-            for (int side = 0; side < 2; side++) begin
-              work[side*256 +: 256] <= flatten(remote[side]) & held_mask;
-            end
-            state <= E_REMOTE_PICK;
+          end else if (work_ready) begin
+            remote_pass <= 1'b1;
+            work_cursor <= '0;
+            work_age    <= '0;
+            state       <= E_REMOTE_PICK;
           end
         end
         E_SETTLE_WAIT: begin
@@ -334,8 +397,9 @@ module scd_seam
         end
         E_SETTLE_PAIR: begin
           if (cres_ready) begin
-            work  <= work_next;
-            state <= E_SETTLE_HOLD;
+            work_cursor <= 10'(work_index) + 10'd1;
+            work_age    <= '0;
+            state       <= E_SETTLE_HOLD;
           end
         end
         E_SETTLE_HOLD: begin
@@ -344,9 +408,9 @@ module scd_seam
           end
         end
         E_REMOTE_PICK: begin
-          if (|work) begin
+          if (work_ready && work_any) begin
             state <= E_REMOTE_WAIT;
-          end else begin
+          end else if (work_ready) begin
             state <= E_IDLE;
           end
         end
@@ -354,8 +418,9 @@ module scd_seam
           state <= E_REMOTE_DATA;
         end
         E_REMOTE_DATA: begin
-          work  <= work_next;
-          state <= E_REMOTE_PICK;
+          work_cursor <= 10'(work_index) + 10'd1;
+          work_age    <= '0;
+          state       <= E_REMOTE_PICK;
         end
         default: begin
           state <= E_IDLE;
@@ -367,11 +432,7 @@ module scd_seam
   assign idle = (state == E_IDLE) && !exchange_start;
 
   // OUTPUTS
-  always_comb begin
-    for (int side = 0; side < 2; side++) begin
-      tx_data[side*64 +: 64] = tx_data_q[side];
-    end
-  end
+  assign tx_data   = tx_data_q;
   assign tx_valid  = tx_valid_q;
   assign rx_credit = rx_credit_q;
 

@@ -57,6 +57,7 @@ module scd_tctl (
   // NODE AT HOP 0
   scd_ring_hop u_hop (
     .ring_clk   (ring_clk),
+    .rst_n      (ring_rst_sync),
     .ring_in    (ring_in),
     .ring_out   (ring_to_tiles),
     .address    (address),

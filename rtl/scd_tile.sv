@@ -92,15 +92,6 @@ module scd_tile (
 
   // SHARED STATE
   logic [511:0] region_state;
-  logic [255:0] grow_vector;
-  logic [255:0] retired_vector;
-
-  always_comb begin
-    for (int i = 0; i < 256; i++) begin
-      grow_vector[i]    = (region_state[i*2 +: 2] == ST_GROW);
-      retired_vector[i] = (region_state[i*2 +: 2] == ST_RETIRED);
-    end
-  end
   logic [1:0]   merge;
   logic [4:0]   oldest_slot;
   logic [4:0]   newest_slot;
@@ -111,6 +102,7 @@ module scd_tile (
   // WINDOW MANAGER
   logic         wm_disp_ready;
   logic         phase_start;
+  logic         growing;
   logic         intake_push;
   logic [11:0]  intake_entry;
   logic         bucket_drained;
@@ -165,6 +157,7 @@ module scd_tile (
     .held                (held),
     .phase_number        (phase_number),
     .phase_start         (phase_start),
+    .growing             (growing),
     .intake_push         (intake_push),
     .intake_entry        (intake_entry),
     .bucket_drained      (bucket_drained),
@@ -221,6 +214,7 @@ module scd_tile (
   scd_bsch u_bsch (
     .clk         (clk),
     .rst_n       (rst_sync_n),
+    .scan_en     (scan_en),
     .phase_start (phase_start),
     .stamp       (stamp),
     .pop_valid   (pop_valid),
@@ -283,8 +277,7 @@ module scd_tile (
       .merge        (merge),
       .oldest_slot  (oldest_slot),
       .newest_slot  (newest_slot),
-      .grow_vector   (grow_vector),
-      .retired_vector(retired_vector),
+      .region_state (region_state),
       .req          (lane_req[i]),
       .req_op       (lane_op[i*2 +: 2]),
       .req_addr     (lane_addr[i*11 +: 11]),
@@ -388,12 +381,24 @@ module scd_tile (
       seq_wdata = '0;
       seq_en[seam_seq_addr[10:8]]             = seam_seq_en;
       seq_we[seam_seq_addr[10:8]]             = seam_seq_we;
-      seq_row[seam_seq_addr[10:8]*8 +: 8]     = seam_seq_addr[7:0];
-      seq_wdata[seam_seq_addr[10:8]*32 +: 32] = seam_seq_wdata;
+      for (int k = 0; k < 8; k++) begin
+        if (seam_seq_addr[10:8] == 3'(k)) begin
+          seq_row[k*8 +: 8] = seam_seq_addr[7:0];
+        end
+      end
+      for (int k = 0; k < 8; k++) begin
+        if (seam_seq_addr[10:8] == 3'(k)) begin
+          seq_wdata[k*32 +: 32] = seam_seq_wdata;
+        end
+      end
     end
     if (cres_bank_read) begin
       seq_en[cres_bank_addr[10:8]]         = 1'b1;
-      seq_row[cres_bank_addr[10:8]*8 +: 8] = cres_bank_addr[7:0];
+      for (int k = 0; k < 8; k++) begin
+        if (cres_bank_addr[10:8] == 3'(k)) begin
+          seq_row[k*8 +: 8] = cres_bank_addr[7:0];
+        end
+      end
     end
   end
 
@@ -402,6 +407,7 @@ module scd_tile (
     .rst_n         (rst_sync_n),
     .scan_en       (scan_en),
     .stamp         (stamp),
+    .lane_enable   (growing),
     .lane_req      (lane_req),
     .lane_op       (lane_op),
     .lane_addr     (lane_addr),
@@ -433,6 +439,7 @@ module scd_tile (
   scd_cres u_cres (
     .clk             (clk),
     .rst_n           (rst_sync_n),
+    .scan_en         (scan_en),
     .region_state    (region_state),
     .any_grow        (any_grow),
     .free_id         (free_id),
@@ -445,6 +452,7 @@ module scd_tile (
     .alloc_id        (alloc_id),
     .alloc_entry     (alloc_entry),
     .touch_valid     (touch_any),
+    .touch_enable    (growing),
     .touch_kind      (touch_kind_sel),
     .touch_region    (touch_region_sel),
     .touch_other     (touch_other_sel),
@@ -511,10 +519,17 @@ module scd_tile (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat_ready && beat_valid) begin
-      res_data_q <= beat_data;
-    end
+  logic res_clk;
+
+  scd_cg u_res_cg (
+    .clk        (clk),
+    .enable     ((beat_ready & beat_valid) | ~rst_sync_n),
+    .test_enable(scan_en),
+    .gated_clk  (res_clk)
+  );
+
+  always_ff @(posedge res_clk) begin
+    res_data_q <= beat_data;
   end
 
   assign res_valid = res_valid_q & rst_sync_n;
@@ -527,6 +542,7 @@ module scd_tile (
   scd_seam u_seam (
     .clk           (clk),
     .rst_n         (rst_sync_n),
+    .scan_en       (scan_en),
     .rx_data       ({seam_e_rx_data, seam_w_rx_data}),
     .rx_valid      ({seam_e_rx_valid, seam_w_rx_valid}),
     .rx_credit     (seam_rx_credit),

@@ -25,6 +25,7 @@ module scd_wm
 
   // BUCKET SCHEDULER
   output logic          phase_start,
+  output logic          growing,
   output logic          intake_push,
   output logic [11:0]   intake_entry,
   input  logic          bucket_drained,
@@ -79,6 +80,7 @@ module scd_wm
   typedef enum logic [4:0] {
     W_CLEAR,
     W_WAIT,
+    W_COUNT,
     W_RETIRE_CHECK,
     W_SCAN,
     W_SCAN_DRAIN,
@@ -86,6 +88,7 @@ module scd_wm
     W_PACKET_WAIT,
     W_INTAKE,
     W_EVENTS,
+    W_EVENT_WRITE,
     W_PHASE_START,
     W_GROW,
     W_RESOLVE,
@@ -111,7 +114,7 @@ module scd_wm
 
   assign fire = disp_valid && disp_ready;
 
-  assign buffer_enable = (fire && state == W_WAIT) || (state == W_EVENTS) || !rst_n;
+  assign buffer_enable = (fire && state == W_WAIT) || (state == W_EVENT_WRITE) || !rst_n;
 
   scd_cg u_buffer_cg (
     .clk        (clk),
@@ -121,15 +124,28 @@ module scd_wm
   );
 
   logic [6:0]   event_slot;
+  logic [83:0]  events_after;
   logic         events_left;
-  assign event_slot  = 7'(first256({172'd0, events}));
   assign events_left = |events;
+
+  // The lowest event is picked a cycle ahead, and its vertex address in W_EVENTS, so
+  // that the bank and region-table writes of W_EVENT_WRITE start from registers.
+  always_comb begin
+    events_after = events;
+    if (state == W_EVENT_WRITE) begin
+      events_after[event_slot] = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    event_slot <= 7'(first256({172'd0, events_after}));
+  end
 
   always_ff @(posedge buffer_clk) begin
     if (!rst_n) begin
       events  <= '0;
       round_q <= '0;
-    end else if (state == W_EVENTS) begin
+    end else if (state == W_EVENT_WRITE) begin
       events[event_slot] <= 1'b0;
     end else if (!beat) begin
       events[63:0] <= disp_data;
@@ -139,11 +155,14 @@ module scd_wm
     end
   end
 
-  always_comb begin
-    event_count = '0;
+  // Counted in W_COUNT, a cycle after the second beat
+  always_ff @(posedge clk) begin
+    logic [6:0] sum;
+    sum = '0;
     for (int i = 0; i < CHECKS; i++) begin
-      event_count = event_count + 7'(events[i]);
+      sum = sum + 7'(events[i]);
     end
+    event_count <= sum;
   end
 
   // WINDOW STATE
@@ -171,14 +190,13 @@ module scd_wm
   logic [1:0]   scan_kind;
   logic [7:0]   scan_region;
   logic [15:0]  scan_round;
-  logic [10:0]  stage2_addr;
   logic [10:0]  issue_addr;
+  logic [10:0]  stage1_addr;
+  logic [10:0]  stage2_addr;
   logic         scan_event;
   logic         scan_stall;
   logic         scan_read;
 
-  assign issue_addr  = vertex_addr(oldest_slot, scan_issue);
-  assign stage2_addr = vertex_addr(oldest_slot, stage2_slot);
   assign scan_word   = seq_rdata[stage2_addr[10:8]*32 +: 32];
   assign scan_kind   = scan_word[31:30];
   assign scan_region = scan_word[29:22];
@@ -194,7 +212,6 @@ module scd_wm
   // BANK PORT
   logic [10:0]  event_addr;
   logic [10:0]  bdy_addr;
-  assign event_addr = vertex_addr(newest_slot, event_slot);
   assign bdy_addr   = vertex_addr(next_slot, 7'(BOUNDARY_SLOT));
 
   always_comb begin
@@ -211,26 +228,48 @@ module scd_wm
       W_SCAN: begin
         if (scan_read) begin
           seq_en[issue_addr[10:8]]             = 1'b1;
-          seq_row[issue_addr[10:8]*8 +: 8]     = issue_addr[7:0];
+          for (int k = 0; k < 8; k++) begin
+            if (issue_addr[10:8] == 3'(k)) begin
+              seq_row[k*8 +: 8] = issue_addr[7:0];
+            end
+          end
         end
         if (stage2_valid && !scan_stall) begin
           seq_en[stage2_addr[10:8]]            = 1'b1;
           seq_we[stage2_addr[10:8]]            = 1'b1;
-          seq_row[stage2_addr[10:8]*8 +: 8]    = stage2_addr[7:0];
+          for (int k = 0; k < 8; k++) begin
+            if (stage2_addr[10:8] == 3'(k)) begin
+              seq_row[k*8 +: 8] = stage2_addr[7:0];
+            end
+          end
         end
       end
       W_INTAKE: begin
         seq_en[bdy_addr[10:8]]               = 1'b1;
         seq_we[bdy_addr[10:8]]               = 1'b1;
-        seq_row[bdy_addr[10:8]*8 +: 8]       = bdy_addr[7:0];
-        seq_wdata[bdy_addr[10:8]*32 +: 32]   = {2'b00, round_q, 14'd0};
+        for (int k = 0; k < 8; k++) begin
+          if (bdy_addr[10:8] == 3'(k)) begin
+            seq_row[k*8 +: 8] = bdy_addr[7:0];
+          end
+        end
+        for (int k = 0; k < 8; k++) begin
+          if (bdy_addr[10:8] == 3'(k)) begin
+            seq_wdata[k*32 +: 32] = {2'b00, round_q, 14'd0};
+          end
+        end
       end
-      W_EVENTS: begin
-        if (events_left) begin
-          seq_en[event_addr[10:8]]             = 1'b1;
-          seq_we[event_addr[10:8]]             = 1'b1;
-          seq_row[event_addr[10:8]*8 +: 8]     = event_addr[7:0];
-          seq_wdata[event_addr[10:8]*32 +: 32] = {2'b11, free_id, PTR_NONE, PTR_NONE};
+      W_EVENT_WRITE: begin
+        seq_en[event_addr[10:8]]             = 1'b1;
+        seq_we[event_addr[10:8]]             = 1'b1;
+        for (int k = 0; k < 8; k++) begin
+          if (event_addr[10:8] == 3'(k)) begin
+            seq_row[k*8 +: 8] = event_addr[7:0];
+          end
+        end
+        for (int k = 0; k < 8; k++) begin
+          if (event_addr[10:8] == 3'(k)) begin
+            seq_wdata[k*32 +: 32] = {2'b11, free_id, PTR_NONE, PTR_NONE};
+          end
         end
       end
       default: begin
@@ -241,7 +280,7 @@ module scd_wm
   // RESOLVER AND BUCKET REQUESTS
   assign clear_en      = (state == W_CLEAR);
   assign clear_addr    = clear_count[7:0];
-  assign alloc_valid   = (state == W_EVENTS) && events_left;
+  assign alloc_valid   = (state == W_EVENT_WRITE);
   assign alloc_id      = free_id;
   always_comb begin
     alloc_entry = '0;
@@ -252,6 +291,7 @@ module scd_wm
   assign intake_push   = alloc_valid;
   assign intake_entry  = {newest_slot, event_slot};
   assign phase_start   = (state == W_PHASE_START);
+  assign growing       = (state == W_GROW);
   assign resolve_start = (state == W_RESOLVE);
   assign round_start   = (state == W_EVENTS) && !events_left;
 
@@ -283,8 +323,11 @@ module scd_wm
       end
       W_WAIT: begin
         if (fire && beat) begin
-          state_next = W_RETIRE_CHECK;
+          state_next = W_COUNT;
         end
+      end
+      W_COUNT: begin
+        state_next = W_RETIRE_CHECK;
       end
       W_RETIRE_CHECK: begin
         if (window_count == 5'(WINDOW) || (window_count != 5'd0 && free_count < 9'(event_count))) begin
@@ -315,13 +358,16 @@ module scd_wm
         state_next = W_EVENTS;
       end
       W_EVENTS: begin
-        if (!events_left) begin
-          if (merged_any || any_grow) begin
-            state_next = W_PHASE_START;
-          end else begin
-            state_next = W_WAIT;
-          end
+        if (events_left) begin
+          state_next = W_EVENT_WRITE;
+        end else if (merged_any || any_grow) begin
+          state_next = W_PHASE_START;
+        end else begin
+          state_next = W_WAIT;
         end
+      end
+      W_EVENT_WRITE: begin
+        state_next = W_EVENTS;
       end
       W_PHASE_START: begin
         state_next = W_GROW;
@@ -368,6 +414,21 @@ module scd_wm
     endcase
   end
 
+  // Ready follows the states that can lead to W_WAIT, not the whole next-state logic
+  logic wait_next;
+  always_comb begin
+    case (state)
+      W_CLEAR:  wait_next = (clear_count == 9'd255);
+      W_WAIT:   wait_next = !(fire && beat);
+      W_EVENTS: wait_next = !events_left && !merged_any && !any_grow;
+      W_END:    wait_next = merged_any ? !busy_q : !any_grow;
+      W_COUNT, W_RETIRE_CHECK, W_SCAN, W_SCAN_DRAIN, W_PACKET, W_PACKET_WAIT, W_INTAKE,
+      W_EVENT_WRITE, W_PHASE_START, W_GROW, W_RESOLVE, W_RESOLVE_WAIT, W_EXCHANGE,
+      W_EXCHANGE_WAIT, W_LIMIT, W_LIMIT_WAIT: wait_next = 1'b0;
+      default:  wait_next = 1'b1;
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state                <= W_CLEAR;
@@ -390,7 +451,7 @@ module scd_wm
       stat_bucket_overflow <= '0;
     end else begin
       state      <= state_next;
-      disp_ready <= (state_next == W_WAIT) && cfg_valid;
+      disp_ready <= wait_next && cfg_valid;
 
       case (state)
         W_CLEAR: begin
@@ -461,6 +522,26 @@ module scd_wm
         default: begin
         end
       endcase
+    end
+  end
+
+  // SCAN AND EVENT ADDRESSES
+  always_ff @(posedge clk) begin
+    if (state == W_RETIRE_CHECK) begin
+      issue_addr <= vertex_addr(oldest_slot, 7'd0);
+    end else if (state == W_SCAN) begin
+      if (scan_stall) begin
+        issue_addr <= stage2_addr;
+      end else begin
+        stage1_addr <= issue_addr;
+        stage2_addr <= stage1_addr;
+        if (scan_read) begin
+          issue_addr <= vertex_addr(oldest_slot, scan_issue + 7'd1);
+        end
+      end
+    end
+    if (state == W_EVENTS) begin
+      event_addr <= vertex_addr(newest_slot, event_slot);
     end
   end
 

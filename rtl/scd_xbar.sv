@@ -6,6 +6,7 @@ module scd_xbar
   input  logic                  rst_n,
   input  logic                  scan_en,
   input  logic [10:0]           stamp,
+  input  logic                  lane_enable,
 
   // LANE PORTS
   input  logic [LANES-1:0]      lane_req,
@@ -59,12 +60,14 @@ module scd_xbar
   logic [7:0][31:0]    s2_new;
 
   // ARBITRATION AND BANK PORTS
+  // Lanes request only during growth, when the sequencer port is quiet. Grants follow the
+  // registered growth state instead of the sequencer enables, which arrive late.
   always_comb begin
     lane_gnt = '0;
     for (int b = 0; b < 8; b++) begin
       grant_any[b] = 1'b0;
       grant_id[b]  = '0;
-      if (!seq_en[b] && !s1_rmw[b] && !s2_rmw[b]) begin
+      if (lane_enable && !s1_rmw[b] && !s2_rmw[b]) begin
         for (int i = LANES - 1; i >= 0; i--) begin
           if (lane_req[i] && lane_addr[i*11+8 +: 3] == 3'(b)) begin
             grant_any[b] = 1'b1;
@@ -207,8 +210,16 @@ module scd_xbar
     for (int b = 0; b < 8; b++) begin
       if (s2_valid[b] && s2_lane[b]) begin
         lane_rsp_valid[s2_id[b]]         = 1'b1;
-        lane_rsp_tag[s2_id[b]*3 +: 3]    = s2_tag[b];
-        lane_rsp_word[s2_id[b]*32 +: 32] = rdata_q[b];
+        for (int l = 0; l < LANES; l++) begin
+          if (s2_id[b] == LW'(l)) begin
+            lane_rsp_tag[l*3 +: 3] = s2_tag[b];
+          end
+        end
+        for (int l = 0; l < LANES; l++) begin
+          if (s2_id[b] == LW'(l)) begin
+            lane_rsp_word[l*32 +: 32] = rdata_q[b];
+          end
+        end
       end
     end
   end

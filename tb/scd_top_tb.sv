@@ -468,6 +468,12 @@ module scd_top_tb;
     end
   end
 
+  // A ring reset ends at the second rising edge of ring_clk after ring_rst_n rises,
+  // when the nodes' synchronizers release.
+  task automatic ring_reset_ends();
+    repeat (2) @(posedge ring_clk);
+  endtask
+
   // Symbols change at the falling edge. With now set the frame starts at once, so that
   // its first symbol meets the first rising edge after a reset ends.
   task automatic ring_access(input bit write, input int hop, input int address, input logic [15:0] value,
@@ -815,6 +821,7 @@ module scd_top_tb;
     ring_rst_n = 1'b0;
     repeat (4) @(negedge ring_clk);
     ring_rst_n = 1'b1;
+    ring_reset_ends();
     ring_access(1'b0, 1, 0, 16'h0000, value, 1'b1);
     if (value !== 16'h0000) begin
       fail($sformatf("CTRL of tile 0 read %04h in the first ring cycle after the ring reset", value));
@@ -906,6 +913,7 @@ module scd_top_tb;
     end
     #(4.0 * RING_PERIOD - 4.0 * clk_period);
     ring_rst_n = 1'b1;
+    ring_reset_ends();
     ring_access(1'b0, 1, 0, 16'h0000, value, 1'b1);
     if (value !== 16'h0000) begin
       fail($sformatf("CTRL of tile 0 read %04h in the first ring cycle after both resets", value));

@@ -46,17 +46,17 @@ simulate() {
 }
 
 # SELF-TEST
-# The same flow on a copy whose reset synchronizer has lost its reset must fail.
+# The same flow on a copy whose ring frame state has lost its reset must fail.
 if [ "${1:-}" = "--selftest" ]; then
   copy=$(mktemp -d "$work/selftest.XXXX")
   for file in "${rtl[@]}"; do
     mkdir -p "$copy/$(dirname "$file")"
     cp "$file" "$copy/$file"
   done
-  synchronizer="$copy/rtl/scd_rst_sync.sv"
-  grep -q 'if (!rst_n) begin' "$synchronizer"
-  sed -i 's/if (!rst_n) begin/if (1'"'"'b0) begin/' "$synchronizer"
-  echo "selftest: rtl/scd_rst_sync.sv without its reset, in $copy"
+  hop="$copy/rtl/scd_ring_hop.sv"
+  grep -q 'if (!rst_n) begin' "$hop"
+  sed -i 's/if (!rst_n) begin/if (1'"'"'b0) begin/' "$hop"
+  echo "selftest: rtl/scd_ring_hop.sv without its reset, in $copy"
   netlist "$copy" "$copy/scd_top_netlist.v"
   if simulate "$copy/scd_top_netlist.v" "$copy/sim.log"; then
     tail -n 3 "$copy/sim.log"
