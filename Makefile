@@ -5,11 +5,14 @@ SHELL := /bin/bash
 -include flow/tile/tile.mk
 -include flow/top/top.mk
 
-.PHONY: place test model
+.PHONY: place check model xcheck
 place: tile-place top-place
 
 model:
 	python3 -m model.gen_cases
 
-test:
-	bash .ci/run
+xcheck:
+	bash tests/xcheck/run.sh
+
+check:
+	bash scripts/check.sh

@@ -206,3 +206,28 @@ beyond the early ones and the bench were not run. The figures rest on global
 placement, ideal clocks and estimated wires. The shift check in the flow
 frees ``scan_en`` because OpenSTA passes no clock through an ICG whose SE is
 held at 1.
+
+Run on the tile of commit d4b79f3
+---------------------------------
+
+The tile was rebuilt with the pipelined RTL (``tile_timing.rst``), its
+outline shrank to 73.008 x 293.760 um, and the die with it to
+664.038 x 304.560 um. ``make top-place`` then gave::
+
+    tns max -2844.40
+    wns max -450.75
+    worst slack min 34.66
+
+    Startpoint: rst_n (input port clocked by clk)
+    Endpoint: u_tile0 (rising edge-triggered flip-flop clocked by clk)
+                 37.36    6.20  343.73 v u_tile0/rst_n (scd_tile)
+                       1250.00 1250.00   max_delay
+                       -1357.02 -107.02   library setup time
+
+Every failing endpoint is a tile's ``rst_n`` pin. The top brings ``rst_n`` to
+the farthest tile in 344 ps, but the tile's SS view now asks for 1,357 ps of
+setup on that pin (1,113 ps in the previous view), because the tile's own
+reset tree is bounded by the whole 1.25 ns inside the tile. The two levels
+must share the bound: the tile's SDC should give its internal reset paths
+about 0.8 ns and leave the rest to the top. That is the next change; the
+picture ``top_place.png`` is still from the previous run.

@@ -1,0 +1,91 @@
+Runs
+====
+
+Every run below was made with 4 threads. Timing is at SS (0.63 V, 100 C) in
+mode ``func`` with 5% OCV, 40 ps setup uncertainty and ideal clocks, on
+placement parasitics. Overflow and DRC counts need global and detailed
+routing, which no run has reached yet. Area is the standard-cell area with
+taps; the eleven SRAMs of a tile add 4,261.3 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - tile 1
+     - a8edda8
+     - global placement
+     - -812.8
+     - -662.7
+     - -4.2
+     - not run
+     - not run
+     - 6,898.5 (59,798 cells)
+     - ``tile_place.rst``
+   * - tile 2 (timing series, ten builds)
+     - between a8edda8 and d4b79f3
+     - global placement
+     - -704.5 to -31.5, and -27.9 after repair
+     - -929.4 to -0.32
+     - -2.8 to +1.6
+     - not run
+     - not run
+     - 56,484 to 61,052 cells
+     - ``tile_timing.rst``
+   * - tile 3
+     - d4b79f3
+     - global placement, then repair_design
+     - -262.5 placed, -53.3 after repair
+     - -23.8 placed, -0.33 after repair
+     - +0.6
+     - not run
+     - not run
+     - 6,651.6 (56,185 cells)
+     - ``tile_timing.rst``
+   * - top 1
+     - ddcaf15
+     - global placement and repair
+     - -1,349
+     - -69.3
+     - +35
+     - not run
+     - not run
+     - 15,480 cells after synthesis
+     - ``top_place.rst``
+   * - top 2
+     - 12d2df2
+     - global placement and repair
+     - -185
+     - -0.91
+     - +35
+     - not run
+     - not run
+     - 16,292 cells after synthesis
+     - ``top_place.rst``
+   * - top 3
+     - d4b79f3
+     - global placement and repair
+     - -451
+     - -2.84
+     - +35
+     - not run
+     - not run
+     - 2,907.5 placed in the strip
+     - ``top_place.rst``
+
+The tile's placed figure before repair is dominated by unbuffered nets (the
+reset tree and the ``phase_start`` fanout), so the figure after
+``repair_design`` is the one the clock-tree stage starts from. The goal of
+this stage, a WNS no worse than -62 ps, holds after repair in tile 3.
+
+Other records: ``model_estimate.rst`` (cycles a round from the model),
+``rtl_yosys_reading.rst`` (the RTL as Yosys reads it), ``tile_checks.rst``
+(flow checks seen to fail on bad inputs).
