@@ -226,8 +226,11 @@ outline shrank to 73.008 x 293.760 um, and the die with it to
 
 Every failing endpoint is a tile's ``rst_n`` pin. The top brings ``rst_n`` to
 the farthest tile in 344 ps, but the tile's SS view now asks for 1,357 ps of
-setup on that pin (1,113 ps in the previous view), because the tile's own
-reset tree is bounded by the whole 1.25 ns inside the tile. The two levels
-must share the bound: the tile's SDC should give its internal reset paths
-about 0.8 ns and leave the rest to the top. That is the next change; the
-picture ``top_place.png`` is still from the previous run.
+setup on that pin (1,113 ps in the previous view). The views are written from
+the tile's ``5_place`` database, which is not repaired, so inside the tile
+``rst_n`` (a 40 fF pin) reaches the synchronizer clears and the gated outputs
+over unbuffered nets. Two changes follow: the views must come from a repaired
+(later, routed) tile, and the two levels must share the 1.25 ns bound, with
+the tile's SDC giving its internal reset paths a part of it and the top the
+rest. Neither is done yet; the picture ``top_place.png`` is still from the
+previous run.

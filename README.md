@@ -49,9 +49,9 @@ Open (each has its row in `signoff/pending` or below):
 
 - Mutants: the bench catches too few of the drawn mutants; better seam and
   burst cases are the next change.
-- The top's placed timing misses by 451 ps on the tiles' `rst_n` pins: the
-  1.25 ns reset bound must be shared between tile and top
-  (`runs/top_place.rst`).
+- The top's placed timing misses by 451 ps on the tiles' `rst_n` pins. The
+  tile's views come from its unrepaired placement, and the 1.25 ns reset
+  bound is not yet shared between tile and top (`runs/top_place.rst`).
 - The tile has more than twice the planned cells. The resolver and the seam
   port hold most of the excess (`runs/tile_timing.rst`).
 - Searches read the region table rather than the vertex banks, a departure
