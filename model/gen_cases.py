@@ -4,14 +4,17 @@ import os
 import numpy
 
 from .estimate import round_cycles
-from .lattice import SLOT_OF_CHECK, WINDOW
+from .lattice import BOUNDARY_QUBIT, BOUNDARY_ROWS, EAST, SLOT_OF_CHECK, WEST, WINDOW, qubit_index
 from .noise import PatchNoise, syndrome_of_mask
 from .top import TILES, Decoder, syndrome_beat
 
 FLUSH_ROUNDS = WINDOW
 TILE_COUNTERS_IN_META = ("EARLY_RETIRE", "STALL_PAIRS", "BUCKET_OVERFLOW", "SEARCH_FAIL")
 TOP_COUNTERS_IN_META = ("ING_STALE", "ING_RANGE", "ING_MISSING", "FIRST_ROUND")
-SEAM_CTRL = (2, 3, 1, 0, 2, 1, 0, 0)
+SEAM_CTRL = (2, 3, 3, 3, 3, 3, 3, 1)
+WINDOW_CTRL = (0, 0, 2, 3, 3, 3, 3, 1)
+DENSE_ROUNDS = 3
+DENSE_EVENTS = (0, 0, 7, 6, 7, 8, 6, 9)
 
 
 class Case:
@@ -47,6 +50,33 @@ def interleave(table, first_round, patches=range(TILES)):
 def clean_case(name, seed, probabilities, rounds, first_round, ctrl=(0,) * TILES):
     table, noises = noisy_stream(seed, probabilities, rounds)
     return Case(name, interleave(table, first_round), ctrl, noises)
+
+
+def seams_case():
+    rounds = 40
+    rng = numpy.random.default_rng(1005)
+    noises = [PatchNoise(p, rng) for p in (0.0, 0.015, 0.003, 0.008, 0.012, 0.002, 0.006, 0.01)]
+    table = []
+    for r in range(rounds):
+        # A boundary qubit flipped on each side of a seam gives one event at
+        # each end of the seam's row, which both tiles reach in their first phase.
+        # Two rows at once make the claim encoders choose.
+        if r % 4 == 1:
+            for left in range(TILES - 1):
+                for row in ((r // 4 + left) % BOUNDARY_ROWS, (r // 4 + left + 3) % BOUNDARY_ROWS):
+                    noises[left].error[BOUNDARY_QUBIT[EAST][row]] ^= 1
+                    noises[left + 1].error[BOUNDARY_QUBIT[WEST][row]] ^= 1
+
+        # The qubit beside tile 0's east boundary check gives a local pair that
+        # forms in the phase in which tile 1 claims the same seam row.
+        if r % 4 == 3:
+            row = 1 + (r // 4) % 5
+            noises[0].error[qubit_index(11, 2 * row)] ^= 1
+            noises[1].error[BOUNDARY_QUBIT[WEST][row]] ^= 1
+        table.append([noise.measure() for noise in noises])
+    table.append([noise.final() for noise in noises])
+    table += [[0] * TILES for _ in range(FLUSH_ROUNDS)]
+    return Case("seams", interleave(table, 2000), SEAM_CTRL, noises)
 
 
 def malformed_case():
@@ -105,13 +135,25 @@ def window_case():
     for r in range(6, rounds):
         patch1[r] = noise.measure()
 
-    table = [[patch0[r], patch1[r]] + [0] * (TILES - 2) for r in range(rounds)]
+    # patches 2 to 7: three dense rounds each, on a merged row so that odd regions
+    # grow long, stall and search several hops
+    dense = numpy.random.default_rng(7008)
+    patches = [patch0, patch1]
+    for patch in range(2, TILES):
+        events = [0] * rounds
+        start = 2 + 4 * (patch - 2)
+        for r in range(start, start + DENSE_ROUNDS):
+            slots = dense.choice(84, size=DENSE_EVENTS[patch], replace=False)
+            events[r] = sum(1 << int(s) for s in slots)
+        patches.append(events)
+
+    table = [[patches[p][r] for p in range(TILES)] for r in range(rounds)]
     table += [[0] * TILES for _ in range(FLUSH_ROUNDS)]
     beats = []
     for r, row in enumerate(table):
-        for patch in (0, 1):
+        for patch in range(TILES):
             beats.append(syndrome_beat(patch, (first + r) & 0xFFFF, row[patch]))
-    return Case("window", beats)
+    return Case("window", beats, WINDOW_CTRL)
 
 
 def all_cases():
@@ -120,7 +162,7 @@ def all_cases():
         clean_case("peak", 1002, [0.01] * TILES, 40, 500),
         clean_case("stream", 1003, [0.005] * TILES, 50, 7),
         clean_case("stream2", 1004, [0.005] * TILES, 30, 40000),
-        clean_case("seams", 1005, [0.0, 0.015, 0.003, 0.005, 0.01, 0.0, 0.005, 0.005], 40, 2000, SEAM_CTRL),
+        seams_case(),
         malformed_case(),
         window_case(),
     ]

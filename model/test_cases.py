@@ -1,7 +1,8 @@
 import os
 
 from .gen_cases import all_cases, write_case
-from .top import Decoder
+from .group import groups
+from .top import TILES, Decoder
 
 CASES = os.path.join(os.path.dirname(__file__), "..", "tests", "cases")
 
@@ -30,7 +31,33 @@ def test_meta_layout(tmp_path):
 
 def test_seam_case_pairs_at_seams():
     case = {c.name: c for c in all_cases()}["seams"]
+    decoder = Decoder(case.ctrl, trace=True)
+    claims = [0] * TILES
+    for tile in decoder.tiles:
+        def claims_out(tile=tile, original=tile.claims_out):
+            made = original()
+            claims[tile.index] += sum(len(keys) for keys in made.values())
+            return made
+        tile.claims_out = claims_out
+    decoder.run(case.beats)
+    assert groups(case.ctrl) == [list(range(TILES))]
+    assert all(tile.seam_pairs > 0 for tile in decoder.tiles)
+    assert all(count > 0 for count in claims)
+
+    # skewed load, the empty patch 0 beside a busy patch 1
+    phases = [[len(record["phases"]) for record in tile.trace] for tile in decoder.tiles]
+    assert sum(count == 1 for count in phases[0]) >= 30
+    assert sum(a < b for a, b in zip(phases[0], phases[1])) >= 30
+    assert sum(count >= 5 for count in phases[1]) >= 3
+    assert any(a < b for a, b in zip(phases[2], phases[3]))
+
+
+def test_window_case_bursts():
+    case = {c.name: c for c in all_cases()}["window"]
     decoder = Decoder(case.ctrl, trace=True).run(case.beats)
-    assert decoder.tiles[1].seam_pairs > 0 and decoder.tiles[2].seam_pairs > 0
-    assert all(len(record["phases"]) == 1 for record in decoder.tiles[0].trace)
-    assert sum(len(record["phases"]) >= 5 for record in decoder.tiles[1].trace) >= 3
+    for tile in decoder.tiles:
+        hops = [h for record in tile.trace for phase in record["phases"] for h, _ in phase["searches"]]
+        assert max(hops) >= 3
+        assert tile.counters["SEARCH_FAIL"] > 0
+        if tile.index != 0:
+            assert tile.counters["STALL_PAIRS"] > 0

@@ -58,6 +58,7 @@ module scd_top_tb;
   logic [7:0]   ring_in    = 8'h00;
   logic [7:0]   ring_out;
   logic [3:0]   scan_out;
+  logic         test_mode  = 1'b0;
 
   scd_top dut (
     .clk        (clk),
@@ -75,7 +76,7 @@ module scd_top_tb;
     .ring_in    (ring_in),
     .ring_out   (ring_out),
     .scan_en    (1'b0),
-    .test_mode  (1'b0),
+    .test_mode  (test_mode),
     .scan_in    (4'h0),
     .scan_out   (scan_out)
   );
@@ -977,8 +978,8 @@ module scd_top_tb;
     end
   endtask
 
-  // Core resets in each cycle of a syndrome beat and a correction packet, and
-  // released at each beat of a round
+  // Core resets in each cycle of a syndrome beat and a correction packet,
+  // released at each beat of a round, then a whole case in test mode
   task automatic run_reset_beat();
     load_case("stream2");
     power_up(1'b1);
@@ -1035,13 +1036,17 @@ module scd_top_tb;
       check_ingress_counters();
     end
 
-    // Then the whole case
+    // Then the whole case in test mode, where rst_n bypasses the synchronizers.
+    // Reset is released at a falling edge with the first beat already offered,
+    // so every link leaves reset at the same edge as the ingress.
     @(negedge clk);
     rst_n = 1'b0;
+    test_mode = 1'b1;
     restart("stream2");
     #(4.0 * clk_period);
-    rst_n = 1'b1;
+    @(negedge clk);
     start_feed(0, syn_count, FEED_FAST, 1'b1);
+    rst_n = 1'b1;
     wait_case_done();
     finish_case();
   endtask
