@@ -32,7 +32,7 @@ routed, and only the function and early checks of `signoff` have run.
 | top die | eight tiles in a row, channels at most 10 um | 664.038 x 304.560 um, channels 9.990 um | top 3 |
 | SLVT share | at most 25% of cells | 21.1% (tile, placed) | tile 3 |
 | bench on RTL | every run passes | 11 of 11 | bench |
-| mutants | 85% of 30, 70% of 20 in control | 67% and 65% (open) | mutants run of d4b79f3 |
+| mutants | 85% of 30, 70% of 20 in control | 83% (open) and 75%, see `signoff/pending` | CI run of 64a400a |
 | four-state reset check | no control output unknown | passes | `tests/xcheck` |
 | static IR drop, setup/hold with parasitics, DRC, LVS | per the specification | not run yet | |
 
@@ -47,8 +47,10 @@ scan chains stitched, and the early sign-off of both levels.
 
 Open (each has its row in `signoff/pending` or below):
 
-- Mutants: the bench catches too few of the drawn mutants; better seam and
-  burst cases are the next change.
+- Mutants: the bench catches 25 of the 30 mutants drawn over all modules, one
+  short of the bar. No phase claims more than about 100 vertices, so a bucket
+  address bit above 128 is never exercised, and the ring config handshake's
+  acknowledge shows only as a one-cycle delay that no port can see.
 - The top's placed timing misses by 451 ps on the tiles' `rst_n` pins. The
   tile's views come from its unrepaired placement, and the 1.25 ns reset
   bound is not yet shared between tile and top (`runs/top_place.rst`).
