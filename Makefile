@@ -5,7 +5,7 @@ SHELL := /bin/bash
 -include flow/tile/tile.mk
 -include flow/top/top.mk
 
-.PHONY: place check model xcheck
+.PHONY: place check model xcheck signoff
 place: tile-place top-place
 
 model:
@@ -16,3 +16,6 @@ xcheck:
 
 check:
 	bash scripts/check.sh
+
+signoff:
+	bash scripts/signoff.sh

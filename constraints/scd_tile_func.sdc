@@ -47,7 +47,10 @@ set_output_delay {*}$ring_outside -min 0 $ring_outputs
 # OpenSTA skips clear-to-output arcs unless told, and the bound on the handshake
 # outputs below runs through the synchronizers' clear.
 set ::sta_preset_clear_arcs_enabled 1
-set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]   ;# asynchronous assertion through the synchronizers' clear, bounded to one core period
+# The reset bound of one core period is split between the levels: 1000 ps inside the
+# tile, the rest in the top's reset tree. The gated handshake outputs keep the whole
+# period, since the top holds every tile's handshakes in reset together.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]   ;# asynchronous assertion through the synchronizers' clear, tile share of the one-period bound
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]                        ;# release is synchronized, so an asynchronous input has no hold relation
 set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {disp_ready res_valid seam_*_rx_credit seam_*_tx_valid}]   ;# the synchronizer clear gates these outputs so that no neighbour transfers within a core cycle of reset
 

@@ -3,8 +3,13 @@ design = "designs/scd_tile.json"
 
 [files]
 synth = "build/scd_tile/1_synth.v"
-odb = "build/scd_tile/6_final.odb"
-gds = "build/scd_tile/6_final.gds"
+odb = "build/scd_tile/8_final.odb"
+gds = "build/scd_tile/8_final.gds"
+
+# POWER
+# The IR limits hold at peak power, so the peak workload gives the activity.
+[power]
+workload = "test=peak"
 
 # MODES
 [[mode]]

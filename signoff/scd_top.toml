@@ -4,8 +4,13 @@ patience = 3
 
 [files]
 synth = "build/scd_top/1_synth.v"
-odb = "build/scd_top/6_final.odb"
-gds = "build/scd_top/6_final.gds"
+odb = "build/scd_top/8_final.odb"
+gds = "build/scd_top/8_final.gds"
+
+# POWER
+# The IR limits hold at peak power, so the peak workload gives the activity.
+[power]
+workload = "test=peak"
 
 [[mode]]
 name = "func"
@@ -19,7 +24,7 @@ sdc = ["constraints/scd_top_shift.sdc"]
 [[macro]]
 name = "scd_tile"
 lef = "build/scd_tile/views/scd_tile.lef"
-gds = "build/scd_tile/6_final.gds"
+gds = "build/scd_tile/8_final.gds"
 lib = { slow = "build/scd_tile/views/scd_tile_SS.lib", typical = "build/scd_tile/views/scd_tile_TT.lib", fast = "build/scd_tile/views/scd_tile_FF.lib" }
 
 # MEMORIES INSIDE THE TILE

@@ -14,15 +14,24 @@ proc read_kit_lefs {} {
   }
 }
 
-proc read_kit_libs {} {
+# Slow corner alone by default; with several corners each gets its own views.
+proc read_kit_libs {{corners {SS}}} {
   global kit lib_vts
-  foreach vt $lib_vts {
-    foreach group {AO_${vt}_SS_nldm_211120.lib.gz INVBUF_${vt}_SS_nldm_220122.lib.gz OA_${vt}_SS_nldm_211120.lib.gz SEQ_${vt}_SS_nldm_220123.lib SIMPLE_${vt}_SS_nldm_211120.lib.gz} {
-      read_liberty $kit/lib/NLDM/asap7sc7p5t_[subst $group]
+  set multi [expr {[llength $corners] > 1}]
+  if {$multi} { define_corners {*}$corners }
+  foreach corner $corners {
+    set flag [expr {$multi ? [list -corner $corner] : {}}]
+    foreach vt $lib_vts {
+      foreach group [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+                          OA_${vt}_${corner}_nldm_211120.lib.gz SEQ_${vt}_${corner}_nldm_220123.lib \
+                          SIMPLE_${vt}_${corner}_nldm_211120.lib.gz] {
+        read_liberty {*}$flag $kit/lib/NLDM/asap7sc7p5t_$group
+      }
     }
-  }
-  foreach ram $::env(SCD_TILE_RAMS) {
-    read_liberty $::env(SCD_TILE_RAM_VIEWS)/$ram.lib
+    # The SRAMs have one typical view, read at every corner; the SDC derates it.
+    foreach ram $::env(SCD_TILE_RAMS) {
+      read_liberty {*}$flag $::env(SCD_TILE_RAM_VIEWS)/$ram.lib
+    }
   }
 }
 

@@ -112,6 +112,23 @@ proc units_of {flops} {
   return $units
 }
 
+proc remove_dead_drivers {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { return }
+    }
+    if {$driver eq ""} return
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(TIE|BUF)} $master]} return
+    set input [expr {[string match BUF* $master] ? [[$inst findITerm A] getNet] : "NULL"}]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
 proc stitch {index flops} {
   set block [ord::get_db_block]
   set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
@@ -129,18 +146,13 @@ proc stitch {index flops} {
     }
   }
 
-  # The RTL ties scan_out low; the tie goes when it drives nothing else.
+  # The RTL ties scan_out low, through buffers after synthesis. The dead drivers go,
+  # or the old net keeps driving the port's name in the netlist.
   set port [$block findBTerm "scan_out\[$index\]"]
   set old [$port getNet]
   if {$old ne "NULL"} {
     $port disconnect
-    if {[llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
-      set tie [[lindex [$old getITerms] 0] getInst]
-      if {[string match TIE* [[$tie getMaster] getName]]} {
-        odb::dbInst_destroy $tie
-        odb::dbNet_destroy $old
-      }
-    }
+    remove_dead_drivers $old
   }
   $port connect $previous
   puts "chain $index: [llength $flops] flops, [[lindex $flops 0] getName] to [[lindex $flops end] getName]"

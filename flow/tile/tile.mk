@@ -37,7 +37,7 @@ define tile_stage
 	fi
 endef
 
-.PHONY: tile-ram-views tile-synth tile-floorplan tile-pdn tile-scan tile-place tile-check
+.PHONY: tile-ram-views tile-synth tile-floorplan tile-pdn tile-scan tile-place tile-check tile-cts tile-route tile-final tile-views
 
 # MACRO VIEWS
 # The fakeram Liberty charges a placeholder 1.345 pJ an edge and 129 uW of leakage.
@@ -94,3 +94,36 @@ tile-place: tile-scan
 # FLOORPLAN AND SCAN TARGETS
 tile-check: tile-place
 	cd $(SCD_TILE_ROOT) && openroad -python -no_init -exit $(SCD_TILE_FLOW)/check_floorplan.py
+
+# CLOCK TREES AND TIMING REPAIR
+tile-cts: tile-place
+	$(call tile_stage,$(SCD_TILE_BUILD)/6_tree.odb,\
+	  $(SCD_TILE_BUILD)/5_place.odb $(SCD_TILE_FLOW)/cts.tcl $(SCD_TILE_FLOW)/kit.tcl $(SCD_TILE_SDC),\
+	  $(SCD_TILE_OPENROAD) $(SCD_TILE_FLOW)/cts.tcl > $(SCD_TILE_BUILD)/logs/6_tree.log 2>&1)
+	$(call tile_stage,$(SCD_TILE_BUILD)/6_cts.odb,\
+	  $(SCD_TILE_BUILD)/6_tree.odb $(SCD_TILE_FLOW)/repair.tcl $(SCD_TILE_FLOW)/session.tcl $(SCD_TILE_FLOW)/kit.tcl $(SCD_TILE_SDC),\
+	  $(SCD_TILE_OPENROAD) $(SCD_TILE_FLOW)/repair.tcl > $(SCD_TILE_BUILD)/logs/6_cts.log 2>&1)
+
+# GLOBAL ROUTE, REPAIR AND FILL
+SCD_TILE_SESSION := $(SCD_TILE_FLOW)/session.tcl $(SCD_TILE_FLOW)/kit.tcl $(SCD_TILE_SDC)
+tile-grt: tile-cts
+	$(call tile_stage,$(SCD_TILE_BUILD)/7_grt.odb,\
+	  $(SCD_TILE_BUILD)/6_cts.odb $(SCD_TILE_FLOW)/grt.tcl $(SCD_TILE_SESSION),\
+	  $(SCD_TILE_OPENROAD) $(SCD_TILE_FLOW)/grt.tcl > $(SCD_TILE_BUILD)/logs/7_grt.log 2>&1)
+
+# DETAILED ROUTE
+tile-route: tile-grt
+	$(call tile_stage,$(SCD_TILE_BUILD)/7_route.odb,\
+	  $(SCD_TILE_BUILD)/7_grt.odb $(SCD_TILE_FLOW)/route.tcl $(SCD_TILE_SESSION),\
+	  $(SCD_TILE_OPENROAD) $(SCD_TILE_FLOW)/route.tcl > $(SCD_TILE_BUILD)/logs/7_route.log 2>&1)
+
+# EXTRACTION, HAND-OFF FILES AND GDS
+tile-final: tile-route
+	$(call tile_stage,$(SCD_TILE_BUILD)/8_final.odb,\
+	  $(SCD_TILE_BUILD)/7_route.odb $(SCD_TILE_FLOW)/final.tcl $(SCD_TILE_SESSION),\
+	  $(SCD_TILE_OPENROAD) $(SCD_TILE_FLOW)/final.tcl > $(SCD_TILE_BUILD)/logs/8_final.log 2>&1 && \
+	  cp $(SCD_TILE_ROOT)/constraints/scd_tile_func.sdc $(SCD_TILE_ROOT)/constraints/scd_tile_shift.sdc $(SCD_TILE_BUILD)/)
+	$(call tile_stage,$(SCD_TILE_BUILD)/8_final.gds,\
+	  $(SCD_TILE_BUILD)/8_final.def $(SCD_TILE_FLOW)/gds.sh,\
+	  cd $(SCD_TILE_ROOT) && FLOW_HOME=$(FLOW_HOME) $(SCD_TILE_FLOW)/gds.sh scd_tile $(SCD_TILE_BUILD)/8_final.def $(SCD_TILE_BUILD)/8_final.gds \
+	    $(foreach ram,$(SCD_TILE_RAMS),$(SCD_TILE_KIT)/lef/$(ram).lef) > $(SCD_TILE_BUILD)/logs/8_gds.log 2>&1)

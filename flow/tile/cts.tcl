@@ -1,0 +1,95 @@
+# Clock trees, with the SRAMs hung on the register tree
+source [file dirname [info script]]/kit.tcl
+set_thread_count 4
+set build $::env(SCD_TILE_BUILD)
+set reports $build/reports
+file mkdir $reports
+
+# Liberty goes in ahead of the database, or the tree builder finds no master for
+# its dummy loads (CTS-0118).
+read_kit_libs {SS FF}
+read_db $build/5_place.odb
+set_tile_wire_rc
+# The tree is routed on M5, 19 ohm/um against the platform's 51 estimate.
+set_wire_rc -clock -layer M5
+set block [ord::get_db_block]
+
+# Cells that the platform bars, and flops without a scan twin. The HB delay cells
+# stay free for hold repair.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# CONSTRAINTS
+# Functional constraints with scan_en free, so that shift paths get hold repair.
+# Its setup is judged in the shift mode at 10 ns, not here.
+read_sdc constraints/scd_tile_func.sdc
+unset_case_analysis [get_ports scan_en]
+set_input_delay -clock clk 0 [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+
+# BUFFERING AND LEGALIZATION
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+puts "before the tree:"
+report_worst_slack -max -digits 1
+report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -digits 1
+
+# SRAM CLOCK PINS
+# The tree builder puts macros on a tree of their own, clocked well ahead of the
+# flops. The SRAMs leave the clock net for the build and join the nearest leaf of
+# the register tree after it.
+set clk_net [[$block findBTerm clk] getNet]
+set rams {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  if {[$pin getNet] ne $clk_net} { error "[$inst getName]/clk is not on the clk net" }
+  $pin disconnect
+  lappend rams $inst
+}
+
+# CLOCK TREES
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable -apply_ndr none
+
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_leaf_\d+_clk$} [$inst getName]]} { lappend leaves $inst }
+}
+if {![llength $leaves]} { error "no leaf buffers of clk" }
+puts "[llength $leaves] leaf buffers of clk"
+foreach ram $rams {
+  set pin [$ram findITerm clk]
+  lassign [$pin getAvgXY] ok x y
+  set best ""
+  set best_distance 1e12
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] lx ly
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$distance < $best_distance} { set best $leaf; set best_distance $distance }
+  }
+  set net [[$best findITerm Y] getNet]
+  $pin connect $net
+  puts [format "%s/clk on %s, %.1f um away" [$ram getName] [$net getName] [expr {$best_distance / 1000.0}]]
+}
+
+# Port budgets are set against the registers' mean clock arrival, so the
+# constraints are read again once the tree stands.
+set ::clock_tree_built 1
+read_sdc constraints/scd_tile_func.sdc
+unset_case_analysis [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] 0 [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+set_propagated_clock [all_clocks]
+repair_clock_nets
+detailed_placement
+estimate_parasitics -placement
+puts "after the tree:"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+tee -quiet -file $reports/6_cts_skew.rpt { report_clock_skew -digits 1 }
+tee -quiet -file $reports/6_cts_latency.rpt { report_clock_latency -digits 1 }
+
+write_db $build/6_tree.odb

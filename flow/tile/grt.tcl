@@ -1,0 +1,38 @@
+# Global routing, repair on its parasitics, and fill ahead of detailed routing
+source [file dirname [info script]]/session.tcl
+open_stage $build/6_cts.odb
+set_propagated_clock [all_clocks]
+
+# GLOBAL ROUTE
+set_global_routing_layer_adjustment M2-M5 0.25
+global_route -congestion_report_file $reports/7_grt_congestion.rpt -congestion_iterations 50
+estimate_parasitics -global_routing
+report_stage 7_grt_before_repair
+
+# REPAIR
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/7_grt_congestion_repair.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10
+repair_timing -hold -hold_margin 10 -allow_setup_violations
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/7_grt_congestion_repair.rpt
+estimate_parasitics -global_routing
+report_stage 7_grt
+
+# FILL
+# Fillers and decaps go in before detailed routing, so that the router sees them.
+set fill {}
+foreach vt {L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill
+global_connect
+check_placement
+
+write_db $build/7_grt.odb

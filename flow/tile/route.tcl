@@ -1,0 +1,9 @@
+# Detailed routing
+source [file dirname [info script]]/session.tcl
+open_stage $build/7_grt.odb
+set_propagated_clock [all_clocks]
+
+if {![grt::have_routes]} { error "7_grt.odb holds no global routes" }
+detailed_route -output_drc $reports/7_route_drc.rpt -droute_end_iter 64 -verbose 1
+
+write_db $build/7_route.odb
