@@ -36,7 +36,7 @@ step model python3 -m pytest -q model
 
 # FUNCTION
 step tile-function signoff_ok build/ci/tile_function.log signoff/scd_tile.toml --only lock,design,bench
-step top-function signoff_ok build/ci/top_function.log signoff/scd_top.toml --only lock,design,bench,mutants
+step top-function signoff_ok build/ci/top_function.log signoff/scd_top.toml --only lock,design,bench,mutants,coverage
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step tile-place make tile-place

@@ -21,11 +21,13 @@ module scd_top_tb;
   localparam int CONFIG_LAST   = 10;
   localparam int SHORT_BEATS   = 16;
   localparam int IDLE_CYCLES   = 1000;
+  localparam int FLOOD_BEATS   = 16600;       // half stale, half out of range, each past 8192
 
   // FEED MODES
   localparam int FEED_FAST     = 0;
   localparam int FEED_GAPS     = 1;
   localparam int FEED_CADENCE  = 2;
+  localparam int FEED_FLOOD    = 3;
 
   // CLOCKS
   real clk_period = 1.25;
@@ -252,6 +254,30 @@ module scd_top_tb;
     syn_tvalid <= 1'b1;
   endfunction
 
+  // Beats that the ingress must drop, alternately stale and out of range
+  function automatic void offer_dropped(int index);
+    logic [127:0] data;
+    logic [2:0] patch;
+    logic last;
+    patch = 3'(index / 2);
+    last = 1'b1;
+    data = {32'(next_random(random_feed)), 32'(next_random(random_feed)),
+            32'(next_random(random_feed)), 32'(next_random(random_feed))};
+    data[103:100] = {1'b0, patch};
+    if (index % 2 == 0) begin
+      data[99:84] = ingress_expected[patch] - 16'(1 + index % 509);
+    end else begin
+      case ((index / 2) % 3)
+        0: data[103] = 1'b1;
+        1: last = 1'b0;
+        default: data[99:84] = ingress_expected[patch] + 16'(65 + index % 4000);
+      endcase
+    end
+    syn_tdata <= data;
+    syn_tlast <= last;
+    syn_tvalid <= 1'b1;
+  endfunction
+
   always @(posedge clk) begin : feeder
     bit holding;
     if (rst_n && syn_tvalid && syn_tready) begin
@@ -280,6 +306,8 @@ module scd_top_tb;
       end else if (feed_mode == FEED_GAPS && feed_gap > 0) begin
         feed_gap--;
         syn_tvalid <= 1'b0;
+      end else if (feed_mode == FEED_FLOOD) begin
+        offer_dropped(feed_next);
       end else begin
         offer(feed_next);
         if (feed_mode == FEED_GAPS) begin
@@ -481,8 +509,16 @@ module scd_top_tb;
                              output logic [15:0] result, input bit now = 1'b0);
     int frames_before;
     logic [7:0] head;
+    logic [7:0] expected_head;
     string operation;
     operation = write ? "write" : "read";
+
+    // A hop count past the last tile addresses no node
+    if (hop <= TILES) begin
+      expected_head = {1'b1, write, 4'd0, 1'b1, 1'b0};
+    end else begin
+      expected_head = {1'b1, write, 4'(hop - TILES - 1), 1'b0, 1'b0};
+    end
     while (ring_busy) begin
       @(posedge ring_clk);
     end
@@ -510,11 +546,12 @@ module scd_top_tb;
     if (returned == frames_before) begin
       fail($sformatf("ring %s of hop %0d address %0d: no frame came back", operation, hop, address));
       result = 'x;
-    end else if (return_frame[31:16] !== {1'b1, write, 4'd0, 1'b1, 1'b0, 8'(address)}) begin
+    end else if (return_frame[31:16] !== {expected_head, 8'(address)}) begin
       fail($sformatf("ring %s of hop %0d address %0d came back as %08h", operation, hop, address,
                      return_frame));
-    end else if (write && return_frame[15:0] !== value) begin
-      fail($sformatf("ring write of hop %0d address %0d came back with data %04h", hop, address, return_frame[15:0]));
+    end else if ((write || hop > TILES) && return_frame[15:0] !== value) begin
+      fail($sformatf("ring %s of hop %0d address %0d came back with data %04h", operation, hop, address,
+                     return_frame[15:0]));
     end
     ring_busy = 1'b0;
   endtask
@@ -526,7 +563,7 @@ module scd_top_tb;
   task automatic ring_write(int hop, int address, logic [15:0] value);
     logic [15:0] unused;
     ring_access(1'b1, hop, address, value, unused);
-    if (hop >= 1 && address == 0) begin
+    if (hop >= 1 && hop <= TILES && address == 0) begin
       ctrl_ring[hop - 1] = value;
     end
   endtask
@@ -773,6 +810,23 @@ module scd_top_tb;
     print_round_cycles();
   endtask
 
+  // After the case, a long run of dropped beats, checked by the bench's own ingress rule
+  task automatic run_malformed();
+    int packets_before;
+    run_case("malformed", FEED_FAST);
+    packets_before = total_packets;
+    @(negedge clk);
+    start_feed(0, FLOOD_BEATS, FEED_FLOOD);
+    wait_fed(2 * FLOOD_BEATS);
+    stop_feed();
+    repeat (IDLE_CYCLES) @(negedge clk);
+    if (total_packets != packets_before) begin
+      fail($sformatf("%0d packets came out of dropped beats", total_packets - packets_before));
+    end
+    $display("after %0d dropped beats: ING_STALE %0d, ING_RANGE %0d", FLOOD_BEATS, ingress_stale, ingress_range);
+    check_ingress_counters();
+  endtask
+
   task automatic run_backpressure();
     cor_random = 1'b1;
     run_case("stream", FEED_GAPS);
@@ -795,6 +849,17 @@ module scd_top_tb;
     // their merge bits can be set without changing the decoding.
     ring_write(1, 0, ctrl_ring[0] | 16'h0001);
     ring_write(8, 0, ctrl_ring[7] | 16'h0002);
+
+    // Writes to read-only and unused registers leave CTRL and the counters as the reads
+    // below expect, and frames past the last tile come back unacknowledged and unchanged.
+    ring_write(0, 0, 16'hA5A5);
+    ring_write(2, 1, 16'h5A5A);
+    ring_write(5, 7, 16'h0003);
+    ring_read(8, 6, value);
+    ring_read(1, 8'hFF, value);
+    ring_read(TILES + 1, 0, value);
+    ring_write(15, 1, 16'h1234);
+
     for (int pass = 0; pass < 3; pass++) begin
       for (int t = 0; t < TILES; t++) begin
         ring_read(t + 1, 1, value);
@@ -1087,7 +1152,7 @@ module scd_top_tb;
       "backpressure": run_backpressure();
       "seams": run_case("seams", FEED_FAST, 1'b0);
       "ring": run_ring();
-      "malformed": run_case("malformed", FEED_FAST);
+      "malformed": run_malformed();
       "reset_core": run_reset_core();
       "reset_both": run_reset_both();
       "reset_beat": run_reset_beat();
