@@ -41,8 +41,10 @@ set_output_delay {*}$ring_arrival -min 0 $ring_outputs
 # RESETS
 # The resets stay asynchronous to both shift clocks, so their paths through
 # the bypass and into the synchronizers get a bound instead of a budget.
-set_input_delay {*}$core_arrival 0 [get_ports rst_n]
-set_input_delay {*}$ring_arrival 0 [get_ports ring_rst_n]
+# Against the ideal edge: the bound ignores clock latency, and a reference pin's
+# latency would otherwise be counted into the arrival.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 # OpenSTA skips clear-to-output arcs unless told, and the bound must run
 # through the synchronizers' clear to the handshake gates behind them.
 set ::sta_preset_clear_arcs_enabled 1

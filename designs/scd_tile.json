@@ -2,6 +2,7 @@
   "top": "scd_tile",
   "files": [
     "rtl/scd_pkg.sv",
+    "rtl/scd_reg.sv",
     "rtl/scd_sync.sv",
     "rtl/scd_rst_sync.sv",
     "rtl/scd_cg.sv",

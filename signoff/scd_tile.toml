@@ -61,6 +61,87 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped to scan flops and stitched into four chains after synthesis"
 
+# SEAM MESSAGE BITS
+# A seam message uses only its kind [63:62], busy [16], window slot [12:8] and row
+# or phase [4:0]; the other bits of the 64-bit link are sent as zero. A receiver
+# reads the kind, busy, slot and row [2:0], and not a MARK's phase number.
+[[allow]]
+what = "constant_output"
+names = ["seam_w_tx_data[17]", "seam_w_tx_data[18]", "seam_w_tx_data[19]",
+  "seam_w_tx_data[20]", "seam_w_tx_data[21]", "seam_w_tx_data[22]",
+  "seam_w_tx_data[23]", "seam_w_tx_data[24]", "seam_w_tx_data[25]",
+  "seam_w_tx_data[26]", "seam_w_tx_data[27]", "seam_w_tx_data[28]",
+  "seam_w_tx_data[29]", "seam_w_tx_data[30]", "seam_w_tx_data[31]",
+  "seam_w_tx_data[32]", "seam_w_tx_data[33]", "seam_w_tx_data[34]",
+  "seam_w_tx_data[35]", "seam_w_tx_data[36]", "seam_w_tx_data[37]",
+  "seam_w_tx_data[38]", "seam_w_tx_data[39]", "seam_w_tx_data[40]",
+  "seam_w_tx_data[41]", "seam_w_tx_data[42]", "seam_w_tx_data[43]",
+  "seam_w_tx_data[44]", "seam_w_tx_data[45]", "seam_w_tx_data[46]",
+  "seam_w_tx_data[47]", "seam_w_tx_data[48]", "seam_w_tx_data[49]",
+  "seam_w_tx_data[50]", "seam_w_tx_data[51]", "seam_w_tx_data[52]",
+  "seam_w_tx_data[53]", "seam_w_tx_data[54]", "seam_w_tx_data[55]",
+  "seam_w_tx_data[56]", "seam_w_tx_data[57]", "seam_w_tx_data[58]",
+  "seam_w_tx_data[59]", "seam_w_tx_data[60]", "seam_w_tx_data[61]",
+  "seam_w_tx_data[13]", "seam_w_tx_data[14]", "seam_w_tx_data[15]",
+  "seam_w_tx_data[5]", "seam_w_tx_data[6]", "seam_w_tx_data[7]", "seam_e_tx_data[17]",
+  "seam_e_tx_data[18]", "seam_e_tx_data[19]", "seam_e_tx_data[20]",
+  "seam_e_tx_data[21]", "seam_e_tx_data[22]", "seam_e_tx_data[23]",
+  "seam_e_tx_data[24]", "seam_e_tx_data[25]", "seam_e_tx_data[26]",
+  "seam_e_tx_data[27]", "seam_e_tx_data[28]", "seam_e_tx_data[29]",
+  "seam_e_tx_data[30]", "seam_e_tx_data[31]", "seam_e_tx_data[32]",
+  "seam_e_tx_data[33]", "seam_e_tx_data[34]", "seam_e_tx_data[35]",
+  "seam_e_tx_data[36]", "seam_e_tx_data[37]", "seam_e_tx_data[38]",
+  "seam_e_tx_data[39]", "seam_e_tx_data[40]", "seam_e_tx_data[41]",
+  "seam_e_tx_data[42]", "seam_e_tx_data[43]", "seam_e_tx_data[44]",
+  "seam_e_tx_data[45]", "seam_e_tx_data[46]", "seam_e_tx_data[47]",
+  "seam_e_tx_data[48]", "seam_e_tx_data[49]", "seam_e_tx_data[50]",
+  "seam_e_tx_data[51]", "seam_e_tx_data[52]", "seam_e_tx_data[53]",
+  "seam_e_tx_data[54]", "seam_e_tx_data[55]", "seam_e_tx_data[56]",
+  "seam_e_tx_data[57]", "seam_e_tx_data[58]", "seam_e_tx_data[59]",
+  "seam_e_tx_data[60]", "seam_e_tx_data[61]", "seam_e_tx_data[13]",
+  "seam_e_tx_data[14]", "seam_e_tx_data[15]", "seam_e_tx_data[5]", "seam_e_tx_data[6]",
+  "seam_e_tx_data[7]"]
+reason = "seam message bits that no message uses are sent as zero"
+
+[[allow]]
+what = "unread_input"
+names = ["seam_w_rx_data[17]", "seam_w_rx_data[18]", "seam_w_rx_data[19]",
+  "seam_w_rx_data[20]", "seam_w_rx_data[21]", "seam_w_rx_data[22]",
+  "seam_w_rx_data[23]", "seam_w_rx_data[24]", "seam_w_rx_data[25]",
+  "seam_w_rx_data[26]", "seam_w_rx_data[27]", "seam_w_rx_data[28]",
+  "seam_w_rx_data[29]", "seam_w_rx_data[30]", "seam_w_rx_data[31]",
+  "seam_w_rx_data[32]", "seam_w_rx_data[33]", "seam_w_rx_data[34]",
+  "seam_w_rx_data[35]", "seam_w_rx_data[36]", "seam_w_rx_data[37]",
+  "seam_w_rx_data[38]", "seam_w_rx_data[39]", "seam_w_rx_data[40]",
+  "seam_w_rx_data[41]", "seam_w_rx_data[42]", "seam_w_rx_data[43]",
+  "seam_w_rx_data[44]", "seam_w_rx_data[45]", "seam_w_rx_data[46]",
+  "seam_w_rx_data[47]", "seam_w_rx_data[48]", "seam_w_rx_data[49]",
+  "seam_w_rx_data[50]", "seam_w_rx_data[51]", "seam_w_rx_data[52]",
+  "seam_w_rx_data[53]", "seam_w_rx_data[54]", "seam_w_rx_data[55]",
+  "seam_w_rx_data[56]", "seam_w_rx_data[57]", "seam_w_rx_data[58]",
+  "seam_w_rx_data[59]", "seam_w_rx_data[60]", "seam_w_rx_data[61]",
+  "seam_w_rx_data[13]", "seam_w_rx_data[14]", "seam_w_rx_data[15]",
+  "seam_w_rx_data[3]", "seam_w_rx_data[4]", "seam_w_rx_data[5]", "seam_w_rx_data[6]",
+  "seam_w_rx_data[7]", "seam_e_rx_data[17]", "seam_e_rx_data[18]",
+  "seam_e_rx_data[19]", "seam_e_rx_data[20]", "seam_e_rx_data[21]",
+  "seam_e_rx_data[22]", "seam_e_rx_data[23]", "seam_e_rx_data[24]",
+  "seam_e_rx_data[25]", "seam_e_rx_data[26]", "seam_e_rx_data[27]",
+  "seam_e_rx_data[28]", "seam_e_rx_data[29]", "seam_e_rx_data[30]",
+  "seam_e_rx_data[31]", "seam_e_rx_data[32]", "seam_e_rx_data[33]",
+  "seam_e_rx_data[34]", "seam_e_rx_data[35]", "seam_e_rx_data[36]",
+  "seam_e_rx_data[37]", "seam_e_rx_data[38]", "seam_e_rx_data[39]",
+  "seam_e_rx_data[40]", "seam_e_rx_data[41]", "seam_e_rx_data[42]",
+  "seam_e_rx_data[43]", "seam_e_rx_data[44]", "seam_e_rx_data[45]",
+  "seam_e_rx_data[46]", "seam_e_rx_data[47]", "seam_e_rx_data[48]",
+  "seam_e_rx_data[49]", "seam_e_rx_data[50]", "seam_e_rx_data[51]",
+  "seam_e_rx_data[52]", "seam_e_rx_data[53]", "seam_e_rx_data[54]",
+  "seam_e_rx_data[55]", "seam_e_rx_data[56]", "seam_e_rx_data[57]",
+  "seam_e_rx_data[58]", "seam_e_rx_data[59]", "seam_e_rx_data[60]",
+  "seam_e_rx_data[61]", "seam_e_rx_data[13]", "seam_e_rx_data[14]",
+  "seam_e_rx_data[15]", "seam_e_rx_data[3]", "seam_e_rx_data[4]", "seam_e_rx_data[5]",
+  "seam_e_rx_data[6]", "seam_e_rx_data[7]"]
+reason = "seam message bits that no message uses, and the upper phase bits of MARK, which the receiver does not read"
+
 # RESETS
 [[crossing]]
 scheme = "reset"
@@ -73,3 +154,14 @@ scheme = "other"
 from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the synchronizers so that the tester owns reset"
+
+# REGISTER RING CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.cfg_valid", "u_ring.u_config.request", "u_ring.u_config.acknowledge", "u_ring.u_status.request", "u_ring.u_status.acknowledge"]
+reason = "level and four-phase handshake signals, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_config.hold", "u_ring.u_status.hold"]
+reason = "handshake data held stable from the request until the acknowledge returns; the destination loads it on the synchronized request"

@@ -51,8 +51,8 @@ model = ["tb/models/fakeram_256x64.sv"]
 # BUMP FEED POINTS
 # Points on the M9 straps under each 20 um bump pad, written by the grid stage.
 [power.sources]
-VDD = [["M9", 16.000, 17.000], ["M9", 16.000, 25.000], ["M9", 16.000, 33.000], ["M9", 26.000, 17.000], ["M9", 26.000, 25.000], ["M9", 26.000, 33.000], ["M9", 16.000, 117.000], ["M9", 16.000, 125.000], ["M9", 16.000, 133.000], ["M9", 26.000, 117.000], ["M9", 26.000, 125.000], ["M9", 26.000, 133.000], ["M9", 16.000, 217.000], ["M9", 16.000, 225.000], ["M9", 16.000, 233.000], ["M9", 26.000, 217.000], ["M9", 26.000, 225.000], ["M9", 26.000, 233.000], ["M9", 66.000, 67.000], ["M9", 66.000, 75.000], ["M9", 66.000, 83.000], ["M9", 76.000, 67.000], ["M9", 76.000, 75.000], ["M9", 76.000, 83.000], ["M9", 66.000, 167.000], ["M9", 66.000, 175.000], ["M9", 66.000, 183.000], ["M9", 76.000, 167.000], ["M9", 76.000, 175.000], ["M9", 76.000, 183.000], ["M9", 66.000, 267.000], ["M9", 66.000, 275.000], ["M9", 66.000, 283.000], ["M9", 76.000, 267.000], ["M9", 76.000, 275.000], ["M9", 76.000, 283.000], ["M9", 116.000, 17.000], ["M9", 116.000, 25.000], ["M9", 116.000, 33.000], ["M9", 126.000, 17.000], ["M9", 126.000, 25.000], ["M9", 126.000, 33.000], ["M9", 116.000, 117.000], ["M9", 116.000, 125.000], ["M9", 116.000, 133.000], ["M9", 126.000, 117.000], ["M9", 126.000, 125.000], ["M9", 126.000, 133.000], ["M9", 116.000, 217.000], ["M9", 116.000, 225.000], ["M9", 116.000, 233.000], ["M9", 126.000, 217.000], ["M9", 126.000, 225.000], ["M9", 126.000, 233.000], ["M9", 166.000, 67.000], ["M9", 166.000, 75.000], ["M9", 166.000, 83.000], ["M9", 176.000, 67.000], ["M9", 176.000, 75.000], ["M9", 176.000, 83.000], ["M9", 166.000, 167.000], ["M9", 166.000, 175.000], ["M9", 166.000, 183.000], ["M9", 176.000, 167.000], ["M9", 176.000, 175.000], ["M9", 176.000, 183.000], ["M9", 166.000, 267.000], ["M9", 166.000, 275.000], ["M9", 166.000, 283.000], ["M9", 176.000, 267.000], ["M9", 176.000, 275.000], ["M9", 176.000, 283.000], ["M9", 216.000, 17.000], ["M9", 216.000, 25.000], ["M9", 216.000, 33.000], ["M9", 226.000, 17.000], ["M9", 226.000, 25.000], ["M9", 226.000, 33.000], ["M9", 216.000, 117.000], ["M9", 216.000, 125.000], ["M9", 216.000, 133.000], ["M9", 226.000, 117.000], ["M9", 226.000, 125.000], ["M9", 226.000, 133.000], ["M9", 216.000, 217.000], ["M9", 216.000, 225.000], ["M9", 216.000, 233.000], ["M9", 226.000, 217.000], ["M9", 226.000, 225.000], ["M9", 226.000, 233.000], ["M9", 266.000, 67.000], ["M9", 266.000, 75.000], ["M9", 266.000, 83.000], ["M9", 276.000, 67.000], ["M9", 276.000, 75.000], ["M9", 276.000, 83.000], ["M9", 266.000, 167.000], ["M9", 266.000, 175.000], ["M9", 266.000, 183.000], ["M9", 276.000, 167.000], ["M9", 276.000, 175.000], ["M9", 276.000, 183.000], ["M9", 266.000, 267.000], ["M9", 266.000, 275.000], ["M9", 266.000, 283.000], ["M9", 276.000, 267.000], ["M9", 276.000, 275.000], ["M9", 276.000, 283.000], ["M9", 316.000, 17.000], ["M9", 316.000, 25.000], ["M9", 316.000, 33.000], ["M9", 326.000, 17.000], ["M9", 326.000, 25.000], ["M9", 326.000, 33.000], ["M9", 316.000, 117.000], ["M9", 316.000, 125.000], ["M9", 316.000, 133.000], ["M9", 326.000, 117.000], ["M9", 326.000, 125.000], ["M9", 326.000, 133.000], ["M9", 316.000, 217.000], ["M9", 316.000, 225.000], ["M9", 316.000, 233.000], ["M9", 326.000, 217.000], ["M9", 326.000, 225.000], ["M9", 326.000, 233.000], ["M9", 366.000, 67.000], ["M9", 366.000, 75.000], ["M9", 366.000, 83.000], ["M9", 376.000, 67.000], ["M9", 376.000, 75.000], ["M9", 376.000, 83.000], ["M9", 366.000, 167.000], ["M9", 366.000, 175.000], ["M9", 366.000, 183.000], ["M9", 376.000, 167.000], ["M9", 376.000, 175.000], ["M9", 376.000, 183.000], ["M9", 366.000, 267.000], ["M9", 366.000, 275.000], ["M9", 366.000, 283.000], ["M9", 376.000, 267.000], ["M9", 376.000, 275.000], ["M9", 376.000, 283.000], ["M9", 416.000, 17.000], ["M9", 416.000, 25.000], ["M9", 416.000, 33.000], ["M9", 426.000, 17.000], ["M9", 426.000, 25.000], ["M9", 426.000, 33.000], ["M9", 416.000, 117.000], ["M9", 416.000, 125.000], ["M9", 416.000, 133.000], ["M9", 426.000, 117.000], ["M9", 426.000, 125.000], ["M9", 426.000, 133.000], ["M9", 416.000, 217.000], ["M9", 416.000, 225.000], ["M9", 416.000, 233.000], ["M9", 426.000, 217.000], ["M9", 426.000, 225.000], ["M9", 426.000, 233.000], ["M9", 466.000, 67.000], ["M9", 466.000, 75.000], ["M9", 466.000, 83.000], ["M9", 476.000, 67.000], ["M9", 476.000, 75.000], ["M9", 476.000, 83.000], ["M9", 466.000, 167.000], ["M9", 466.000, 175.000], ["M9", 466.000, 183.000], ["M9", 476.000, 167.000], ["M9", 476.000, 175.000], ["M9", 476.000, 183.000], ["M9", 466.000, 267.000], ["M9", 466.000, 275.000], ["M9", 466.000, 283.000], ["M9", 476.000, 267.000], ["M9", 476.000, 275.000], ["M9", 476.000, 283.000], ["M9", 516.000, 17.000], ["M9", 516.000, 25.000], ["M9", 516.000, 33.000], ["M9", 526.000, 17.000], ["M9", 526.000, 25.000], ["M9", 526.000, 33.000], ["M9", 516.000, 117.000], ["M9", 516.000, 125.000], ["M9", 516.000, 133.000], ["M9", 526.000, 117.000], ["M9", 526.000, 125.000], ["M9", 526.000, 133.000], ["M9", 516.000, 217.000], ["M9", 516.000, 225.000], ["M9", 516.000, 233.000], ["M9", 526.000, 217.000], ["M9", 526.000, 225.000], ["M9", 526.000, 233.000], ["M9", 566.000, 67.000], ["M9", 566.000, 75.000], ["M9", 566.000, 83.000], ["M9", 576.000, 67.000], ["M9", 576.000, 75.000], ["M9", 576.000, 83.000], ["M9", 566.000, 167.000], ["M9", 566.000, 175.000], ["M9", 566.000, 183.000], ["M9", 576.000, 167.000], ["M9", 576.000, 175.000], ["M9", 576.000, 183.000], ["M9", 566.000, 267.000], ["M9", 566.000, 275.000], ["M9", 566.000, 283.000], ["M9", 576.000, 267.000], ["M9", 576.000, 275.000], ["M9", 576.000, 283.000], ["M9", 616.000, 17.000], ["M9", 616.000, 25.000], ["M9", 616.000, 33.000], ["M9", 626.000, 17.000], ["M9", 626.000, 25.000], ["M9", 626.000, 33.000], ["M9", 616.000, 117.000], ["M9", 616.000, 125.000], ["M9", 616.000, 133.000], ["M9", 626.000, 117.000], ["M9", 626.000, 125.000], ["M9", 626.000, 133.000], ["M9", 616.000, 217.000], ["M9", 616.000, 225.000], ["M9", 616.000, 233.000], ["M9", 626.000, 217.000], ["M9", 626.000, 225.000], ["M9", 626.000, 233.000]]
-VSS = [["M9", 21.000, 67.000], ["M9", 21.000, 75.000], ["M9", 21.000, 83.000], ["M9", 31.000, 67.000], ["M9", 31.000, 75.000], ["M9", 31.000, 83.000], ["M9", 21.000, 167.000], ["M9", 21.000, 175.000], ["M9", 21.000, 183.000], ["M9", 31.000, 167.000], ["M9", 31.000, 175.000], ["M9", 31.000, 183.000], ["M9", 21.000, 267.000], ["M9", 21.000, 275.000], ["M9", 21.000, 283.000], ["M9", 31.000, 267.000], ["M9", 31.000, 275.000], ["M9", 31.000, 283.000], ["M9", 71.000, 17.000], ["M9", 71.000, 25.000], ["M9", 71.000, 33.000], ["M9", 81.000, 17.000], ["M9", 81.000, 25.000], ["M9", 81.000, 33.000], ["M9", 71.000, 117.000], ["M9", 71.000, 125.000], ["M9", 71.000, 133.000], ["M9", 81.000, 117.000], ["M9", 81.000, 125.000], ["M9", 81.000, 133.000], ["M9", 71.000, 217.000], ["M9", 71.000, 225.000], ["M9", 71.000, 233.000], ["M9", 81.000, 217.000], ["M9", 81.000, 225.000], ["M9", 81.000, 233.000], ["M9", 121.000, 67.000], ["M9", 121.000, 75.000], ["M9", 121.000, 83.000], ["M9", 131.000, 67.000], ["M9", 131.000, 75.000], ["M9", 131.000, 83.000], ["M9", 121.000, 167.000], ["M9", 121.000, 175.000], ["M9", 121.000, 183.000], ["M9", 131.000, 167.000], ["M9", 131.000, 175.000], ["M9", 131.000, 183.000], ["M9", 121.000, 267.000], ["M9", 121.000, 275.000], ["M9", 121.000, 283.000], ["M9", 131.000, 267.000], ["M9", 131.000, 275.000], ["M9", 131.000, 283.000], ["M9", 171.000, 17.000], ["M9", 171.000, 25.000], ["M9", 171.000, 33.000], ["M9", 181.000, 17.000], ["M9", 181.000, 25.000], ["M9", 181.000, 33.000], ["M9", 171.000, 117.000], ["M9", 171.000, 125.000], ["M9", 171.000, 133.000], ["M9", 181.000, 117.000], ["M9", 181.000, 125.000], ["M9", 181.000, 133.000], ["M9", 171.000, 217.000], ["M9", 171.000, 225.000], ["M9", 171.000, 233.000], ["M9", 181.000, 217.000], ["M9", 181.000, 225.000], ["M9", 181.000, 233.000], ["M9", 221.000, 67.000], ["M9", 221.000, 75.000], ["M9", 221.000, 83.000], ["M9", 231.000, 67.000], ["M9", 231.000, 75.000], ["M9", 231.000, 83.000], ["M9", 221.000, 167.000], ["M9", 221.000, 175.000], ["M9", 221.000, 183.000], ["M9", 231.000, 167.000], ["M9", 231.000, 175.000], ["M9", 231.000, 183.000], ["M9", 221.000, 267.000], ["M9", 221.000, 275.000], ["M9", 221.000, 283.000], ["M9", 231.000, 267.000], ["M9", 231.000, 275.000], ["M9", 231.000, 283.000], ["M9", 271.000, 17.000], ["M9", 271.000, 25.000], ["M9", 271.000, 33.000], ["M9", 281.000, 17.000], ["M9", 281.000, 25.000], ["M9", 281.000, 33.000], ["M9", 271.000, 117.000], ["M9", 271.000, 125.000], ["M9", 271.000, 133.000], ["M9", 281.000, 117.000], ["M9", 281.000, 125.000], ["M9", 281.000, 133.000], ["M9", 271.000, 217.000], ["M9", 271.000, 225.000], ["M9", 271.000, 233.000], ["M9", 281.000, 217.000], ["M9", 281.000, 225.000], ["M9", 281.000, 233.000], ["M9", 321.000, 67.000], ["M9", 321.000, 75.000], ["M9", 321.000, 83.000], ["M9", 331.000, 67.000], ["M9", 331.000, 75.000], ["M9", 331.000, 83.000], ["M9", 321.000, 167.000], ["M9", 321.000, 175.000], ["M9", 321.000, 183.000], ["M9", 331.000, 167.000], ["M9", 331.000, 175.000], ["M9", 331.000, 183.000], ["M9", 321.000, 267.000], ["M9", 321.000, 275.000], ["M9", 321.000, 283.000], ["M9", 331.000, 267.000], ["M9", 331.000, 275.000], ["M9", 331.000, 283.000], ["M9", 371.000, 17.000], ["M9", 371.000, 25.000], ["M9", 371.000, 33.000], ["M9", 381.000, 17.000], ["M9", 381.000, 25.000], ["M9", 381.000, 33.000], ["M9", 371.000, 117.000], ["M9", 371.000, 125.000], ["M9", 371.000, 133.000], ["M9", 381.000, 117.000], ["M9", 381.000, 125.000], ["M9", 381.000, 133.000], ["M9", 371.000, 217.000], ["M9", 371.000, 225.000], ["M9", 371.000, 233.000], ["M9", 381.000, 217.000], ["M9", 381.000, 225.000], ["M9", 381.000, 233.000], ["M9", 421.000, 67.000], ["M9", 421.000, 75.000], ["M9", 421.000, 83.000], ["M9", 431.000, 67.000], ["M9", 431.000, 75.000], ["M9", 431.000, 83.000], ["M9", 421.000, 167.000], ["M9", 421.000, 175.000], ["M9", 421.000, 183.000], ["M9", 431.000, 167.000], ["M9", 431.000, 175.000], ["M9", 431.000, 183.000], ["M9", 421.000, 267.000], ["M9", 421.000, 275.000], ["M9", 421.000, 283.000], ["M9", 431.000, 267.000], ["M9", 431.000, 275.000], ["M9", 431.000, 283.000], ["M9", 471.000, 17.000], ["M9", 471.000, 25.000], ["M9", 471.000, 33.000], ["M9", 481.000, 17.000], ["M9", 481.000, 25.000], ["M9", 481.000, 33.000], ["M9", 471.000, 117.000], ["M9", 471.000, 125.000], ["M9", 471.000, 133.000], ["M9", 481.000, 117.000], ["M9", 481.000, 125.000], ["M9", 481.000, 133.000], ["M9", 471.000, 217.000], ["M9", 471.000, 225.000], ["M9", 471.000, 233.000], ["M9", 481.000, 217.000], ["M9", 481.000, 225.000], ["M9", 481.000, 233.000], ["M9", 521.000, 67.000], ["M9", 521.000, 75.000], ["M9", 521.000, 83.000], ["M9", 531.000, 67.000], ["M9", 531.000, 75.000], ["M9", 531.000, 83.000], ["M9", 521.000, 167.000], ["M9", 521.000, 175.000], ["M9", 521.000, 183.000], ["M9", 531.000, 167.000], ["M9", 531.000, 175.000], ["M9", 531.000, 183.000], ["M9", 521.000, 267.000], ["M9", 521.000, 275.000], ["M9", 521.000, 283.000], ["M9", 531.000, 267.000], ["M9", 531.000, 275.000], ["M9", 531.000, 283.000], ["M9", 571.000, 17.000], ["M9", 571.000, 25.000], ["M9", 571.000, 33.000], ["M9", 581.000, 17.000], ["M9", 581.000, 25.000], ["M9", 581.000, 33.000], ["M9", 571.000, 117.000], ["M9", 571.000, 125.000], ["M9", 571.000, 133.000], ["M9", 581.000, 117.000], ["M9", 581.000, 125.000], ["M9", 581.000, 133.000], ["M9", 571.000, 217.000], ["M9", 571.000, 225.000], ["M9", 571.000, 233.000], ["M9", 581.000, 217.000], ["M9", 581.000, 225.000], ["M9", 581.000, 233.000], ["M9", 621.000, 67.000], ["M9", 621.000, 75.000], ["M9", 621.000, 83.000], ["M9", 631.000, 67.000], ["M9", 631.000, 75.000], ["M9", 631.000, 83.000], ["M9", 621.000, 167.000], ["M9", 621.000, 175.000], ["M9", 621.000, 183.000], ["M9", 631.000, 167.000], ["M9", 631.000, 175.000], ["M9", 631.000, 183.000], ["M9", 621.000, 267.000], ["M9", 621.000, 275.000], ["M9", 621.000, 283.000], ["M9", 631.000, 267.000], ["M9", 631.000, 275.000], ["M9", 631.000, 283.000]]
+VDD = [["M9", 16.000, 17.000], ["M9", 16.000, 25.000], ["M9", 16.000, 33.000], ["M9", 26.000, 17.000], ["M9", 26.000, 25.000], ["M9", 26.000, 33.000], ["M9", 16.000, 117.000], ["M9", 16.000, 125.000], ["M9", 16.000, 133.000], ["M9", 26.000, 117.000], ["M9", 26.000, 125.000], ["M9", 26.000, 133.000], ["M9", 16.000, 217.000], ["M9", 16.000, 225.000], ["M9", 16.000, 233.000], ["M9", 26.000, 217.000], ["M9", 26.000, 225.000], ["M9", 26.000, 233.000], ["M9", 16.000, 317.000], ["M9", 16.000, 325.000], ["M9", 16.000, 333.000], ["M9", 26.000, 317.000], ["M9", 26.000, 325.000], ["M9", 26.000, 333.000], ["M9", 66.000, 67.000], ["M9", 66.000, 75.000], ["M9", 66.000, 83.000], ["M9", 76.000, 67.000], ["M9", 76.000, 75.000], ["M9", 76.000, 83.000], ["M9", 66.000, 167.000], ["M9", 66.000, 175.000], ["M9", 66.000, 183.000], ["M9", 76.000, 167.000], ["M9", 76.000, 175.000], ["M9", 76.000, 183.000], ["M9", 66.000, 267.000], ["M9", 66.000, 275.000], ["M9", 66.000, 283.000], ["M9", 76.000, 267.000], ["M9", 76.000, 275.000], ["M9", 76.000, 283.000], ["M9", 116.000, 17.000], ["M9", 116.000, 25.000], ["M9", 116.000, 33.000], ["M9", 126.000, 17.000], ["M9", 126.000, 25.000], ["M9", 126.000, 33.000], ["M9", 116.000, 117.000], ["M9", 116.000, 125.000], ["M9", 116.000, 133.000], ["M9", 126.000, 117.000], ["M9", 126.000, 125.000], ["M9", 126.000, 133.000], ["M9", 116.000, 217.000], ["M9", 116.000, 225.000], ["M9", 116.000, 233.000], ["M9", 126.000, 217.000], ["M9", 126.000, 225.000], ["M9", 126.000, 233.000], ["M9", 116.000, 317.000], ["M9", 116.000, 325.000], ["M9", 116.000, 333.000], ["M9", 126.000, 317.000], ["M9", 126.000, 325.000], ["M9", 126.000, 333.000], ["M9", 166.000, 67.000], ["M9", 166.000, 75.000], ["M9", 166.000, 83.000], ["M9", 176.000, 67.000], ["M9", 176.000, 75.000], ["M9", 176.000, 83.000], ["M9", 166.000, 167.000], ["M9", 166.000, 175.000], ["M9", 166.000, 183.000], ["M9", 176.000, 167.000], ["M9", 176.000, 175.000], ["M9", 176.000, 183.000], ["M9", 166.000, 267.000], ["M9", 166.000, 275.000], ["M9", 166.000, 283.000], ["M9", 176.000, 267.000], ["M9", 176.000, 275.000], ["M9", 176.000, 283.000], ["M9", 216.000, 17.000], ["M9", 216.000, 25.000], ["M9", 216.000, 33.000], ["M9", 226.000, 17.000], ["M9", 226.000, 25.000], ["M9", 226.000, 33.000], ["M9", 216.000, 117.000], ["M9", 216.000, 125.000], ["M9", 216.000, 133.000], ["M9", 226.000, 117.000], ["M9", 226.000, 125.000], ["M9", 226.000, 133.000], ["M9", 216.000, 217.000], ["M9", 216.000, 225.000], ["M9", 216.000, 233.000], ["M9", 226.000, 217.000], ["M9", 226.000, 225.000], ["M9", 226.000, 233.000], ["M9", 216.000, 317.000], ["M9", 216.000, 325.000], ["M9", 216.000, 333.000], ["M9", 226.000, 317.000], ["M9", 226.000, 325.000], ["M9", 226.000, 333.000], ["M9", 266.000, 67.000], ["M9", 266.000, 75.000], ["M9", 266.000, 83.000], ["M9", 276.000, 67.000], ["M9", 276.000, 75.000], ["M9", 276.000, 83.000], ["M9", 266.000, 167.000], ["M9", 266.000, 175.000], ["M9", 266.000, 183.000], ["M9", 276.000, 167.000], ["M9", 276.000, 175.000], ["M9", 276.000, 183.000], ["M9", 266.000, 267.000], ["M9", 266.000, 275.000], ["M9", 266.000, 283.000], ["M9", 276.000, 267.000], ["M9", 276.000, 275.000], ["M9", 276.000, 283.000], ["M9", 316.000, 17.000], ["M9", 316.000, 25.000], ["M9", 316.000, 33.000], ["M9", 326.000, 17.000], ["M9", 326.000, 25.000], ["M9", 326.000, 33.000], ["M9", 316.000, 117.000], ["M9", 316.000, 125.000], ["M9", 316.000, 133.000], ["M9", 326.000, 117.000], ["M9", 326.000, 125.000], ["M9", 326.000, 133.000], ["M9", 316.000, 217.000], ["M9", 316.000, 225.000], ["M9", 316.000, 233.000], ["M9", 326.000, 217.000], ["M9", 326.000, 225.000], ["M9", 326.000, 233.000], ["M9", 316.000, 317.000], ["M9", 316.000, 325.000], ["M9", 316.000, 333.000], ["M9", 326.000, 317.000], ["M9", 326.000, 325.000], ["M9", 326.000, 333.000], ["M9", 366.000, 67.000], ["M9", 366.000, 75.000], ["M9", 366.000, 83.000], ["M9", 376.000, 67.000], ["M9", 376.000, 75.000], ["M9", 376.000, 83.000], ["M9", 366.000, 167.000], ["M9", 366.000, 175.000], ["M9", 366.000, 183.000], ["M9", 376.000, 167.000], ["M9", 376.000, 175.000], ["M9", 376.000, 183.000], ["M9", 366.000, 267.000], ["M9", 366.000, 275.000], ["M9", 366.000, 283.000], ["M9", 376.000, 267.000], ["M9", 376.000, 275.000], ["M9", 376.000, 283.000], ["M9", 416.000, 17.000], ["M9", 416.000, 25.000], ["M9", 416.000, 33.000], ["M9", 426.000, 17.000], ["M9", 426.000, 25.000], ["M9", 426.000, 33.000], ["M9", 416.000, 117.000], ["M9", 416.000, 125.000], ["M9", 416.000, 133.000], ["M9", 426.000, 117.000], ["M9", 426.000, 125.000], ["M9", 426.000, 133.000], ["M9", 416.000, 217.000], ["M9", 416.000, 225.000], ["M9", 416.000, 233.000], ["M9", 426.000, 217.000], ["M9", 426.000, 225.000], ["M9", 426.000, 233.000], ["M9", 416.000, 317.000], ["M9", 416.000, 325.000], ["M9", 416.000, 333.000], ["M9", 426.000, 317.000], ["M9", 426.000, 325.000], ["M9", 426.000, 333.000], ["M9", 466.000, 67.000], ["M9", 466.000, 75.000], ["M9", 466.000, 83.000], ["M9", 476.000, 67.000], ["M9", 476.000, 75.000], ["M9", 476.000, 83.000], ["M9", 466.000, 167.000], ["M9", 466.000, 175.000], ["M9", 466.000, 183.000], ["M9", 476.000, 167.000], ["M9", 476.000, 175.000], ["M9", 476.000, 183.000], ["M9", 466.000, 267.000], ["M9", 466.000, 275.000], ["M9", 466.000, 283.000], ["M9", 476.000, 267.000], ["M9", 476.000, 275.000], ["M9", 476.000, 283.000], ["M9", 516.000, 17.000], ["M9", 516.000, 25.000], ["M9", 516.000, 33.000], ["M9", 526.000, 17.000], ["M9", 526.000, 25.000], ["M9", 526.000, 33.000], ["M9", 516.000, 117.000], ["M9", 516.000, 125.000], ["M9", 516.000, 133.000], ["M9", 526.000, 117.000], ["M9", 526.000, 125.000], ["M9", 526.000, 133.000], ["M9", 516.000, 217.000], ["M9", 516.000, 225.000], ["M9", 516.000, 233.000], ["M9", 526.000, 217.000], ["M9", 526.000, 225.000], ["M9", 526.000, 233.000], ["M9", 516.000, 317.000], ["M9", 516.000, 325.000], ["M9", 516.000, 333.000], ["M9", 526.000, 317.000], ["M9", 526.000, 325.000], ["M9", 526.000, 333.000], ["M9", 566.000, 67.000], ["M9", 566.000, 75.000], ["M9", 566.000, 83.000], ["M9", 576.000, 67.000], ["M9", 576.000, 75.000], ["M9", 576.000, 83.000], ["M9", 566.000, 167.000], ["M9", 566.000, 175.000], ["M9", 566.000, 183.000], ["M9", 576.000, 167.000], ["M9", 576.000, 175.000], ["M9", 576.000, 183.000], ["M9", 566.000, 267.000], ["M9", 566.000, 275.000], ["M9", 566.000, 283.000], ["M9", 576.000, 267.000], ["M9", 576.000, 275.000], ["M9", 576.000, 283.000], ["M9", 616.000, 17.000], ["M9", 616.000, 25.000], ["M9", 616.000, 33.000], ["M9", 626.000, 17.000], ["M9", 626.000, 25.000], ["M9", 626.000, 33.000], ["M9", 616.000, 117.000], ["M9", 616.000, 125.000], ["M9", 616.000, 133.000], ["M9", 626.000, 117.000], ["M9", 626.000, 125.000], ["M9", 626.000, 133.000], ["M9", 616.000, 217.000], ["M9", 616.000, 225.000], ["M9", 616.000, 233.000], ["M9", 626.000, 217.000], ["M9", 626.000, 225.000], ["M9", 626.000, 233.000], ["M9", 616.000, 317.000], ["M9", 616.000, 325.000], ["M9", 616.000, 333.000], ["M9", 626.000, 317.000], ["M9", 626.000, 325.000], ["M9", 626.000, 333.000]]
+VSS = [["M9", 21.000, 67.000], ["M9", 21.000, 75.000], ["M9", 21.000, 83.000], ["M9", 31.000, 67.000], ["M9", 31.000, 75.000], ["M9", 31.000, 83.000], ["M9", 21.000, 167.000], ["M9", 21.000, 175.000], ["M9", 21.000, 183.000], ["M9", 31.000, 167.000], ["M9", 31.000, 175.000], ["M9", 31.000, 183.000], ["M9", 21.000, 267.000], ["M9", 21.000, 275.000], ["M9", 21.000, 283.000], ["M9", 31.000, 267.000], ["M9", 31.000, 275.000], ["M9", 31.000, 283.000], ["M9", 71.000, 17.000], ["M9", 71.000, 25.000], ["M9", 71.000, 33.000], ["M9", 81.000, 17.000], ["M9", 81.000, 25.000], ["M9", 81.000, 33.000], ["M9", 71.000, 117.000], ["M9", 71.000, 125.000], ["M9", 71.000, 133.000], ["M9", 81.000, 117.000], ["M9", 81.000, 125.000], ["M9", 81.000, 133.000], ["M9", 71.000, 217.000], ["M9", 71.000, 225.000], ["M9", 71.000, 233.000], ["M9", 81.000, 217.000], ["M9", 81.000, 225.000], ["M9", 81.000, 233.000], ["M9", 71.000, 317.000], ["M9", 71.000, 325.000], ["M9", 71.000, 333.000], ["M9", 81.000, 317.000], ["M9", 81.000, 325.000], ["M9", 81.000, 333.000], ["M9", 121.000, 67.000], ["M9", 121.000, 75.000], ["M9", 121.000, 83.000], ["M9", 131.000, 67.000], ["M9", 131.000, 75.000], ["M9", 131.000, 83.000], ["M9", 121.000, 167.000], ["M9", 121.000, 175.000], ["M9", 121.000, 183.000], ["M9", 131.000, 167.000], ["M9", 131.000, 175.000], ["M9", 131.000, 183.000], ["M9", 121.000, 267.000], ["M9", 121.000, 275.000], ["M9", 121.000, 283.000], ["M9", 131.000, 267.000], ["M9", 131.000, 275.000], ["M9", 131.000, 283.000], ["M9", 171.000, 17.000], ["M9", 171.000, 25.000], ["M9", 171.000, 33.000], ["M9", 181.000, 17.000], ["M9", 181.000, 25.000], ["M9", 181.000, 33.000], ["M9", 171.000, 117.000], ["M9", 171.000, 125.000], ["M9", 171.000, 133.000], ["M9", 181.000, 117.000], ["M9", 181.000, 125.000], ["M9", 181.000, 133.000], ["M9", 171.000, 217.000], ["M9", 171.000, 225.000], ["M9", 171.000, 233.000], ["M9", 181.000, 217.000], ["M9", 181.000, 225.000], ["M9", 181.000, 233.000], ["M9", 171.000, 317.000], ["M9", 171.000, 325.000], ["M9", 171.000, 333.000], ["M9", 181.000, 317.000], ["M9", 181.000, 325.000], ["M9", 181.000, 333.000], ["M9", 221.000, 67.000], ["M9", 221.000, 75.000], ["M9", 221.000, 83.000], ["M9", 231.000, 67.000], ["M9", 231.000, 75.000], ["M9", 231.000, 83.000], ["M9", 221.000, 167.000], ["M9", 221.000, 175.000], ["M9", 221.000, 183.000], ["M9", 231.000, 167.000], ["M9", 231.000, 175.000], ["M9", 231.000, 183.000], ["M9", 221.000, 267.000], ["M9", 221.000, 275.000], ["M9", 221.000, 283.000], ["M9", 231.000, 267.000], ["M9", 231.000, 275.000], ["M9", 231.000, 283.000], ["M9", 271.000, 17.000], ["M9", 271.000, 25.000], ["M9", 271.000, 33.000], ["M9", 281.000, 17.000], ["M9", 281.000, 25.000], ["M9", 281.000, 33.000], ["M9", 271.000, 117.000], ["M9", 271.000, 125.000], ["M9", 271.000, 133.000], ["M9", 281.000, 117.000], ["M9", 281.000, 125.000], ["M9", 281.000, 133.000], ["M9", 271.000, 217.000], ["M9", 271.000, 225.000], ["M9", 271.000, 233.000], ["M9", 281.000, 217.000], ["M9", 281.000, 225.000], ["M9", 281.000, 233.000], ["M9", 271.000, 317.000], ["M9", 271.000, 325.000], ["M9", 271.000, 333.000], ["M9", 281.000, 317.000], ["M9", 281.000, 325.000], ["M9", 281.000, 333.000], ["M9", 321.000, 67.000], ["M9", 321.000, 75.000], ["M9", 321.000, 83.000], ["M9", 331.000, 67.000], ["M9", 331.000, 75.000], ["M9", 331.000, 83.000], ["M9", 321.000, 167.000], ["M9", 321.000, 175.000], ["M9", 321.000, 183.000], ["M9", 331.000, 167.000], ["M9", 331.000, 175.000], ["M9", 331.000, 183.000], ["M9", 321.000, 267.000], ["M9", 321.000, 275.000], ["M9", 321.000, 283.000], ["M9", 331.000, 267.000], ["M9", 331.000, 275.000], ["M9", 331.000, 283.000], ["M9", 371.000, 17.000], ["M9", 371.000, 25.000], ["M9", 371.000, 33.000], ["M9", 381.000, 17.000], ["M9", 381.000, 25.000], ["M9", 381.000, 33.000], ["M9", 371.000, 117.000], ["M9", 371.000, 125.000], ["M9", 371.000, 133.000], ["M9", 381.000, 117.000], ["M9", 381.000, 125.000], ["M9", 381.000, 133.000], ["M9", 371.000, 217.000], ["M9", 371.000, 225.000], ["M9", 371.000, 233.000], ["M9", 381.000, 217.000], ["M9", 381.000, 225.000], ["M9", 381.000, 233.000], ["M9", 371.000, 317.000], ["M9", 371.000, 325.000], ["M9", 371.000, 333.000], ["M9", 381.000, 317.000], ["M9", 381.000, 325.000], ["M9", 381.000, 333.000], ["M9", 421.000, 67.000], ["M9", 421.000, 75.000], ["M9", 421.000, 83.000], ["M9", 431.000, 67.000], ["M9", 431.000, 75.000], ["M9", 431.000, 83.000], ["M9", 421.000, 167.000], ["M9", 421.000, 175.000], ["M9", 421.000, 183.000], ["M9", 431.000, 167.000], ["M9", 431.000, 175.000], ["M9", 431.000, 183.000], ["M9", 421.000, 267.000], ["M9", 421.000, 275.000], ["M9", 421.000, 283.000], ["M9", 431.000, 267.000], ["M9", 431.000, 275.000], ["M9", 431.000, 283.000], ["M9", 471.000, 17.000], ["M9", 471.000, 25.000], ["M9", 471.000, 33.000], ["M9", 481.000, 17.000], ["M9", 481.000, 25.000], ["M9", 481.000, 33.000], ["M9", 471.000, 117.000], ["M9", 471.000, 125.000], ["M9", 471.000, 133.000], ["M9", 481.000, 117.000], ["M9", 481.000, 125.000], ["M9", 481.000, 133.000], ["M9", 471.000, 217.000], ["M9", 471.000, 225.000], ["M9", 471.000, 233.000], ["M9", 481.000, 217.000], ["M9", 481.000, 225.000], ["M9", 481.000, 233.000], ["M9", 471.000, 317.000], ["M9", 471.000, 325.000], ["M9", 471.000, 333.000], ["M9", 481.000, 317.000], ["M9", 481.000, 325.000], ["M9", 481.000, 333.000], ["M9", 521.000, 67.000], ["M9", 521.000, 75.000], ["M9", 521.000, 83.000], ["M9", 531.000, 67.000], ["M9", 531.000, 75.000], ["M9", 531.000, 83.000], ["M9", 521.000, 167.000], ["M9", 521.000, 175.000], ["M9", 521.000, 183.000], ["M9", 531.000, 167.000], ["M9", 531.000, 175.000], ["M9", 531.000, 183.000], ["M9", 521.000, 267.000], ["M9", 521.000, 275.000], ["M9", 521.000, 283.000], ["M9", 531.000, 267.000], ["M9", 531.000, 275.000], ["M9", 531.000, 283.000], ["M9", 571.000, 17.000], ["M9", 571.000, 25.000], ["M9", 571.000, 33.000], ["M9", 581.000, 17.000], ["M9", 581.000, 25.000], ["M9", 581.000, 33.000], ["M9", 571.000, 117.000], ["M9", 571.000, 125.000], ["M9", 571.000, 133.000], ["M9", 581.000, 117.000], ["M9", 581.000, 125.000], ["M9", 581.000, 133.000], ["M9", 571.000, 217.000], ["M9", 571.000, 225.000], ["M9", 571.000, 233.000], ["M9", 581.000, 217.000], ["M9", 581.000, 225.000], ["M9", 581.000, 233.000], ["M9", 571.000, 317.000], ["M9", 571.000, 325.000], ["M9", 571.000, 333.000], ["M9", 581.000, 317.000], ["M9", 581.000, 325.000], ["M9", 581.000, 333.000], ["M9", 621.000, 67.000], ["M9", 621.000, 75.000], ["M9", 621.000, 83.000], ["M9", 631.000, 67.000], ["M9", 631.000, 75.000], ["M9", 631.000, 83.000], ["M9", 621.000, 167.000], ["M9", 621.000, 175.000], ["M9", 621.000, 183.000], ["M9", 631.000, 167.000], ["M9", 631.000, 175.000], ["M9", 631.000, 183.000], ["M9", 621.000, 267.000], ["M9", 621.000, 275.000], ["M9", 621.000, 283.000], ["M9", 631.000, 267.000], ["M9", 631.000, 275.000], ["M9", 631.000, 283.000]]
 
 # PORT BUDGETS BEYOND THE SPECIFICATION'S
 # Scan ports are idle in func and every port shifts at 10 ns in shift; half the

@@ -1,6 +1,6 @@
 # Extraction, the final reports and the hand-off database, DEF, netlist and SPEF
 source [file dirname [info script]]/session.tcl
-open_stage $build/7_route.odb
+open_stage $build/7_eco.odb
 set_propagated_clock [all_clocks]
 global_connect
 
@@ -12,5 +12,6 @@ write_verilog $build/8_final.v
 # EXTRACTION
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
 write_spef $build/8_final.spef
+read_spef $build/8_final.spef
 report_stage 8_final
 report_check_types -max_slew -max_capacitance -max_fanout -violators

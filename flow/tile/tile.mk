@@ -37,7 +37,7 @@ define tile_stage
 	fi
 endef
 
-.PHONY: tile-ram-views tile-synth tile-floorplan tile-pdn tile-scan tile-place tile-check tile-cts tile-route tile-final tile-views
+.PHONY: tile-ram-views tile-synth tile-floorplan tile-pdn tile-scan tile-place tile-check tile-cts tile-grt tile-route tile-eco tile-final
 
 # MACRO VIEWS
 # The fakeram Liberty charges a placeholder 1.345 pJ an edge and 129 uW of leakage.
@@ -117,10 +117,16 @@ tile-route: tile-grt
 	  $(SCD_TILE_BUILD)/7_grt.odb $(SCD_TILE_FLOW)/route.tcl $(SCD_TILE_SESSION),\
 	  $(SCD_TILE_OPENROAD) $(SCD_TILE_FLOW)/route.tcl > $(SCD_TILE_BUILD)/logs/7_route.log 2>&1)
 
+# REPAIR ON THE ROUTED TILE
+tile-eco: tile-route
+	$(call tile_stage,$(SCD_TILE_BUILD)/7_eco.odb,\
+	  $(SCD_TILE_BUILD)/7_route.odb $(SCD_TILE_FLOW)/eco.tcl $(SCD_TILE_SESSION),\
+	  $(SCD_TILE_OPENROAD) $(SCD_TILE_FLOW)/eco.tcl > $(SCD_TILE_BUILD)/logs/7_eco.log 2>&1)
+
 # EXTRACTION, HAND-OFF FILES AND GDS
-tile-final: tile-route
+tile-final: tile-eco
 	$(call tile_stage,$(SCD_TILE_BUILD)/8_final.odb,\
-	  $(SCD_TILE_BUILD)/7_route.odb $(SCD_TILE_FLOW)/final.tcl $(SCD_TILE_SESSION),\
+	  $(SCD_TILE_BUILD)/7_eco.odb $(SCD_TILE_FLOW)/final.tcl $(SCD_TILE_SESSION),\
 	  $(SCD_TILE_OPENROAD) $(SCD_TILE_FLOW)/final.tcl > $(SCD_TILE_BUILD)/logs/8_final.log 2>&1 && \
 	  cp $(SCD_TILE_ROOT)/constraints/scd_tile_func.sdc $(SCD_TILE_ROOT)/constraints/scd_tile_shift.sdc $(SCD_TILE_BUILD)/)
 	$(call tile_stage,$(SCD_TILE_BUILD)/8_final.gds,\

@@ -38,6 +38,11 @@ foreach inst [$block getInsts] {
   }
 }
 set strip_rows [expr {int(ceil(($cell_area + $scan_growth) / 0.40 / $die_width / $row_height / 2.0)) * 2}]
+# The tiles block M1 to M6, so every east-west top wire runs in the strip. A strip
+# of 38 rows overflowed by 52,286 in global routing on M2, M4 and M6, with about
+# 500 usable tracks against some 1,000 link wires and the syndrome bus. 200 rows
+# give about 2,300 tracks.
+set strip_rows [expr {max($strip_rows, 200)}]
 # Two rows of margin under the strip keep the lowest rail's vias inside the die.
 set south_margin [expr {2 * $row_height}]
 set strip_height [expr {$south_margin + $strip_rows * $row_height}]

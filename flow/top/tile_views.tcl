@@ -10,7 +10,7 @@ set_thread_count 4
 
 # LATEST TILE DATABASE
 set database ""
-foreach stage {6_final 5_place 4_scan 3_pdn 2_floorplan} {
+foreach stage {8_final 7_route 7_grt 6_cts 6_tree 5_place 4_scan 3_pdn 2_floorplan} {
   if {[file exists $tile_dir/$stage.odb]} {
     set database $tile_dir/$stage.odb
     break
@@ -22,16 +22,15 @@ if {$database eq ""} {
 puts "tile views from $database at $corner"
 
 # LIBRARIES OF THE CORNER
-foreach vt {L R SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
+# The database holds the technology and every master, so only timing is read.
+# The SRAMs are the tile's run-time copies without the kit's placeholder power.
 foreach vt {LVT RVT SLVT} {
   foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib*] {
     read_liberty $lib
   }
 }
 foreach ram {fakeram7_256x32 fakeram7_256x34 fakeram_256x64} {
-  read_liberty $platform/lib/NLDM/$ram.lib
+  read_liberty $tile_dir/ram_views/$ram.lib
 }
 read_db $database
 
@@ -49,11 +48,22 @@ foreach line [split $text "\n"] {
   }
 }
 close $sink
+# A database with a clock tree is timed with propagated clocks, so that the
+# views carry the tree's insertion delay.
+set tree_built [regexp {6_tree|6_cts|7_grt|7_route|8_final} $database]
+if {$tree_built} {
+  set ::clock_tree_built 1
+}
 read_sdc $sdc_file
+if {$tree_built} {
+  set_propagated_clock [all_clocks]
+}
 
 # PARASITICS
 source $platform/setRC.tcl
-if {![regexp {2_floorplan|3_pdn} $database]} {
+if {[string match *8_final.odb $database]} {
+  read_spef $tile_dir/8_final.spef
+} elseif {![regexp {2_floorplan|3_pdn} $database]} {
   estimate_parasitics -placement
 }
 set_clock_latency -source 0 [all_clocks]

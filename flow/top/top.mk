@@ -8,7 +8,8 @@ TOP_OPENROAD := openroad -exit -no_init -threads 4
 # The platform sets its own list, so the extra entry must come from the command line.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-TOP_TILE_DATABASE := $(firstword $(wildcard $(addprefix $(TOP_TILE_BUILD)/,6_final.odb 5_place.odb 4_scan.odb 3_pdn.odb 2_floorplan.odb)))
+TOP_TILE_DATABASE := $(firstword $(wildcard $(addprefix $(TOP_TILE_BUILD)/,8_final.odb 7_route.odb 7_grt.odb 6_cts.odb 6_tree.odb 5_place.odb 4_scan.odb 3_pdn.odb 2_floorplan.odb)))
+TOP_TILE_TIMING := $(wildcard $(TOP_TILE_BUILD)/ram_views/*.lib) $(if $(filter %/8_final.odb,$(TOP_TILE_DATABASE)),$(TOP_TILE_BUILD)/8_final.spef)
 TOP_TILE_SDC  ?= constraints/scd_tile_func.sdc
 TOP_TILE_FIRST ?= $(if $(wildcard flow/tile/tile.mk),tile-place)
 TOP_TILE_VIEW_FILES := $(TOP_TILE_VIEWS)/scd_tile.lef $(foreach c,SS TT FF,$(TOP_TILE_VIEWS)/scd_tile_$(c).lib)
@@ -30,13 +31,13 @@ define top_stage
 	fi
 endef
 
-.PHONY: tile-views top-synth top-floorplan top-place
+.PHONY: tile-views top-synth top-floorplan top-place top-cts top-route top-final
 
 # TILE VIEWS
 tile-views: $(TOP_TILE_FIRST)
 	@test -n "$(TOP_TILE_DATABASE)" || { echo "tile-views: no scd_tile database in $(TOP_TILE_BUILD)"; exit 1; }
 	@mkdir -p $(TOP_TILE_VIEWS)
-	$(call top_stage,tile_views,$(TOP_TILE_VIEW_FILES),$(TOP_TILE_DATABASE) $(TOP_TILE_SDC) flow/top/tile_views.tcl flow/top/top.mk,\
+	$(call top_stage,tile_views,$(TOP_TILE_VIEW_FILES),$(TOP_TILE_DATABASE) $(TOP_TILE_TIMING) $(TOP_TILE_SDC) flow/top/tile_views.tcl flow/top/top.mk,\
 	  for corner in SS TT FF; do \
 	    PLATFORM_DIR=$(TOP_PLATFORM) TILE_DIR=$(TOP_TILE_BUILD) VIEWS_DIR=$(TOP_TILE_VIEWS) VIEW_CORNER=$$corner TILE_SDC=$(TOP_TILE_SDC) \
 	      $(TOP_OPENROAD) flow/top/tile_views.tcl > $(TOP_TILE_VIEWS)/views_$$corner.log 2>&1 \
@@ -71,3 +72,31 @@ top-place: top-floorplan
 	$(call top_stage,5_place,$(TOP_BUILD)/5_place.odb,$(TOP_BUILD)/4_scan.odb constraints/scd_top_func.sdc constraints/scd_top_shift.sdc flow/top/place.tcl $(TOP_COMMON),\
 	  $(TOP_ENV) $(TOP_OPENROAD) flow/top/place.tcl > $(TOP_BUILD)/5_place.log 2>&1 || { tail -30 $(TOP_BUILD)/5_place.log; exit 1; }; \
 	  $(TOP_ENV) TOP_MODE=shift $(TOP_OPENROAD) flow/top/place.tcl > $(TOP_BUILD)/5_place_shift.log 2>&1 || { tail -30 $(TOP_BUILD)/5_place_shift.log; exit 1; })
+
+# CLOCK TREES AND TIMING REPAIR
+top-cts: top-place
+	$(call top_stage,6_cts,$(TOP_BUILD)/6_cts.odb,$(TOP_BUILD)/5_place.odb constraints/scd_top_func.sdc flow/top/cts.tcl $(TOP_COMMON),\
+	  $(TOP_ENV) $(TOP_OPENROAD) flow/top/cts.tcl > $(TOP_BUILD)/6_cts.log 2>&1 || { tail -30 $(TOP_BUILD)/6_cts.log; exit 1; })
+
+# ROUTING
+top-route: top-cts
+	$(call top_stage,7_route,$(TOP_BUILD)/7_route.odb,$(TOP_BUILD)/6_cts.odb constraints/scd_top_func.sdc flow/top/route.tcl $(TOP_COMMON),\
+	  $(TOP_ENV) $(TOP_OPENROAD) flow/top/route.tcl > $(TOP_BUILD)/7_route.log 2>&1 || { tail -30 $(TOP_BUILD)/7_route.log; exit 1; })
+
+# FILL, EXTRACTION AND HAND-OFF FILES
+TOP_FINAL := $(addprefix $(TOP_BUILD)/8_final,.odb .def .v .spef _func.sdc _shift.sdc)
+top-final: top-route
+	$(call top_stage,8_final,$(TOP_FINAL),$(TOP_BUILD)/7_route.odb constraints/scd_top_func.sdc constraints/scd_top_shift.sdc flow/top/final.tcl $(TOP_COMMON),\
+	  $(TOP_ENV) $(TOP_OPENROAD) flow/top/final.tcl > $(TOP_BUILD)/8_final.log 2>&1 || { tail -30 $(TOP_BUILD)/8_final.log; exit 1; }; \
+	  cp constraints/scd_top_func.sdc $(TOP_BUILD)/8_final_func.sdc && cp constraints/scd_top_shift.sdc $(TOP_BUILD)/8_final_shift.sdc)
+	$(call top_stage,8_final_gds,$(TOP_BUILD)/8_final.gds,$(TOP_BUILD)/8_final.def $(TOP_TILE_BUILD)/8_final.gds flow/top/top.mk,\
+	  test -f $(TOP_TILE_BUILD)/8_final.gds || { echo "top-final: no tile layout $(TOP_TILE_BUILD)/8_final.gds, so no top GDS"; exit 1; }; \
+	  mkdir -p $(TOP_SCRATCH)/gds && \
+	  $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_PLATFORM)/KLayout/asap7.lyt \
+	    --output $(TOP_SCRATCH)/gds/klayout.lyt --reference-dir $(TOP_BUILD) \
+	    --lef-files $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef $(TOP_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	      $(TOP_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(TOP_TILE_VIEWS)/scd_tile.lef && \
+	  GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=scd_top -rd in_def=$(TOP_BUILD)/8_final.def \
+	    -rd in_files="$(TOP_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(TOP_PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds $(TOP_TILE_BUILD)/8_final.gds" \
+	    -rd seal_file="" -rd out_file=$(TOP_BUILD)/8_final.gds -rd tech_file=$(TOP_SCRATCH)/gds/klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/8_final_gds.log 2>&1 || { tail -30 $(TOP_BUILD)/8_final_gds.log; exit 1; })

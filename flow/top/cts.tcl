@@ -1,0 +1,276 @@
+source [file dirname [info script]]/common.tcl
+
+# FAST CORNER
+# common.tcl has read the SS views. The FF views are read beside them, and each
+# set becomes a scene, so that hold is repaired at both corners.
+set fast_libraries {}
+set slow_libraries {}
+foreach vt {LVT SLVT} {
+  lappend fast_libraries {*}[glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_FF_nldm_2*.lib*]
+  lappend slow_libraries {*}[glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*]
+}
+lappend fast_libraries $views/scd_tile_FF.lib
+lappend slow_libraries $views/scd_tile_SS.lib
+foreach lib $fast_libraries {
+  read_liberty $lib
+}
+define_scene SS -liberty $slow_libraries
+define_scene FF -liberty $fast_libraries
+
+read_db $build/5_place.odb
+require_legal_tiles
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# WIRES AND CELLS
+source $platform/setRC.tcl
+# The tree is routed on M5, at 19 ohm/um against the platform's 51.
+set_wire_rc -clock -layer M5
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# CONSTRAINTS
+# The scan enable is freed, so that shift paths get hold repair. Their setup
+# belongs to the shift mode at 10 ns. The enable itself arrives with the mean
+# register clock of each domain, as every other port does, since against the
+# ideal edge its hold would be short by the whole tree latency at every flop.
+proc read_stage_constraints {} {
+  read_constraints constraints/scd_top_func.sdc
+  unset_case_analysis [get_ports scan_en]
+  set_input_delay 0 {*}[at_mean_arrival clk] [get_ports scan_en]
+  set_input_delay 0 {*}[at_mean_arrival ring_clk] -add_delay [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
+}
+read_stage_constraints
+
+# BUFFERING AND LEGALIZATION
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+
+# TILE CLOCK PINS
+# The tree builder puts the tiles on one tree with the clock gates, and then
+# delays every gated branch on its own to match the tiles' insertion delay.
+# The tiles therefore leave the clock nets while the top's trees are built,
+# and get trees of their own below.
+set clocks {clk ring_clk}
+foreach clock $clocks {
+  set tile_pins($clock) {}
+  foreach tile [tile_instances] {
+    set pin [$tile findITerm $clock]
+    $pin disconnect
+    lappend tile_pins($clock) $pin
+  }
+}
+
+# TOP CLOCK TREES
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $tree_buffers \
+  -sink_clustering_enable -apply_ndr none
+
+# TILE CLOCK TREES
+# The tile pins stand in one row along the strip at an even pitch. Each clock
+# reaches them through a binary tree of buffers in that row, halving the span
+# at each level, with one leaf buffer under each pin, so every tile sees the
+# same wire lengths and loads.
+proc place_clock_buffer {name input x y} {
+  global block
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
+  [$buffer findITerm A] connect $input
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm Y] connect $output
+  return $output
+}
+
+proc build_tile_tree {name input pins y} {
+  set xs {}
+  foreach pin $pins {
+    lappend xs [lindex [$pin getAvgXY] 1]
+  }
+  if {[llength $pins] == 1} {
+    set tile [[$pin getInst] getName]
+    $pin connect [place_clock_buffer clkbuf_${tile}_[[$pin getMTerm] getName] $input $xs $y]
+    return
+  }
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set output [place_clock_buffer $name $input $x $y]
+  set half [expr {[llength $pins] / 2}]
+  build_tile_tree ${name}_0 $output [lrange $pins 0 [expr {$half - 1}]] $y
+  build_tile_tree ${name}_1 $output [lrange $pins $half end] $y
+}
+
+foreach clock $clocks {
+  set pin [lindex $tile_pins($clock) 0]
+  set y [expr {[lindex [$pin getAvgXY] 2] - 2 * $dbu}]
+  build_tile_tree clkbuf_tiles_$clock [[$block findBTerm $clock] getNet] $tile_pins($clock) $y
+}
+set_propagated_clock [all_clocks]
+repair_clock_nets
+detailed_placement
+estimate_parasitics -placement
+
+# TILE INSERTION DELAY
+# Each view gives the range of each clock pin's internal latency to the
+# tile's registers as min_ and max_clock_tree_path, for the rising edge that
+# clocks them. The tile holds its port registers near its mean latency, and
+# the midpoint of the range stands for that mean.
+proc tile_insertion_delay {lib_file clock} {
+  set source [open $lib_file]
+  set text [read $source]
+  close $source
+  set start [string first "pin(\"$clock\")" $text]
+  set delays {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    set at [string first cell_rise $text [string first $type $text $start]]
+    if {$start < 0 || $at < 0 || ![regexp -start $at {values\("([0-9.eE+-]+)"\)} $text -> delay]} {
+      error "$lib_file gives no $type for $clock"
+    }
+    lappend delays $delay
+  }
+  return [expr {([lindex $delays 0] + [lindex $delays 1]) / 2.0}]
+}
+
+# The tiles' clock arrival at one corner, their internal latency included
+proc tile_latency {clock scene internal} {
+  set total 0.0
+  foreach tile [tile_instances] {
+    set vertex [lindex [[get_pins [$tile getName]/$clock] vertices] 0]
+    set arrival [dict get [::clock_arrival::at_vertex $vertex rise 1] $clock $scene]
+    set total [expr {$total + [sta::time_sta_ui $arrival] + $internal}]
+  }
+  return [expr {$total / [llength [tile_instances]]}]
+}
+
+# TREE BALANCE
+# Buffers go in series in front of whichever tree is earlier, until the mean
+# arrival at the tiles' registers and at the top's own registers differ by
+# less than half a buffer. The tiles' trees scale less from SS to FF than the
+# top's buffers, so the difference is taken as the mean of the two corners,
+# which splits the rest evenly between them.
+proc latency_difference {clock} {
+  global internal
+  set differences {}
+  foreach scene {SS FF} {
+    # mean_clock_arrival brings the timing up to date, so it goes first.
+    set top [mean_clock_arrival $clock $scene]
+    lappend differences [expr {[tile_latency $clock $scene $internal($clock,$scene)] - $top}]
+  }
+  return $differences
+}
+
+proc balance_trees {clock} {
+  global block
+  set port_net [[$block findBTerm $clock] getNet]
+  set tile_root [[$block findInst clkbuf_tiles_$clock] findITerm A]
+  set top_roots {}
+  foreach pin [$port_net getITerms] {
+    if {$pin ne $tile_root && [$pin isInputSignal]} {
+      lappend top_roots [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]
+    }
+  }
+  set tile_roots [list [get_pins clkbuf_tiles_$clock/A]]
+  set step 0.0
+  for {set index 0} {$index < 100} {incr index} {
+    lassign [latency_difference $clock] slow fast
+    set difference [expr {($slow + $fast) / 2}]
+    puts [format "%s: tiles later than the top's registers by %.1f ps at SS and %.1f ps at FF" $clock $slow $fast]
+    if {abs($difference) <= $step / 2} {
+      return
+    }
+    if {$difference > 0} {
+      set roots $top_roots
+      set side top
+    } else {
+      set roots $tile_roots
+      set side tiles
+    }
+    set first [lindex $roots 0]
+    set location [[$block findInst [get_full_name [get_cells -of_objects $first]]] getLocation]
+    # insert_buffer appends a number to the names it is given.
+    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects $first] -load_pins $roots \
+      -location [list [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]] \
+      -buffer_name clkdelay_${side}_$clock -net_name clkdelay_${side}_${clock}_net]
+    set new_root [list [get_pins [get_full_name $buffer]/A]]
+    if {$side eq "top"} {
+      set top_roots $new_root
+    } else {
+      set tile_roots $new_root
+    }
+    estimate_parasitics -placement
+    lassign [latency_difference $clock] slow_after fast_after
+    set step [expr {abs(($slow_after + $fast_after) / 2 - $difference)}]
+  }
+  error "$clock: the trees did not balance"
+}
+
+set ::clock_tree_built 1
+foreach clock $clocks {
+  set internal($clock,SS) [tile_insertion_delay $views/scd_tile_SS.lib $clock]
+  set internal($clock,FF) [tile_insertion_delay $views/scd_tile_FF.lib $clock]
+  balance_trees $clock
+}
+detailed_placement
+estimate_parasitics -placement
+
+# PORT BUDGETS ON THE BUILT TREE
+# The SDC is read again so that its port delays count from the mean register
+# arrival of the tree.
+read_stage_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# CLOCK REPORTS
+set report $build/6_cts_clock.rpt
+set sink [open $report w]
+foreach clock $clocks {
+  foreach scene {SS FF} {
+    puts $sink [format "%s at %s: top registers %.1f ps, tile registers %.1f ps (%.1f ps inside the tile)" $clock $scene \
+      [mean_clock_arrival $clock $scene] [tile_latency $clock $scene $internal($clock,$scene)] $internal($clock,$scene)]
+  }
+  foreach tile [tile_instances] {
+    puts $sink [format "  %s/%s %.1f ps at SS" [$tile getName] $clock [get_property [get_pins [$tile getName]/$clock] arrival_max_rise]]
+  }
+}
+close $sink
+foreach scene {SS FF} {
+  report_clock_latency -include_internal_latency -scenes $scene >> $report
+  report_clock_skew -include_internal_latency -scenes $scene >> $report
+}
+puts "after the tree:"
+report_worst_slack -max
+report_worst_slack -min
+
+# TIMING REPAIR
+repair_timing -setup -repair_tns 100 -max_passes 20
+detailed_placement
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 15
+detailed_placement
+check_placement
+global_connect
+require_supplies
+estimate_parasitics -placement
+require_constrained
+
+# REPORTS AT SS AND FF
+set report $build/6_cts_timing.rpt
+set sink [open $report w]
+foreach scene {SS FF} {
+  foreach delay {max min} {
+    set line [format "%s %s: worst slack %s ps, total negative slack %s ps" $scene $delay \
+      [sta::format_time [sta::worst_slack_scene [sta::find_scene $scene] $delay] 1] \
+      [sta::format_time [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] $delay] 1]]
+    puts $line
+    puts $sink $line
+  }
+}
+close $sink
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -scenes SS >> $report
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -scenes FF >> $report
+report_design_area
+
+write_db $build/6_cts.odb

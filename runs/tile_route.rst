@@ -1,0 +1,107 @@
+Tile: clock tree to GDS
+=======================
+
+The first pass of ``scd_tile`` from the placed scan netlist to GDS, at 4 threads,
+from commit 7dc9453 and the stages added after it (``flow/tile/cts.tcl``,
+``repair.tcl``, ``grt.tcl``, ``route.tcl``, ``eco.tcl``, ``final.tcl``).
+Timing is at SS unless a line says otherwise.
+
+Clock tree
+----------
+
+The first three tree runs were stopped or failed, each for a reason of our own:
+
+- ``[ERROR CTS-0118] No phyiscal master cell found for dummy cell
+  INVx2_ASAP7_75t_L.`` The Liberty was read after the database. It is now read
+  first.
+- Before the tree, ``rst_n`` to ``disp_ready`` missed by 474.6 ps against a
+  500 ps tile share of the reset bound, because the output external delay
+  (375 ps) is taken from the bound too. The handshake outputs keep the whole
+  1,250 ps, and the bound into the tile's registers is 1,000 ps (the top keeps
+  250 ps for its own reset tree).
+- Hold after the tree read -396 ps: the port budgets were set before the tree,
+  against a latency of zero. The stages now set ``::clock_tree_built`` and read
+  the constraints again once the tree stands, as sign-off does.
+- The SRAM clock pins are taken off the clock net for the build and hung on the
+  nearest leaf of the register tree after it. A name pattern that also matched
+  a gated leaf (``clknet_leaf_29_u_cres/recheck_clk``) put two banks on a gated
+  clock. The pattern now matches only leaves of ``clk`` itself (36 of them).
+
+The tree leaves 204 ps of setup skew: ungated leaves sit at about 150 ps, the
+registers behind clock gates at up to 413 ps, and the SRAMs on the ungated
+leaves at 146 to 231 ps. Setup repair takes the flop-to-SRAM paths that this
+costs, and hold repair the short ones.
+
+Routing
+-------
+
+Global routing with an adjustment of 0.25 on M2 to M5 had no overflow. The
+detailed router started at 36,742 markers, mostly ``eolKeepOut`` and shorts on
+M2 and spacing on M3, and converged in ten iterations (51 minutes):
+
+    36742, 11881, 10533, 1257, 428, 123, 28, 3, 3, 0
+
+Wire length 506,654 um, 785,696 vias.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - parasitics
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - note
+   * - tree, before repair
+     - placement
+     - -157.5
+     - -21.9
+     - -82.9
+     -
+   * - after setup and hold repair
+     - placement
+     - +18.9
+     - 0
+     - +14.9
+     - 2,973 hold buffers, +2.7% area
+   * - global route, before repair
+     - global route
+     - -81.9
+     - -11.3
+     - -36.7
+     -
+   * - global route, after repair
+     - global route
+     - -65.7
+     - -0.31
+     - +8.2
+     - 138 hold buffers
+   * - routed
+     - extracted
+     - -82.1
+     - -2.60
+     - +5.7
+     - worst path: ``rst_n`` to ``u_wm/state[6]`` against the 1,000 ps bound
+
+The routed tile was then judged by ``signoff run signoff/scd_tile.toml``:
+routing, DRC, LVS, placement, grid, power, IR, gate-level simulation, parasitics,
+equivalence and the SDC checks passed; slack (setup -82.1 ps at SS, 158 of
+11,556 endpoints, -2.6 ns in all), electrical (796 slew misses at SS, worst
+0.627 ns against 0.32 ns, and 6 capacitance misses), clock slew at TT (65 ps
+against 60 on 5 pins), structure (unused seam message bits), crossings (the
+register ring's handshakes were not yet listed), and ``rtl`` and ``mutants``
+(the tile's file list lacked ``scd_reg.sv``) failed. The ECO stage below
+answers the slew, capacitance and setup misses, and the configuration now lists
+the seam bits and the ring crossings.
+
+ECO on the routed tile
+----------------------
+
+``eco.tcl`` extracts the routed tile, runs ``repair_design`` and setup and hold
+repair on those parasitics, legalizes only new and resized cells, rebuilds the
+wires of every net on them, puts the fillers back and routes incrementally. Its
+own first attempt repaired nothing: ``extract_parasitics`` does not annotate the
+timer, so the stage writes the SPEF and reads it back.
