@@ -139,7 +139,9 @@ Second review
        younger region becomes ``RETIRED``: searches fail on it and its
        vertices block growth. It keeps its ID until its own round retires, by
        which time every vertex that names it has been cleared.
-     - bench ``window``; model tests
+     - bench ``window``; model tests. Growth that reaches a ``RETIRED``
+       region's vertex is not exercised by any run (it needs a merged tile
+       and about 48 more rounds), so that part is open.
    * - Every event takes a region entry, so a burst fills the 256-entry table
        before the window holds 24 rounds, and the tile hangs or overwrites
        live regions.

@@ -14,10 +14,13 @@ set site_width 0.054
 set row_height 0.270
 
 # DIE OUTLINE
-# Channels and ends are whole sites, so every tile origin stays on the site
-# grid and every row in the end columns starts at a site edge.
-set channel [expr {floor(10.0 / $site_width) * $site_width}]
-set end_margin [expr {ceil(5.0 / $site_width) * $site_width}]
+# Every tile origin sits on a common multiple of the site width and the M3 and
+# M5 track pitches (0.432 um), so that the tile's south pins stay on the top's
+# tracks. Off that grid the router found no access point for some of them
+# (DRT-0073). The tile width is such a multiple too.
+set x_grid 0.432
+set channel [expr {floor(10.0 / $x_grid) * $x_grid}]
+set end_margin [expr {ceil(5.0 / $x_grid) * $x_grid}]
 set die_width [expr {8 * $tile_width + 7 * $channel + 2 * $end_margin}]
 
 # South strip from the synthesized cell area, with the growth of the scan
@@ -44,7 +47,12 @@ set strip_rows [expr {int(ceil(($cell_area + $scan_growth) / 0.40 / $die_width /
 # give about 2,300 tracks.
 set strip_rows [expr {max($strip_rows, 200)}]
 # Two rows of margin under the strip keep the lowest rail's vias inside the die.
+# The tiles' row starts on a multiple of 2.16 um, where rows and the M4 tracks
+# meet, so that their side pins stay on the top's tracks.
 set south_margin [expr {2 * $row_height}]
+while {fmod($south_margin + $strip_rows * $row_height + 1e-6, 2.16) > 2e-6} {
+  incr strip_rows
+}
 set strip_height [expr {$south_margin + $strip_rows * $row_height}]
 set die_height [expr {$tile_height + $strip_height}]
 puts [format "outline: tile %.3f x %.3f, channel %.3f, ends %.3f, cells %.1f um2 + scan %.1f um2" \

@@ -26,7 +26,7 @@ report_tns
 report_worst_slack -min
 
 # DETAILED ROUTE
-detailed_route -output_drc $build/7_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+detailed_route -output_drc $build/7_route_drc.rpt \
   -droute_end_iter 64 -verbose 1
 set violations 0
 if {[file exists $build/7_route_drc.rpt]} {
