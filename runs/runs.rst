@@ -2,9 +2,9 @@ Runs
 ====
 
 Every run below was made with 4 threads. Timing is at SS (0.63 V, 100 C) in
-mode ``func`` with 5% OCV, 40 ps setup uncertainty and ideal clocks, on
-placement parasitics. Overflow and DRC counts need global and detailed
-routing, which no run has reached yet. Area is the standard-cell area with
+mode ``func`` with 5% OCV and 40 ps setup uncertainty; hold is the worst of SS
+and FF where both were run. Runs 1 to 3 of each level stopped at placement,
+with ideal clocks and placement parasitics. Area is the standard-cell area with
 taps; the eleven SRAMs of a tile add 4,261.3 um2.
 
 .. list-table::
@@ -80,11 +80,43 @@ taps; the eleven SRAMs of a tile add 4,261.3 um2.
      - not run
      - 2,907.5 placed in the strip
      - ``top_place.rst``
+   * - tile 4
+     - d4b79f3 (flow 3e0176a)
+     - routed, GDS; sign-off 2
+     - -82.1 extracted (+18.9 after the tree, -65.7 at global route)
+     - -2.60
+     - +7.1
+     - 0
+     - 0 router markers, DRC passes
+     - 7,166.6 (57,886 cells)
+     - ``tile_route.rst``
+   * - tile ECO 1
+     - d4b79f3
+     - ECO repair and new detailed route, stopped
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - 62 markers at the sixth iteration, then killed (out of memory)
+     - 286 new or changed cells
+     - ``tile_route.rst``
+   * - top 4
+     - d4b79f3 (flow 3e0176a)
+     - global route; detailed routing stops in pin access
+     - +193.6 on placement estimates after the tree and repair
+     - 0
+     - -70.3 (SS), -48.4 (FF), placement estimates
+     - 52,286 with a 38-row strip, 0 with 206 rows
+     - not routed
+     - 29,718 cells
+     - ``top_route.rst``
 
 The tile's placed figure before repair is dominated by unbuffered nets (the
 reset tree and the ``phase_start`` fanout), so the figure after
 ``repair_design`` is the one the clock-tree stage starts from. The goal of
 this stage, a WNS no worse than -62 ps, holds after repair in tile 3.
+
+The sign-off summaries of the last runs are in ``signoff_summary.rst``.
 
 Other records: ``model_estimate.rst`` (cycles a round from the model),
 ``rtl_yosys_reading.rst`` (the RTL as Yosys reads it), ``tile_checks.rst``

@@ -93,9 +93,23 @@ equivalence and the SDC checks passed; slack (setup -82.1 ps at SS, 158 of
 0.627 ns against 0.32 ns, and 6 capacitance misses), clock slew at TT (65 ps
 against 60 on 5 pins), structure (unused seam message bits), crossings (the
 register ring's handshakes were not yet listed), and ``rtl`` and ``mutants``
-(the tile's file list lacked ``scd_reg.sv``) failed. The ECO stage below
-answers the slew, capacitance and setup misses, and the configuration now lists
-the seam bits and the ring crossings.
+(the tile's file list lacked ``scd_reg.sv``) failed.
+
+Sign-off run 2 (``--record``), on the same layout with the file list mended
+and the seam bits and ring crossings listed, passed structure, crossings and
+mutants, and failed only these (``signoff_summary.rst``):
+
+- slack: setup -82.1 ps at SS, func, ``rst_n`` to ``u_wm/state[6]`` against the
+  tile's 1,000 ps share of the reset bound, through the synchronizer clear and
+  a reset tree of eight levels;
+- electrical: 796 slew misses at SS (worst 0.627 ns against 0.32 ns, on
+  ``u_wm`` pins behind a BUFx2 that drives 50 fF), 6 capacitance misses;
+- clocks: clock slew of 65.0 ps against 60 ps at TT on 5 pins;
+- rtl: 3,508 of 5,508 registers unproved against the RTL. 144 RTL registers
+  (``u_seam.state``, ``u_seam.sending`` and others) have no partner in the
+  netlist, and 156 netlist registers have none in the RTL, so their cones
+  cannot be compared. ``equiv`` from the synthesized to the final netlist and
+  gate-level simulation of all eleven runs on both netlists pass.
 
 ECO on the routed tile
 ----------------------
@@ -104,4 +118,12 @@ ECO on the routed tile
 repair on those parasitics, legalizes only new and resized cells, rebuilds the
 wires of every net on them, puts the fillers back and routes incrementally. Its
 own first attempt repaired nothing: ``extract_parasitics`` does not annotate the
-timer, so the stage writes the SPEF and reads it back.
+timer, so the stage writes the SPEF and reads it back. The second inserted
+167 buffers for slew and 23 for hold and resized 29 cells (286 new or changed
+cells). Its incremental detailed route over the old wires started at 1.2
+million markers, so the third destroys every signal wire and routes again from
+a new global route. That run reached 34,715, 11,617, 10,704, 1,297, 252, 104
+and 62 markers in its first seven iterations and was then killed by the kernel
+when the machine ran out of memory, with sign-off and the own checks running
+beside it. The ECO is not yet in the chain to GDS (``make tile-eco`` runs it
+alone); the figures above are from the layout without it.

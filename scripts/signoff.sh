@@ -41,6 +41,14 @@ step scd_top signoff_level signoff/scd_top.toml
 # OWN CHECKS
 step scan-shift bash scripts/scan_shift.sh
 step scan-shift-selftest bash scripts/scan_shift.sh --selftest
+step cell-mix openroad -python -no_init -exit scripts/cell_mix.py
+step cell-mix-selftest openroad -python -no_init -exit scripts/cell_mix.py --selftest
+step flat-timing bash scripts/flat_timing.sh
+step flat-timing-selftest bash scripts/flat_timing.sh --selftest
+step power-sustained bash scripts/power_sustained.sh
+step power-sustained-selftest bash scripts/power_sustained.sh --selftest
+step ir-placements python3 scripts/ir_placements.py --tile-power build/signoff/scd_tile/power/instances.tsv --top-power build/signoff/scd_top/power/instances.tsv
+step ir-placements-selftest python3 scripts/ir_placements.py --selftest --tile-power build/signoff/scd_tile/power/instances.tsv --top-power build/signoff/scd_top/power/instances.tsv
 
 echo
 for name in "${failures[@]}"; do

@@ -76,6 +76,49 @@ load_ff = 10
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_tile*/scan_in*"]
 stage = "layout"
 reason = "flops are swapped to scan flops and stitched into four chains through the tiles after synthesis"
+
+# UNUSED SYNDROME BITS
+[[allow]]
+what = "unread_input"
+names = ["syn_tdata[104]", "syn_tdata[105]", "syn_tdata[106]", "syn_tdata[107]",
+  "syn_tdata[108]", "syn_tdata[109]", "syn_tdata[110]", "syn_tdata[111]",
+  "syn_tdata[112]", "syn_tdata[113]", "syn_tdata[114]", "syn_tdata[115]",
+  "syn_tdata[116]", "syn_tdata[117]", "syn_tdata[118]", "syn_tdata[119]",
+  "syn_tdata[120]", "syn_tdata[121]", "syn_tdata[122]", "syn_tdata[123]",
+  "syn_tdata[124]", "syn_tdata[125]", "syn_tdata[126]", "syn_tdata[127]"]
+reason = "bits 127 to 104 of a syndrome beat are ignored by definition"
+
+# RESETS
+# The first entry that matches takes a crossing, so the tiles' pins come first.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_tile*"]
+modes = ["func"]
+reason = "each tile releases its resets through its own two-stage synchronizers, judged in the tile's sign-off, and the top's link gates hold the tiles' handshake inputs low while rst_n is low, when every tile is in reset too"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "outside pins, asserted asynchronously and released through two-stage synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the synchronizers so that the tester owns reset"
+
+# STATUS HANDSHAKE OF THE RING
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tctl.u_status.request", "u_tctl.u_status.acknowledge"]
+reason = "four-phase handshake signals, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tctl.u_status.hold"]
+reason = "handshake data held stable from the request until the acknowledge returns; the destination loads it on the synchronized request"

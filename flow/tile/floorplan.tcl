@@ -44,11 +44,15 @@ set utilization 0.52
 set tap_share 0.014 ;# endcaps and taps every 25 um, 109 um2 on 7,773 um2 of cells in the first outline
 set need [expr {($cell_area * (1 + $tap_share) + $macro_area) / $utilization}]
 set stack [expr {4 * $ram_height + $window + 2 * $halo + $ram_height + 4 * $pitch_y}]
-set height [expr {max(2 * sqrt($need), $stack)}]
-set height [expr {ceil($height / $pitch_y) * $pitch_y}]
-set width [expr {ceil($need / $height / $site) * $site}]
-puts [format "outline: cells %.1f um2 (%d flops as SDFH), macros %.1f um2, core %.3f x %.3f um" \
-  $cell_area $flops $macro_area $width $height]
+
+# The outline is fixed since RTL freeze. At freeze, a core of twice the square root
+# of the needed area in height, at 52% utilization, gave these figures; the
+# estimate is still printed against them.
+set width 71.928
+set height 291.600
+if {$height < $stack} { error "the fixed outline is shorter than the macro stack" }
+puts [format "outline: cells %.1f um2 (%d flops as SDFH), macros %.1f um2, core %.3f x %.3f um, %.1f%% estimated" \
+  $cell_area $flops $macro_area $width $height [expr {100 * $need * $utilization / ($width * $height)}]]
 
 # The south pins get one grid step of die below the core, so that they leave the
 # bottom rail's M5 vias free. The side margins keep the rails off the die edge, where

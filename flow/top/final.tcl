@@ -50,16 +50,30 @@ write_verilog $build/8_final.v
 
 # EXTRACTION
 # The kit has one set of extraction rules, so one SPEF serves both corners.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/8_final.spef
+# Without detailed routes there is nothing to extract, and the reports below use
+# the placement estimate.
+set routed [expr {![file exists $build/7_route.incomplete]}]
+if {!$routed} {
+  puts "detailed routing is incomplete: no extraction, and 8_final.spef holds no parasitics"
+  set sink [open $build/8_final.spef w]
+  puts $sink "// no extraction: detailed routing of scd_top is incomplete"
+  close $sink
+} else {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/8_final.spef
+}
 
 # TIMING ON EXTRACTED PARASITICS
 set ::clock_tree_built 1
 read_constraints constraints/scd_top_func.sdc
 set_propagated_clock [all_clocks]
-foreach scene {SS FF} {
-  read_spef -corner $scene $build/8_final.spef
+if {$routed} {
+  foreach scene {SS FF} {
+    read_spef -corner $scene $build/8_final.spef
+  }
+} else {
+  estimate_parasitics -placement
 }
 require_constrained
 

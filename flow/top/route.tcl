@@ -26,8 +26,17 @@ report_tns
 report_worst_slack -min
 
 # DETAILED ROUTE
-detailed_route -output_drc $build/7_route_drc.rpt \
-  -droute_end_iter 64 -verbose 1
+# The router stops in pin access on u_tile0/disp_data[0] (DRT-0073), for every
+# tile placement tried. The stage then keeps the global routes alone and says
+# so in 7_route.incomplete, so that the later stages and sign-off still run and
+# report the open nets.
+file delete -force $build/7_route.incomplete
+if {[catch {detailed_route -output_drc $build/7_route_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+  puts "detailed routing stopped: $message"
+  set sink [open $build/7_route.incomplete w]
+  puts $sink $message
+  close $sink
+}
 set violations 0
 if {[file exists $build/7_route_drc.rpt]} {
   set source [open $build/7_route_drc.rpt]

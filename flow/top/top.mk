@@ -90,7 +90,7 @@ top-final: top-route
 	  $(TOP_ENV) $(TOP_OPENROAD) flow/top/final.tcl > $(TOP_BUILD)/8_final.log 2>&1 || { tail -30 $(TOP_BUILD)/8_final.log; exit 1; }; \
 	  cp constraints/scd_top_func.sdc $(TOP_BUILD)/8_final_func.sdc && cp constraints/scd_top_shift.sdc $(TOP_BUILD)/8_final_shift.sdc)
 	$(call top_stage,8_final_gds,$(TOP_BUILD)/8_final.gds,$(TOP_BUILD)/8_final.def $(TOP_TILE_BUILD)/8_final.gds flow/top/top.mk,\
-	  test -f $(TOP_TILE_BUILD)/8_final.gds || { echo "top-final: no tile layout $(TOP_TILE_BUILD)/8_final.gds, so no top GDS"; exit 1; }; \
+	  test -f $(TOP_TILE_BUILD)/8_final.gds || { echo "top-final: no tile layout $(TOP_TILE_BUILD)/8_final.gds and so no top GDS"; exit 1; }; \
 	  mkdir -p $(TOP_SCRATCH)/gds && \
 	  $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_PLATFORM)/KLayout/asap7.lyt \
 	    --output $(TOP_SCRATCH)/gds/klayout.lyt --reference-dir $(TOP_BUILD) \

@@ -1,0 +1,15 @@
+name,figure,value
+scd_tile,bench_round_cycles,356.1
+scd_tile,cell_area_um2,7166.61
+scd_tile,core_area_um2,20974.2
+scd_tile,die_area_um2,21446.8
+scd_tile,excepted_endpoints,5958
+scd_tile,exceptions,15
+scd_tile,hold_slack_ns,0.007063
+scd_tile,max_delays_ns,2.25
+scd_tile,period_ns,1.25
+scd_tile,power_mw,21.132
+scd_tile,setup_slack_ns,-0.082143
+scd_tile,synth_cells,52772
+scd_tile,timed_endpoints,23334
+scd_tile,wire_length_um,506655

@@ -1,0 +1,84 @@
+Top: clock tree and routing
+===========================
+
+The first pass of ``scd_top`` past placement, at 4 threads, with the tile's
+views written from the routed tile (``build/scd_tile/8_final.odb`` and its
+SPEF, before the tile's ECO stage).
+
+Clock tree
+----------
+
+The tree builder reads a macro's insertion delay from its Liberty
+``max_clock_tree_path`` and puts macros on one tree with the clock gates. On
+this top that gave 1,802 delay buffers and 3 to 10 ns of latency, so the tiles'
+clock pins leave the net while the top's trees are built. Each clock then
+reaches the eight tile pins through a binary tree of BUFx12 under the strip
+(the pins arrive within 1 ps of each other), and BUFx4 stages go in front of
+whichever side is earlier. The tile's latency is the midpoint of its view's
+minimum and maximum, and the balance is struck on the mean of SS and FF,
+because the tile's tree scales less between corners than the top's buffers.
+In a run on views of the tile's globally routed database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS, top / tile (ps)
+     - FF, top / tile (ps)
+   * - ``clk``
+     - 692 / 657
+     - 407 / 453
+   * - ``ring_clk``
+     - 612 / 574
+     - 371 / 392
+
+Hold repair added 3,580 buffers, mostly on scan-enable and scan-in paths,
+which are repaired with ``scan_en`` free.
+
+Global routing
+--------------
+
+The first global route overflowed and stopped after 50 extra iterations::
+
+    [ERROR GRT-0116] Global routing finished with congestion.
+    overflow 52,286 (M2 28,417, M4 12,208, M6 5,356, M3 4,477)
+
+The tiles block M1 to M6, so every east-west wire of the top runs in the south
+strip, which was 38 rows (10.8 um) high: about 500 usable horizontal tracks
+against some 1,000 dispatch and result link wires and the syndrome bus. The
+strip is now at least 200 rows; with its row edge on the 2.16 um grid it is
+206 rows (56.16 um), and the die 663.984 x 349.920 um. Global routing then
+finished with no overflow (usage 5.6%) in about a minute.
+
+Pin access
+----------
+
+Detailed routing stopped in pin access::
+
+    [ERROR DRT-0073] No access point for u_tile0/clk (scd_tile).
+    (and for the clk pins of u_tile1, 2, 4, 5, 6, 7 and u_tile3/disp_data[0])
+
+The tile origins were on the site grid but not on the M5 track grid. Channels
+and end columns are now multiples of 0.432 um (channel 9.936 um, end columns
+5.184 um), which puts every tile origin on the site, M3 and M5 grids. After
+that one pin is left::
+
+    [ERROR DRT-0073] No access point for u_tile0/disp_data[0] (scd_tile).
+
+All eight tiles are one class for pin access now, so the error names the
+first. Scratch sessions on the tree database, each running ``pin_access``
+alone, gave the same error after moving the tiles by 0.048, 0.096, 0.432 or
+0.864 um in x or 0.27 to 1.08 um in y, after removing every supply shape and
+every top cell within 2 to 3 um of the pin, after renaming the net, setting it
+special or disconnecting it, with other M3 track offsets at the top, and with
+``-min_access_points 1``. Moves off the M5 grid brought the ``clk`` failures
+back. ``disp_data[0]`` is the westmost south pin of the tile (M3,
+11.049 to 11.073 um, 0.2 um deep) under an obstruction that covers M1 to M6.
+We have not found the cause. The next step is to move that pin in the tile's
+pin placement, which rebuilds the tile.
+
+The route stage now keeps the global routes when detailed routing stops,
+writes ``7_route.incomplete`` with the router's message, and lets the final
+stage and sign-off run, so that every check reports a figure: the routing,
+parasitics, timing-with-parasitics and layout checks of the top fail on the
+unrouted nets, and that miss stands in ``signoff/pending``.
