@@ -13,3 +13,9 @@ scd_tile,setup_slack_ns,-0.082143
 scd_tile,synth_cells,52772
 scd_tile,timed_endpoints,23334
 scd_tile,wire_length_um,506655
+scd_top,bench_round_cycles,356.1
+scd_top,cell_area_um2,3523.61
+scd_top,core_area_um2,231983
+scd_top,die_area_um2,232341
+scd_top,synth_cells,16424
+scd_top,wire_length_um,0

@@ -16,8 +16,10 @@ The specification is `doc/spec.rst`, the ports and registers are in
 ## Targets and results
 
 The RTL is frozen at commit d4b79f3 (see below). The figures come from the
-first full pass of both levels, built with the flow of the landing commit that
-carries this README, and the runs are listed in `runs/runs.rst`. Nothing is
+first full pass of both levels (tile 4 and top 4). The tile was built with
+the flow of commit 3e0176a and the top with that of 1580b48, which also fixes
+the tile's outline at the core it had, and the runs are listed in `runs/runs.rst`
+with the sign-off summaries in `runs/signoff_summary.rst`. Nothing is
 signed off: `signoff run` gives FAIL at both levels, and every miss stands in
 `signoff/pending`.
 
@@ -44,8 +46,8 @@ signed off: `signoff run` gives FAIL at both levels, and every miss stands in
 | mutants | 26 of 30, 14 of 20 in control | top: 26 and 15 (CI); tile: 26 and 18 | CI, tile sign-off 2 |
 | coverage | 90% of lines and branches | 98.45% of lines, 97.06% of branches | CI |
 | four-state reset check | no control output unknown | passes | `tests/xcheck` |
-| static IR drop, per placement at 1.25 x peak | within 3% per rail | not run on the final databases (see Status) | |
-| flat timing across the hierarchy | setup and hold at SS and FF | see Status | `scripts/flat_timing.sh` |
+| static IR drop, per placement at 1.25 x peak | within 3% per rail | worst 0.889% (placement 7, VSS), with an estimated 13.5 mW for the top's own cells | `scripts/ir_placements.py`, maps in `runs/ir/` |
+| flat timing across the hierarchy | setup and hold at SS and FF | run without parasitics only: setup +91.5 ps, hold -510.7 ps (shift, scan_en) | `scripts/flat_timing.sh` |
 
 ## RTL freeze
 
