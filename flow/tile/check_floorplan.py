@@ -118,6 +118,19 @@ def check(block, tech):
         else:
             misses.append(f"port {name} has no side in the floorplan")
 
+    # PIN WIDTHS
+    # A pin is drawn at its layer's wire width: ASAP7's width tables allow no
+    # other on M1 to M3, and the router finds no access to a wider M3 pin.
+    for bterm in signals:
+        box = pin_box(bterm)
+        if box is None:
+            continue
+        layer = box.getTechLayer()
+        narrow = min(box.getDX(), box.getDY())
+        if narrow != layer.getWidth():
+            misses.append(f"pin {bterm.getName()} is {narrow / dbu:.3f} um wide on {layer.getName()}, "
+                          f"whose width is {layer.getWidth() / dbu:.3f} um")
+
     # SEAM MIRRORING
     def centre(name):
         bterm = block.findBTerm(name)
@@ -214,7 +227,8 @@ def run(path):
 
 
 def selftest():
-    # Move the first east seam pin to the south edge of a copy; the check must catch it.
+    # Move the first east seam pin to the south edge of a copy, and widen the
+    # south M3 pin disp_data[0] to 0.024 um; the check must catch both.
     with tempfile.TemporaryDirectory() as folder:
         db = load(DATABASE)
         block = db.getChip().getBlock()
@@ -225,13 +239,29 @@ def selftest():
         x = (die.xMin() + die.xMax()) // 2
         odb.dbBox.destroy(box)
         odb.dbBox_create(bpin, layer, x, die.yMin(), x + 24, die.yMin() + 200)
+        bpin = block.findBTerm("disp_data[0]").getBPins()[0]
+        box = bpin.getBoxes()[0]
+        layer = box.getTechLayer()
+        if layer.getName() != "M3":
+            print(f"SELFTEST FAIL: disp_data[0] is on {layer.getName()}, not M3")
+            return 1
+        x = (box.xMin() + box.xMax()) // 2
+        y0, y1 = box.yMin(), box.yMax()
+        odb.dbBox.destroy(box)
+        odb.dbBox_create(bpin, layer, x - 12, y0, x + 12, y1)
         bad = pathlib.Path(folder) / "moved_pin.odb"
         odb.write_db(db, str(bad))
         misses = run(bad)
+    failed = 0
     if not any("seam_e_tx_data[0]" in miss for miss in misses):
         print("SELFTEST FAIL: a seam pin on the south edge went unnoticed")
+        failed = 1
+    if not any("disp_data[0] is 0.024 um wide" in miss for miss in misses):
+        print("SELFTEST FAIL: a 0.024 um M3 pin went unnoticed")
+        failed = 1
+    if failed:
         return 1
-    print("SELFTEST PASS: the moved pin was caught")
+    print("SELFTEST PASS: the moved pin and the wide pin were caught")
     return 0
 
 

@@ -19,3 +19,5 @@ export SYNTH_ARGS         = -noabc
 export SYNTH_HIERARCHICAL = 1
 # Ripple adders from the stock map are too slow for 1.25 ns at SS.
 export ADDER_MAP_FILE     =
+# Keep the RTL's state encodings (see synth_names.tcl).
+export SYNTH_CANONICALIZE_TCL = $(SCD_TILE_ROOT)/flow/tile/synth_names.tcl

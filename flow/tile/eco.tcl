@@ -4,8 +4,23 @@ source [file dirname [info script]]/session.tcl
 
 # SS and FF as in every stage, and TT for the clock slew limit, which the
 # specification sets at the typical corner.
+# STEPS
+# extract: the routed tile's SPEF, in a session of its own.
+# repair (default): repair, legalization and incremental global route; writes
+#   7_eco_repaired.odb, then runs the route step in fresh sessions.
+# route: detailed routing of 7_eco_repaired.odb. Should the router stop on a
+#   pin without an access point (DRT-1231), the nets that it names are listed
+#   in 7_eco_retry.txt and the session ends with code 3; the next session
+#   removes their wires as well and routes again. A second router run in the
+#   same session started from the first one's markers and did not recover.
+set step repair
+if {[info exists ::env(ECO_STEP)]} { set step $::env(ECO_STEP) }
 read_kit_libs {SS FF TT}
-read_db $build/7_route.odb
+if {$step eq "route"} {
+  read_db $build/7_eco_repaired.odb
+} else {
+  read_db $build/7_route.odb
+}
 set_tile_wire_rc
 set_wire_rc -clock -layer M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
@@ -22,14 +37,78 @@ set_propagated_clock [all_clocks]
 # session of its own: the stage runs this script twice, once with
 # ECO_STEP=extract, which writes the SPEF and stops, and once to repair and
 # route.
-if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "extract"} {
+if {$step eq "extract"} {
   extract_parasitics -ext_model_file $kit/rcx_patterns.rules
   write_spef $build/7_route.spef
   exit 0
 }
+set block [ord::get_db_block]
+
+# ROUTE STEP
+if {$step eq "route"} {
+  set retry_file $build/7_eco_retry.txt
+  set retry {}
+  if {[file exists $retry_file]} {
+    set source [open $retry_file]
+    set retry [split [string trim [read $source]] "\n"]
+    close $source
+  }
+  foreach name $retry {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "eco: no net $name to route again" }
+    if {[$net getWire] ne "NULL"} {
+      puts "removing the wires of $name, which the router could not reach before"
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  if {[catch {tee -file $build/logs/7_eco_route.log [list detailed_route -output_drc $reports/7_eco_drc.rpt -droute_end_iter 64 -verbose 1]} message]} {
+    puts "detailed routing stopped: $message"
+    # The router names the pin or net in its log, which tee keeps.
+    set source [open $build/logs/7_eco_route.log]
+    set routed [read $source]
+    close $source
+    set names {}
+    foreach {all pin} [regexp -all -inline {Pin (\S+) does not have access point} $routed] {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL"} { set iterm [$block findITerm [string map {\\ {}} $pin]] }
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend names [[$iterm getNet] getName] }
+    }
+    foreach {all name} [regexp -all -inline {checkConnectivity break, net (\S+)} $routed] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+      if {$net ne "NULL"} { lappend names [$net getName] }
+    }
+    set names [lsort -unique [concat $retry $names]]
+    if {[llength $names] == [llength $retry]} { error "eco: detailed routing failed with no new net to route again: $message" }
+    set sink [open $retry_file w]
+    puts $sink [join $names "\n"]
+    close $sink
+    puts "[llength $names] nets listed to route again in a new session"
+    exit 3
+  }
+  set violations 0
+  if {[file exists $reports/7_eco_drc.rpt]} {
+    set source [open $reports/7_eco_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type} [read $source]]
+    close $source
+  }
+  puts "router violations: $violations"
+  check_placement
+
+  # The database is written before extraction, which drops the router's patches.
+  write_db $build/7_eco.odb
+
+  # AFTER
+  extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+  write_spef $build/7_eco.spef
+  read_spef $build/7_eco.spef
+  report_stage 7_eco_after
+  report_check_types -max_slew -max_capacitance -violators
+  exit 0
+}
+
 read_spef $build/7_route.spef
 report_stage 7_eco_before
-set block [ord::get_db_block]
 
 # STATE BEFORE
 # Each instance's master and place, and each net's pins, so that the nets whose
@@ -146,28 +225,11 @@ dict for {net_name entry} $hot {
 puts "$twins clock leaves split"
 global_connect
 
-# PORT NETS STAY AS ROUTED
-# The south pins on M3 are 0.024 um wide, which M3's width table does not
-# allow; a first run of this stage that rerouted three res_data nets after
-# resizing their drivers left each without its port (DRT-0206). Nets on the
-# ports, and the cells on them, are therefore left as they are.
-set held 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-  $net setDoNotTouch 1
-  foreach iterm [$net getITerms] {
-    [$iterm getInst] setDoNotTouch 1
-  }
-  incr held
-}
-puts "$held port nets held"
-
 # REPAIR
 # Margins: sign-off's extraction read the routed tile 17 ps worse in setup
 # than this session's, and flat timing reads hold inside a block a few ps
 # worse than the block alone.
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 25 -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 10
 
@@ -213,52 +275,17 @@ foreach vt {L SL} {
 filler_placement $fill
 global_connect
 
-# DETAILED ROUTE
-# A pin without an access point (DRT-1231) on an untouched net stops the
-# router; that net's wires are removed too and the route is run again.
-set attempts 0
-while {1} {
-  if {![catch {tee -file $build/logs/7_eco_route.log [list detailed_route -output_drc $reports/7_eco_drc.rpt -droute_end_iter 64 -verbose 1]} message]} break
-  incr attempts
-  puts "detailed routing stopped: $message"
-  # The router names the pin or net in its log, which tee keeps.
-  set source [open $build/logs/7_eco_route.log]
-  set routed [read $source]
-  close $source
-  set names {}
-  foreach {all pin} [regexp -all -inline {Pin (\S+) does not have access point} $routed] {
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL"} { set iterm [$block findITerm [string map {\\ {}} $pin]] }
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend names [[$iterm getNet] getName] }
+# DETAILED ROUTE IN NEW SESSIONS
+write_db $build/7_eco_repaired.odb
+file delete -force $build/7_eco_retry.txt $build/7_eco.odb
+set script [info script]
+for {set attempt 1} {1} {incr attempt} {
+  set status [catch {exec env ECO_STEP=route openroad -exit -no_init -threads 4 $script >@ stdout 2>@ stderr} message options]
+  if {!$status} break
+  set code [lindex [dict get $options -errorcode] end]
+  if {[lindex [dict get $options -errorcode] 0] ne "CHILDSTATUS" || $code != 3 || $attempt >= 4} {
+    error "eco: the route session failed: $message"
   }
-  foreach {all name} [regexp -all -inline {checkConnectivity break, net (\S+)} $routed] {
-    lappend names $name
-  }
-  if {$attempts > 3 || [llength $names] == 0} { error "eco: detailed routing failed: $message" }
-  foreach name [lsort -unique $names] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      puts "removing the wires of $name and routing again"
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
+  puts "route session $attempt stopped in pin access; routing again"
 }
-set violations 0
-if {[file exists $reports/7_eco_drc.rpt]} {
-  set source [open $reports/7_eco_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type} [read $source]]
-  close $source
-}
-puts "router violations: $violations"
-check_placement
-
-# The database is written before extraction, which drops the router's patches.
-write_db $build/7_eco.odb
-
-# AFTER
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-write_spef $build/7_eco.spef
-read_spef $build/7_eco.spef
-report_stage 7_eco_after
-report_check_types -max_slew -max_capacitance -violators
+if {![file exists $build/7_eco.odb]} { error "eco: the route session wrote no 7_eco.odb" }

@@ -1,6 +1,6 @@
 # Extraction, the final reports and the hand-off database, DEF, netlist and SPEF
 source [file dirname [info script]]/session.tcl
-open_stage $build/7_route.odb
+open_stage $build/7_eco.odb
 set_propagated_clock [all_clocks]
 global_connect
 

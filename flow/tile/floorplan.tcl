@@ -174,12 +174,15 @@ foreach pin $south {
   set x [expr {$left + ($index + 0.5) * $south_pitch}]
   if {$index % 2} {
     set layer M5
+    set width 0.024
     set x [expr {0.012 + round(($x - 0.012) / 0.048) * 0.048}]
   } else {
+    # M3's width table allows 0.018 um only.
     set layer M3
+    set width 0.018
     set x [expr {0.009 + round(($x - 0.009) / 0.036) * 0.036}]
   }
-  place_pin -pin_name $pin -layer $layer -location [list $x 0] -pin_size {0.024 0.2} -force_to_die_boundary
+  place_pin -pin_name $pin -layer $layer -location [list $x 0] -pin_size [list $width 0.2] -force_to_die_boundary
   incr index
 }
 

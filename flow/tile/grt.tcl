@@ -4,7 +4,9 @@ open_stage $build/6_cts.odb
 set_propagated_clock [all_clocks]
 
 # GLOBAL ROUTE
-set_global_routing_layer_adjustment M2-M5 0.25
+# 0.25 left 16 gcells over by one vertical track each around y = 133 um
+# (tile 5, beside u_seam); the router asked for 0.18, and 0.20 is taken.
+set_global_routing_layer_adjustment M2-M5 0.20
 global_route -congestion_report_file $reports/7_grt_congestion.rpt -congestion_iterations 50
 estimate_parasitics -global_routing
 report_stage 7_grt_before_repair

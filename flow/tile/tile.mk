@@ -58,7 +58,7 @@ tile-ram-views:
 # SYNTHESIS
 tile-synth: tile-ram-views
 	$(call tile_stage,$(SCD_TILE_BUILD)/1_synth.v,\
-	  $(SCD_TILE_SOURCES) $(SCD_TILE_FLOW)/config.mk $(SCD_TILE_ROOT)/constraints/scd_tile_func.sdc $(foreach ram,$(SCD_TILE_RAMS),$(SCD_TILE_RAM_VIEWS)/$(ram).lib),\
+	  $(SCD_TILE_SOURCES) $(SCD_TILE_FLOW)/config.mk $(SCD_TILE_FLOW)/synth_names.tcl $(SCD_TILE_ROOT)/constraints/scd_tile_func.sdc $(foreach ram,$(SCD_TILE_RAMS),$(SCD_TILE_RAM_VIEWS)/$(ram).lib),\
 	  rm -rf $(SCD_TILE_ORFS) && \
 	  $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(SCD_TILE_FLOW)/config.mk \
 	    WORK_HOME=$(SCD_TILE_ORFS) FLOW_HOME=$(FLOW_HOME) DONT_USE_CELLS='$(SCD_TILE_DONT_USE)' \
@@ -119,8 +119,7 @@ tile-route: tile-grt
 
 # REPAIR ON THE ROUTED TILE
 # Repair with the tile's own extraction, then an incremental route of the
-# touched nets. Not yet part of the chain to GDS: no run of it has finished
-# (runs/runs.rst).
+# touched nets.
 tile-eco: tile-route
 	$(call tile_stage,$(SCD_TILE_BUILD)/7_eco.odb,\
 	  $(SCD_TILE_BUILD)/7_route.odb $(SCD_TILE_FLOW)/eco.tcl $(SCD_TILE_SESSION),\
@@ -128,9 +127,9 @@ tile-eco: tile-route
 	  $(SCD_TILE_OPENROAD) $(SCD_TILE_FLOW)/eco.tcl > $(SCD_TILE_BUILD)/logs/7_eco.log 2>&1)
 
 # EXTRACTION, HAND-OFF FILES AND GDS
-tile-final: tile-route
+tile-final: tile-eco
 	$(call tile_stage,$(SCD_TILE_BUILD)/8_final.odb,\
-	  $(SCD_TILE_BUILD)/7_route.odb $(SCD_TILE_FLOW)/final.tcl $(SCD_TILE_SESSION),\
+	  $(SCD_TILE_BUILD)/7_eco.odb $(SCD_TILE_FLOW)/final.tcl $(SCD_TILE_SESSION),\
 	  $(SCD_TILE_OPENROAD) $(SCD_TILE_FLOW)/final.tcl > $(SCD_TILE_BUILD)/logs/8_final.log 2>&1 && \
 	  cp $(SCD_TILE_ROOT)/constraints/scd_tile_func.sdc $(SCD_TILE_ROOT)/constraints/scd_tile_shift.sdc $(SCD_TILE_BUILD)/)
 	$(call tile_stage,$(SCD_TILE_BUILD)/8_final.gds,\
