@@ -93,16 +93,18 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 # SHIFT MODE ENABLE
 # OpenSTA passes no rising edge through an ICG whose SE is held at 1, so every
 # gated register would go unclocked with scan_en under case analysis. As in the
-# top's placement stage, scan_en is freed and launched by both shift clocks,
-# each timed against its own clock only.
+# top's flow, scan_en is freed and launched by both shift clocks, each timed
+# against its own clock only. Like every other port, it arrives with the mean
+# register clock of each domain (the first runs launched it at the ideal edge
+# and so read a hold miss of the whole tree latency, -648.6 ps).
 set notes {}
 if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
-  set_input_delay 0 -clock clk [get_ports scan_en]
-  set_input_delay 0 -clock ring_clk -add_delay [get_ports scan_en]
+  set_input_delay 0 {*}[at_mean_arrival clk] [get_ports scan_en]
+  set_input_delay 0 {*}[at_mean_arrival ring_clk] -add_delay [get_ports scan_en]
   set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
   set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
-  lappend notes "shift: scan_en freed and launched by both clocks, since OpenSTA stops the edge at an ICG with SE at 1"
+  lappend notes "shift: scan_en freed and launched by both clocks at their mean register arrival, since OpenSTA stops the edge at an ICG with SE at 1"
 }
 if {$::env(FLAT_IDEAL_CLOCKS)} {
   lappend notes "ideal clocks"

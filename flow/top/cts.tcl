@@ -43,9 +43,43 @@ proc read_stage_constraints {} {
 }
 read_stage_constraints
 
+# TILE OUTPUT REPEATERS
+# The tile drives its outputs with small cells sized for the view's load, and
+# the top's repair cannot resize a cell inside the tile. On top 6 the res_data
+# nets, 60 to 80 um long to the merger's link slices, broke the 320 ps slew
+# limit at SS (153 pins, up to 0.447 ns), and the ECO's repair_design left
+# them. Every tile output whose farthest load lies more than 20 um from its
+# pin gets a BUFx4 just below the pin, which then drives the wire.
+proc buffer_tile_outputs {min_um} {
+  global block dbu
+  set repeaters 0
+  foreach tile [tile_instances] {
+    foreach pin [get_pins -of_objects [get_cells [$tile getName]] -filter "direction == output"] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} continue
+      set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+      if {[llength $loads] == 0} continue
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok px py
+      set far 0
+      foreach load $loads {
+        lassign [[sta::sta_to_db_pin $load] getAvgXY] ok x y
+        set far [expr {max($far, abs($x - $px) + abs($y - $py))}]
+      }
+      if {$far <= $min_um * $dbu} continue
+      set name "tilerep_[$tile getName]_[regsub -all {[^A-Za-z0-9]} [get_property $pin lib_pin_name] _]"
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net -load_pins $loads \
+        -location [list [expr {$px / double($dbu)}] [expr {$py / double($dbu) - 1.0}]] \
+        -buffer_name $name -net_name ${name}_net
+      incr repeaters
+    }
+  }
+  puts "$repeaters tile output repeaters"
+}
+buffer_tile_outputs 20.0
+
 # BUFFERING AND LEGALIZATION
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 detailed_placement
 check_placement
 
@@ -110,6 +144,123 @@ foreach clock $clocks {
 }
 set_propagated_clock [all_clocks]
 repair_clock_nets
+
+# WIDE CLOCK LEAVES
+# The strip's registers are sparse, and the tree builder gave some leaves
+# sinks up to 195 um apart along the strip (top 6: 192 ps of clock slew at TT
+# on 75 pins, against 60 ps). A leaf's register sinks are cut into groups
+# along x, at most 40 um wide. The group nearest the leaf buffer keeps it;
+# each other group gets a twin of the buffer on the same parent net, at the
+# group's centre. A twin adds no stage.
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc split_wide_leaves {span_um} {
+  global block dbu
+  set span [expr {int($span_um * $dbu)}]
+  set twins 0
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} { lappend leaves $net }
+  }
+  foreach net $leaves {
+    set driver ""
+    set sinks {}
+    set blocks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        # Leaves only: nets into tiles, or into buffers and inverters that
+        # drive a net, belong to the trees themselves. The tree builder's
+        # dummy loads (inverters with no output net) go with any group.
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock]} { incr blocks }
+        if {[string match {BUF*} $master] || [string match {INV*} $master] || [string match {HB*} $master]} {
+          foreach other [$inst getITerms] {
+            if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { incr blocks }
+          }
+        }
+        lappend sinks $iterm
+      }
+    }
+    if {$driver eq "" || $blocks > 0 || [llength $sinks] < 2} continue
+    set source_inst [$driver getInst]
+    if {![string match BUF* [[$source_inst getMaster] getName]]} continue
+    set ranked {}
+    foreach iterm $sinks {
+      lassign [centre [$iterm getInst]] x y
+      lappend ranked [list $x $y $iterm]
+    }
+    set ranked [lsort -integer -index 0 $ranked]
+    set groups {}
+    set group {}
+    foreach sink $ranked {
+      if {[llength $group] > 0 && [lindex $sink 0] - [lindex $group 0 0] > $span} {
+        lappend groups $group
+        set group {}
+      }
+      lappend group $sink
+    }
+    lappend groups $group
+    lassign [centre $source_inst] dx dy
+    set keep 0
+    set best 1e18
+    set index 0
+    foreach group $groups {
+      set cx 0; set cy 0
+      foreach sink $group { incr cx [lindex $sink 0]; incr cy [lindex $sink 1] }
+      set cx [expr {$cx / [llength $group]}]
+      set cy [expr {$cy / [llength $group]}]
+      set distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
+      if {$distance < $best} { set best $distance; set keep $index; set keep_x $cx; set keep_y $cy }
+      incr index
+    }
+    # One narrow group near its buffer: nothing to do.
+    if {[llength $groups] == 1 && $best <= $span / 2} continue
+    set input ""
+    foreach iterm [$source_inst getITerms] {
+      if {[$iterm isInputSignal]} { set input $iterm }
+    }
+    set parent [$input getNet]
+    set index 0
+    foreach group $groups {
+      if {$index != $keep} {
+        set cx 0; set cy 0
+        foreach sink $group { incr cx [lindex $sink 0]; incr cy [lindex $sink 1] }
+        set name "[$source_inst getName]_twin$index"
+        set twin [odb::dbInst_create $block [$source_inst getMaster] $name]
+        set twin_net [odb::dbNet_create $block "[$net getName]_twin$index"]
+        $twin_net setSigType CLOCK
+        [$twin findITerm [[$input getMTerm] getName]] connect $parent
+        [$twin findITerm [[$driver getMTerm] getName]] connect $twin_net
+        foreach sink $group {
+          set iterm [lindex $sink 2]
+          $iterm disconnect
+          $iterm connect $twin_net
+        }
+        $twin setLocation [expr {$cx / [llength $group]}] [expr {$cy / [llength $group]}]
+        $twin setPlacementStatus PLACED
+        incr twins
+      }
+      incr index
+    }
+    # The tree builder can leave a leaf buffer well away from its sinks (top 7
+    # trial: 140 um from its four ring_out registers, 196 ps of slew at SS):
+    # the buffer moves to the centre of the group it keeps.
+    set moved ""
+    if {$best > $span / 2} {
+      $source_inst setLocation $keep_x $keep_y
+      set moved ", buffer moved [format %.1f [expr {double($best) / $dbu}]] um to its sinks"
+    }
+    puts "clock leaf [$net getName]: [llength $sinks] sinks over [format %.1f [expr {double([lindex $ranked end 0] - [lindex $ranked 0 0]) / $dbu}]] um, [expr {[llength $groups] - 1}] twins$moved"
+  }
+  puts "$twins twin clock buffers"
+  global_connect
+}
+split_wide_leaves 40.0
 detailed_placement
 estimate_parasitics -placement
 

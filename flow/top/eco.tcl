@@ -17,7 +17,22 @@ foreach lib $fast_libraries {
 define_scene SS -liberty $slow_libraries
 define_scene FF -liberty $fast_libraries
 
-read_db $build/7_route.odb
+# STEPS
+# extract: the routed top's SPEF, in a session of its own.
+# repair (default): twins, repair, legalization and incremental global route;
+#   writes 7_eco_repaired.odb, then runs the route step in fresh sessions.
+# route: detailed routing of 7_eco_repaired.odb. Should the router stop on a
+#   pin without an access point (DRT-1231), the nets that it names are listed
+#   in 7_eco_retry.txt and the session ends with code 3; the next session
+#   removes their wires as well and routes again. A second router run in the
+#   same session started from the first one's markers and ended at 1,481.
+set step repair
+if {[info exists ::env(ECO_STEP)]} { set step $::env(ECO_STEP) }
+if {$step eq "route"} {
+  read_db $build/7_eco_repaired.odb
+} else {
+  read_db $build/7_route.odb
+}
 require_legal_tiles
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -50,16 +65,12 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # session of its own: the stage runs this script twice, once with
 # ECO_STEP=extract, which writes the SPEF and stops, and once to repair and
 # route.
-if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "extract"} {
+if {$step eq "extract"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $build/7_route.spef
   exit 0
 }
-foreach scene {SS FF} {
-  read_spef -corner $scene $build/7_route.spef
-}
-
 proc report_scenes {label} {
   puts "$label:"
   foreach scene {SS FF} {
@@ -69,6 +80,75 @@ proc report_scenes {label} {
         [sta::format_time [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] $delay] 1]]
     }
   }
+}
+
+# ROUTE STEP
+if {$step eq "route"} {
+  set retry_file $build/7_eco_retry.txt
+  set retry {}
+  if {[file exists $retry_file]} {
+    set source [open $retry_file]
+    set retry [split [string trim [read $source]] "\n"]
+    close $source
+  }
+  foreach name $retry {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "eco: no net $name to route again" }
+    if {[$net getWire] ne "NULL"} {
+      puts "removing the wires of $name, which the router could not reach before"
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  if {[catch {tee -file $build/7_eco_route.log [list detailed_route -output_drc $build/7_eco_drc.rpt -droute_end_iter 64 -verbose 1]} message]} {
+    puts "detailed routing stopped: $message"
+    # The router names the pin or net in its log, which tee keeps.
+    set source [open $build/7_eco_route.log]
+    set routed [read $source]
+    close $source
+    set names {}
+    foreach {all pin} [regexp -all -inline {Pin (\S+) does not have access point} $routed] {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL"} { set iterm [$block findITerm [string map {\\ {}} $pin]] }
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend names [[$iterm getNet] getName] }
+    }
+    foreach {all name} [regexp -all -inline {checkConnectivity break, net (\S+)} $routed] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+      if {$net ne "NULL"} { lappend names [$net getName] }
+    }
+    set names [lsort -unique [concat $retry $names]]
+    if {[llength $names] == [llength $retry]} { error "eco: detailed routing failed with no new net to route again: $message" }
+    set sink [open $retry_file w]
+    puts $sink [join $names "\n"]
+    close $sink
+    puts "[llength $names] nets listed to route again in a new session"
+    exit 3
+  }
+  set violations 0
+  if {[file exists $build/7_eco_drc.rpt]} {
+    set source [open $build/7_eco_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type} [read $source]]
+    close $source
+  }
+  puts "router violations: $violations"
+  check_placement
+
+  # The database is written before extraction, which drops the router's patches.
+  write_db $build/7_eco.odb
+
+  # AFTER
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/7_eco.spef
+  foreach scene {SS FF} {
+    read_spef -corner $scene $build/7_eco.spef
+  }
+  report_scenes "after repair"
+  exit 0
+}
+
+foreach scene {SS FF} {
+  read_spef -corner $scene $build/7_route.spef
 }
 report_scenes "routed, before repair"
 
@@ -205,7 +285,7 @@ global_connect
 
 # REPAIR
 # The same margins as after global routing.
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 20
 repair_timing -hold -hold_margin 15
 
@@ -242,51 +322,17 @@ check_placement
 global_connect
 require_supplies
 
-# DETAILED ROUTE
-set attempts 0
-while {1} {
-  if {![catch {tee -file $build/7_eco_route.log [list detailed_route -output_drc $build/7_eco_drc.rpt -droute_end_iter 64 -verbose 1]} message]} break
-  incr attempts
-  puts "detailed routing stopped: $message"
-  # The router names the pin or net in its log, which tee keeps.
-  set source [open $build/7_eco_route.log]
-  set routed [read $source]
-  close $source
-  set names {}
-  foreach {all pin} [regexp -all -inline {Pin (\S+) does not have access point} $routed] {
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL"} { set iterm [$block findITerm [string map {\\ {}} $pin]] }
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend names [[$iterm getNet] getName] }
+# DETAILED ROUTE IN NEW SESSIONS
+write_db $build/7_eco_repaired.odb
+file delete -force $build/7_eco_retry.txt $build/7_eco.odb
+set script [info script]
+for {set attempt 1} {1} {incr attempt} {
+  set status [catch {exec env ECO_STEP=route openroad -exit -no_init -threads 4 $script >@ stdout 2>@ stderr} message options]
+  if {!$status} break
+  set code [lindex [dict get $options -errorcode] end]
+  if {[lindex [dict get $options -errorcode] 0] ne "CHILDSTATUS" || $code != 3 || $attempt >= 4} {
+    error "eco: the route session failed: $message"
   }
-  foreach {all name} [regexp -all -inline {checkConnectivity break, net (\S+)} $routed] {
-    lappend names $name
-  }
-  if {$attempts > 3 || [llength $names] == 0} { error "eco: detailed routing failed: $message" }
-  foreach name [lsort -unique $names] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      puts "removing the wires of $name and routing again"
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
+  puts "route session $attempt stopped in pin access; routing again"
 }
-set violations 0
-if {[file exists $build/7_eco_drc.rpt]} {
-  set source [open $build/7_eco_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type} [read $source]]
-  close $source
-}
-puts "router violations: $violations"
-
-# The database is written before extraction, which drops the router's patches.
-write_db $build/7_eco.odb
-
-# AFTER
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/7_eco.spef
-foreach scene {SS FF} {
-  read_spef -corner $scene $build/7_eco.spef
-}
-report_scenes "after repair"
+if {![file exists $build/7_eco.odb]} { error "eco: the route session wrote no 7_eco.odb" }

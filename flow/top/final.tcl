@@ -15,7 +15,7 @@ foreach lib $fast_libraries {
 define_scene SS -liberty $slow_libraries
 define_scene FF -liberty $fast_libraries
 
-read_db $build/7_route.odb
+read_db $build/7_eco.odb
 require_legal_tiles
 
 # FILL

@@ -62,7 +62,7 @@ report_scenes "after global route"
 # The tree stage repaired on placement estimates; the global routes read up to
 # 75 ps worse in setup and 50 ps worse in hold. Legalization after each
 # repair, and an incremental global route of the nets that it touched.
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -84,8 +84,8 @@ top-route: top-cts
 	  $(TOP_ENV) $(TOP_OPENROAD) flow/top/route.tcl > $(TOP_BUILD)/7_route.log 2>&1 || { tail -30 $(TOP_BUILD)/7_route.log; exit 1; })
 
 # REPAIR ON THE ROUTED TOP
-# Extraction in a session of its own, then repair and an incremental route.
-# Not yet part of the chain to GDS: no run of it has routed clean.
+# Extraction in a session of its own, then repair and an incremental route
+# (detailed routing in sessions of their own, see eco.tcl).
 top-eco: top-route
 	$(call top_stage,7_eco,$(TOP_BUILD)/7_eco.odb,$(TOP_BUILD)/7_route.odb constraints/scd_top_func.sdc flow/top/eco.tcl $(TOP_COMMON),\
 	  $(TOP_ENV) ECO_STEP=extract $(TOP_OPENROAD) flow/top/eco.tcl > $(TOP_BUILD)/7_eco_extract.log 2>&1 || { tail -30 $(TOP_BUILD)/7_eco_extract.log; exit 1; }; \
@@ -93,8 +93,8 @@ top-eco: top-route
 
 # FILL, EXTRACTION AND HAND-OFF FILES
 TOP_FINAL := $(addprefix $(TOP_BUILD)/8_final,.odb .def .v .spef _func.sdc _shift.sdc)
-top-final: top-route
-	$(call top_stage,8_final,$(TOP_FINAL),$(TOP_BUILD)/7_route.odb $(wildcard $(TOP_BUILD)/7_route.incomplete) constraints/scd_top_func.sdc constraints/scd_top_shift.sdc flow/top/final.tcl $(TOP_COMMON),\
+top-final: top-eco
+	$(call top_stage,8_final,$(TOP_FINAL),$(TOP_BUILD)/7_eco.odb $(wildcard $(TOP_BUILD)/7_route.incomplete) constraints/scd_top_func.sdc constraints/scd_top_shift.sdc flow/top/final.tcl $(TOP_COMMON),\
 	  $(TOP_ENV) $(TOP_OPENROAD) flow/top/final.tcl > $(TOP_BUILD)/8_final.log 2>&1 || { tail -30 $(TOP_BUILD)/8_final.log; exit 1; }; \
 	  cp constraints/scd_top_func.sdc $(TOP_BUILD)/8_final_func.sdc && cp constraints/scd_top_shift.sdc $(TOP_BUILD)/8_final_shift.sdc)
 	$(call top_stage,8_final_gds,$(TOP_BUILD)/8_final.gds,$(TOP_BUILD)/8_final.def $(TOP_TILE_BUILD)/8_final.gds flow/top/top.mk,\
