@@ -151,6 +151,58 @@ taps; the eleven SRAMs of a tile add 4,261.3 um2.
      - 1,481 markers after 64 iterations (857 shorts against the grid)
      - 195 new or changed cells, 18 twin clock buffers
      - ``top_route.rst``
+   * - top ECO 2
+     - as top 6
+     - ECO on top 6 with detailed routing in fresh sessions (tile 4's views)
+     - +36.7 extracted (flow)
+     - 0
+     - -38.9 (SS, one scan endpoint), -27.6 (FF)
+     - 0
+     - 0 markers in the second route session (DRT-1231 in the first)
+     - 247 new or changed cells
+     - ``top_route.rst``
+   * - top trial A
+     - as top 6
+     - tree (leaves split along x), route, ECO, final on top 6's placement
+       with tile 4's views; not signed off
+     - +41.2 extracted (flow); -73.4 after repair at global route
+     - 0
+     - +21.9 (SS), +8.9 (FF)
+     - 0
+     - 0 markers
+     - 30,229 cells
+     - ``top_route.rst``
+   * - top trial B
+     - as top 6
+     - as A, leaf buffers moved to their sinks; not signed off
+     - +1.9 extracted (flow); -65.3 after repair at global route
+     - 0
+     - -0.3 (SS), +10.5 (FF)
+     - 0
+     - 0 markers in the second route session (DRT-1231 in the first)
+     - 180 ECO cells; TT clock slew 29.7 ps
+     - ``top_route.rst``
+   * - top trial C
+     - as top 6
+     - as B, with repeaters on long tile outputs (flow of 5e1f282); not
+       signed off
+     - +1.0 extracted (flow); +44.5 routed before the ECO
+     - 0
+     - +3.5 (SS), +9.7 (FF)
+     - 0
+     - 0 markers
+     - 30,337 cells; TT clock slew 26.4 ps; 26 slew pins
+     - ``top_route.rst``
+   * - tile 5
+     - d4b79f3 (state encodings kept in synthesis)
+     - detailed route, not finished (2 markers from iteration 41)
+     - -93.8 at global route after repair
+     - -0.71
+     - +10.0 at global route
+     - 0 (after a first try at 0.25 adjustment: 16 gcells over)
+     - 2 markers when stopped
+     - 55,848 cells placed
+     - ``tile_route.rst``
 
 The tile's placed figure before repair is dominated by unbuffered nets (the
 reset tree and the ``phase_start`` fanout), so the figure after

@@ -123,7 +123,15 @@ Run by hand on the same final databases and netlists (tile 4, top 6):
        against the whole 1.25 ns reset bound, which the levels split 1,000 /
        250 ps), func FF hold -39.6 ps (``u_tile2/u_wm/events[71]``), shift
        hold -648.6 ps (scan_en launched by both clocks, as before); 1,134 s;
-       self-test PASS
+       self-test PASS. Rerun with the script of 5e1f282, which launches
+       scan_en at the mean register arrival: setup -376.7 ps (func SS),
+       hold -39.6 ps in both modes (shift FF: the same ``u_tile2`` path,
+       setup +96.8 ps); 1,352 s; self-test PASS. The hold path starts at
+       ``u_disp.gen_tile[2].u_slice.out_data[7]`` in the top and ends at
+       ``u_tile2/u_wm/events[71]`` behind the tile's ``u_buffer_cg`` clock
+       gate, 607.8 ps into the tree at FF (the tile's clock pin at 244.1 ps);
+       the top's sign-off, which reads the tile through its FF view, finds no
+       hold worse than -8.0 ps at FF
    * - ``scripts/power_sustained.sh``
      - PASS 172.1 mW at TT in func (cells 76.1 mW, SRAMs 96 mW, activity on
        every pin); self-test PASS
@@ -132,3 +140,13 @@ Run by hand on the same final databases and netlists (tile 4, top 6):
        peak; the top's rails 0.45% and 0.53%. The top's 13.5 mW is an estimate
        spread by cell area, since the top's power check stops on the locked
        limits. Maps in ``ir/``.
+
+Check runs on tile 5
+--------------------
+
+``signoff run`` of the ``rtl`` check alone (``--only rtl``, PARTIAL) with a
+copy of ``signoff/scd_tile.toml`` that names tile 5's globally routed
+database: PASS, 7 of 7 items, 351 s; 37 of 17,449 compare points rest on
+20,000 random cycles (``u_wm.event_count``), scan outputs not compared,
+scan_en and test_mode at 0. Tile 5 was not finished, so no full sign-off ran
+on it.

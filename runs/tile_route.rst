@@ -166,3 +166,36 @@ tile-eco`` runs it alone), and the figures above are from the layout without
 it. Repair itself reached +25.5 ps of setup (margin 25 ps) and +10.1 ps of
 hold (margin 10 ps) on the tile's own extraction in run 7, with 155 buffers
 for slew and capacitance and 28 for hold.
+
+Tile 5: pins at the layer's width, state encodings kept
+-------------------------------------------------------
+
+Built with the flow of 71a11c2 from synthesis on: the floorplan draws the
+south M3 pins 0.018 um wide (``flow/tile/check_floorplan.py`` now holds every
+pin to its layer's width; it reports 82 such pins on tile 4 and none on tile
+5), synthesis keeps the RTL's state encodings (``flow/tile/synth_names.tcl``),
+and the ECO stage is in the chain before the final stage. Figures so far, all
+at 4 threads:
+
+- synthesis: 52,450 cells (tile 4: 52,772);
+- placement: 55,848 cells, SLVT 20.6%, utilization 51.6% (tile 4: 52.0%);
+  after ``repair_design`` setup -91.8 ps;
+- tree and repair: setup -3.3 ps, hold +15.0 ps (placement parasitics);
+- global route, first try: ``[ERROR GRT-0116] Global routing finished with
+  congestion`` after ``[WARNING GRT-0704] Try reduce the layer adjustment
+  from 25% to 18%``: 16 gcells over by one vertical track each, all near
+  y = 133 um among ``u_seam``'s nets. The stage now takes an adjustment of
+  0.20 (M2 to M5), and routed without overflow; after repair on its
+  parasitics setup -93.8 ps (the reset bound, which the ECO repairs on
+  extraction), hold +10.0 ps;
+- detailed route: 36,903 markers after the first pass, 2 (M3 metal spacing)
+  from the 41st iteration on; the 53rd iteration stopped printing at 60% and
+  had made no progress for over 25 minutes when this pass ended. Its
+  database was never written, so the ECO, the final stage and sign-off have
+  not run on tile 5.
+
+A run of sign-off's ``rtl`` check alone on tile 5's globally routed database
+(a configuration that differs from ``signoff/scd_tile.toml`` only in the
+database and GDS, PARTIAL) passed, 7 of 7 items in 351 s, with 37 of 17,449
+compare points resting on 20,000 random cycles (``u_wm.event_count``);
+on tile 4 the same check left 3,508 next states unproved.

@@ -161,3 +161,101 @@ stage removed that net's wires and called the router again in the same
 session, it ended after 64 iterations at 1,481 markers, 857 of them shorts
 against the grid. Its timing on that layout: setup +19.4 ps, hold -9.3 ps
 (SS) and -12.7 ps (FF). The stage is not in the chain to GDS.
+
+ECO routing in fresh sessions
+-----------------------------
+
+The ECO stage now writes the repaired, globally routed database
+(``7_eco_repaired.odb``) and runs detailed routing in a new OpenROAD session.
+Should the router stop on a pin without an access point, that session lists
+the nets it names in ``7_eco_retry.txt`` and ends with code 3; the next
+session removes their wires as well and routes again. Run on top 6 as it was
+(trial "ECO on top 6", tile 4's views, flow extraction in each stage):
+
+- repair: 205 slew violations (74 buffers), 136 hold endpoints (145 hold
+  buffers), 18 twin clock buffers; 247 new or changed cells, 470 nets to route
+  again;
+- route session 1: ``[ERROR DRT-1231] Pin
+  u_disp.gen_tile\[6\].u_slice.out_data\[17\]$_SDFF_PN0_/SE does not have
+  access point``, again the scan enable pin of the first ECO; one net listed;
+- route session 2: 0 markers (``[INFO DRT-0199] Number of violations = 0``).
+- After: setup +36.7 ps, hold -38.9 ps at SS on one endpoint
+  (``u_disp.gen_tile[0].count[0]$_SDFFE_PN0P_/SI``, a scan path whose capture
+  leaf a twin had split; the twin's new nets had no parasitics during the
+  repair, ``EST-0027``), -27.6 ps at FF.
+
+So the retry in a fresh session routes clean where the in-session retry ended
+at 1,481 markers. Twins made in the ECO are timed without parasitics, so the
+clock leaves are now split in the tree stage instead (below).
+
+Clock leaves and tile output repeaters (trials on top 6's placement)
+--------------------------------------------------------------------
+
+Top 6 broke the 60 ps clock slew limit at TT on 75 register clock pins
+(192.1 ps). The tree builder left leaves whose sinks lie up to 195 um apart
+along the strip (``clknet_4_15__leaf_clk_regs``, 7 sinks), and leaf buffers
+far from all their sinks (``clkbuf_2_2__f_ring_clk_regs`` at x = 478 um,
+its four ``u_tctl.ring_out`` registers at x = 614 to 618 um). The tree stage
+(``flow/top/cts.tcl``) now cuts each leaf's register sinks into groups at
+most 40 um wide along x, gives every group but the nearest a twin of the leaf
+buffer on the same parent net, and moves the buffer to the centre of the
+group it keeps when it stands more than 20 um from it. Each trial ran the
+tree, route, ECO and final stages on top 6's placed database with tile 4's
+views; the figures are the flow's own extraction and a TT clock slew query
+with the same views and SPEF (which gives 192.1 ps on 75 pins for top 6, as
+sign-off did).
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - tree stage
+     - route stage (after repair on global routes)
+     - ECO
+     - final, flow extraction
+   * - A0
+     - leaves split along x, the top's own tile trees included
+     - stopped after the tree: tiles 0 to 3 clocked at 355 ps and 4 to 7 at
+       780 ps at SS, setup -215.9 ps; the split broke the tiles' balanced
+       binary trees
+     -
+     -
+   * - A
+     - leaves into registers only (tile trees, buffers and inverters
+       excluded); 53 leaves split
+     - setup -73.4 ps, hold +15.6 (SS) / +15.0 ps (FF); 0 router markers
+     - 6 twins, 233 cells, 462 nets; 0 markers in one session
+     - setup +41.2 ps, hold +21.9 (SS) / +8.9 ps (FF); TT clock slew 104.7 ps
+       on 4 pins (the ``ring_out`` registers, leaf buffer 140 um away); 79
+       slew pins
+   * - B
+     - as A, and leaf buffers moved to their sinks: 26 leaves, 27 twins, 10
+       buffers moved (up to 146.6 um)
+     - setup -65.3 ps, hold -14.6 (SS) / -2.7 ps (FF); 0 router markers
+     - 0 twins, 180 cells, 348 nets; DRT-1231 in session 1 (the same SE pin),
+       0 markers in session 2
+     - setup +1.9 ps, hold -0.3 ps (SS) / +10.5 ps (FF); TT clock slew 29.7 ps
+       worst, no pin over 60 ps; 81 slew pins
+
+The remaining slew pins are almost all on nets from the tiles' ``res_data``
+outputs to the merger's link slices (``u_cmg.gen_link[7].u_slice.in_data[13]``
+from ``u_tile7/res_data[13]``, 434 ps at SS against 320 ps): the tile drives
+its outputs with cells sized for its view's load, and repair at the top
+cannot resize a cell inside the tile. The tree stage now puts a BUFx4 just
+below every tile output pin whose farthest load is more than 20 um away (255
+repeaters on top 6's placement). Trial C ran the whole flow of 5e1f282 from
+the tree stage on, again on top 6's placement with tile 4's views:
+
+- tree stage: 255 repeaters, 27 twins; setup -187.6 ps, hold +15.9 ps on
+  placement parasitics (as trial B);
+- route stage: 0 router markers; the global-route estimate read -487.6 ps of
+  setup after repair, but the extraction of the routed database (the ECO's
+  first step) reads +44.5 ps, on ``scan_in[2]`` into ``u_tile0``;
+- ECO: 0 twins, 80 slew violations and 109 hold buffers, 121 new or changed
+  cells, 239 nets; 0 markers in the first route session;
+- final, flow extraction: setup +1.0 ps, hold +3.5 ps (SS) and +9.7 ps (FF);
+  TT clock slew 26.4 ps worst, no pin over 60 ps; 26 slew pins at SS, worst
+  0.346 ns against 0.32 ns (top 6: 153, worst 0.447 ns).
+
+The top has not yet been built with this flow against the current tile, and
+the trials are not signed off.

@@ -16,9 +16,14 @@ The specification is `doc/spec.rst`, the ports and registers are in
 ## Targets and results
 
 The RTL is frozen at commit d4b79f3, with one later change to `scd_top.sv`
-(see below). The tile's figures come from tile 4 (flow of 3e0176a) and its
-sign-off 4; the top's from top 6 (flow of this commit) and its sign-off 4.
-Runs are listed in `runs/runs.rst`, sign-off summaries in
+(see below). The signed-off figures come from tile 4 (flow of 3e0176a) and its
+sign-off 4, and from top 6 (flow of 03a14c8) and its sign-off 4; the flow of
+this commit changes both levels (tile pins, synthesis, ECO stages in the
+chain, top clock leaves and repeaters), and its layouts are not finished:
+tile 5's detailed route had not ended when this pass stopped, and the top
+changes were tried on top 6's placement with tile 4's views (trials A to C,
+`runs/top_route.rst`), whose figures are the flow's own extraction, not
+sign-off. Runs are listed in `runs/runs.rst`, sign-off summaries in
 `runs/signoff_summary.rst`. Nothing is signed off: both levels say SIGNOFF
 OPEN, and every miss stands in `signoff/pending`.
 
@@ -31,12 +36,13 @@ OPEN, and every miss stands in `signoff/pending`.
 | tile IR drop at peak | at most 0.4% | 0.200% VDD, 0.225% VSS | tile sign-off 4 |
 | tile power at peak | | 21.1 mW at TT on the peak workload, 12.0 mW of it the SRAMs | tile sign-off 4 |
 | core clock at SS, top | 1.25 ns | setup +29.0 ps; hold -22.4 ps (SS), -8.0 ps (FF) on 10 syndrome input endpoints; 153 slew pins; clock slew 192.1 ps at TT on 75 pins | top sign-off 4 |
+| top, flow of this commit (trial C, not signed off) | | setup +1.0 ps, hold +3.5 ps (SS) / +9.7 ps (FF) by the flow's extraction; clock slew 26.4 ps at TT, no pin over 60 ps; 26 slew pins (worst 0.346 ns); 0 router markers | trial C, `runs/top_route.rst` |
 | top routing, DRC, LVS | clean | detailed-routed with no router marker; routing, LVS and DRC (469 of 2,345 windows) pass | top 6, top sign-off 4 |
 | throughput, 0.5%, four lanes | at most 600 cycles a round | 356.1 cycles (bench `round_cycles`) | bench workload |
 | throughput estimate, 0.5% / 1% | | 133 / 216 cycles a round (model) | `runs/model_estimate.rst` |
 | tile cells | about 25,000 | 52,772 synthesized, 57,886 routed (without fill) | tile sign-off 2 |
 | top cells, own logic | about 14,000 | 16,420 synthesized, 30,055 after repair and hold buffers | top 6 |
-| tile utilization at RTL freeze | 52% | 52.0% | tile 4 (placement), `scripts/cell_mix.py` |
+| tile utilization at RTL freeze | 52% | 52.0% (tile 4); 51.6% with the state encodings kept (tile 5) | tile 4 and tile 5 placement, `flow/tile/check_floorplan.py` |
 | tile outline | long and narrow, about 4:1 | die 73.008 x 293.760 um, core 71.928 x 291.600 um | tile 4 |
 | top die | eight tiles in a row, channels at most 10 um | 663.984 x 349.920 um, channels 9.936 um | top 4 |
 | SLVT share | at most 25% of cells | 20.7% (tile), 20.2% (top with its tiles) | `scripts/cell_mix.py` |
@@ -47,7 +53,7 @@ OPEN, and every miss stands in `signoff/pending`.
 | four-state reset check | no control output unknown | passes | `tests/xcheck` |
 | static IR drop, per placement at 1.25 x peak | within 3% per rail | worst 0.889% (placement 7, tile VSS), with an estimated 13.5 mW for the top's own cells; the top's own IR check stops on the locked SRAM power entries | `scripts/ir_placements.py`, maps in `runs/ir/` |
 | power, sustained workload | | 172.1 mW at TT (cells 76.1 mW, SRAMs 96 mW) | `scripts/power_sustained.sh` |
-| flat timing across the hierarchy | setup and hold at SS and FF | with both SPEFs: setup -376.7 ps (reset bound, func SS), hold -39.6 ps (func FF, inside u_tile2), -648.6 ps (shift, scan_en) | `scripts/flat_timing.sh` |
+| flat timing across the hierarchy | setup and hold at SS and FF | tile 4 and top 6 with both SPEFs: setup -376.7 ps (reset bound, func SS), hold -39.6 ps (func and shift FF, inside u_tile2) | `scripts/flat_timing.sh` (scan_en now launched at the mean register arrival) |
 
 ## RTL freeze
 
@@ -75,34 +81,47 @@ mutants and coverage, the four-state reset check, the tile routed to GDS with
 clean routing, DRC and LVS, its views (abstract LEF and one Liberty view a
 corner, from an SDC without `set_driving_cell`), the top detailed-routed to GDS
 with no router marker, and `make signoff` with the project's own checks.
-Every check of both levels reports a figure: sign-off 4 of the tile says OPEN,
+Every check of both levels reports a figure except the top's power and IR,
+which stop on the locked limits (below): sign-off 4 of the tile says OPEN,
 sign-off 4 of the top says OPEN.
 
 Open (each has its row in `signoff/pending`):
 
-- The tile misses setup by 82.1 ps on the reset bound, breaks the slew and
-  capacitance limits on a few hundred pins and the TT clock slew limit on 5
-  pins. The ECO stage (`make tile-eco`) that repairs them reaches +25.5 ps of
-  setup and +10.1 ps of hold on the tile's own extraction, but its
-  incremental route loses port nets that end on the tile's south M3 pins,
-  which the floorplan draws 0.024 um wide where M3's width table allows 0.018
-  (`runs/tile_route.rst`); the pins must be redrawn, which rebuilds the tile.
-  The top's abstract already narrows them, which is what let the top route.
-- The top misses hold on ten syndrome input endpoints (-22.4 ps at SS, -8.0 ps
-  at FF) and the slew limit on 153 pins at SS, and clock leaves that span
-  too wide a stretch of the strip break the TT clock slew limit (192.1 ps on
-  75 of 4,620 pins). The top's ECO
-  stage (`make top-eco`) splits those leaves and repairs, but its incremental
-  route ended at 1,481 markers (`runs/top_route.rst`); it is not in the chain.
+- The signed-off tile (tile 4) misses setup by 82.1 ps on the reset bound,
+  breaks the slew and capacitance limits on a few hundred pins and the TT
+  clock slew limit on 5 pins, and draws its south M3 pins 0.024 um wide. The
+  flow now draws them at M3's 0.018 um width (held by
+  `flow/tile/check_floorplan.py`), and its ECO stage, which repairs on the
+  tile's own extraction, is in the chain to GDS, with detailed routing in
+  fresh sessions. Tile 5, built with that flow, had not finished its detailed
+  route when this pass stopped (2 M3 spacing markers from the 41st iteration
+  on, the 53rd iteration without progress for over 25 minutes;
+  `runs/tile_route.rst`), so the ECO has not yet run on it.
+- The signed-off top (top 6) misses hold on ten syndrome input endpoints
+  (-22.4 ps at SS), the slew limit on 153 pins and the TT clock slew limit on
+  75 pins. The flow now splits clock leaves and moves leaf buffers to their
+  sinks, puts repeaters on long tile outputs and runs the ECO stage (repair on
+  extraction, detailed routing in fresh sessions) in the chain; trial C on top
+  6's placement with tile 4's views reads +1.0 ps setup, +3.5 ps hold, 26.4 ps
+  TT clock slew and 26 slew pins (worst 0.346 ns) by the flow's own
+  extraction. No top has been built with it against the current tile.
 - The top's `power` and `ir` checks stop before solving: the locked limits
   give `[power.macro_mw]` for the three SRAMs at the top, where they are no
   macros of the layout (they sit inside `scd_tile`, whose own run counts
   them). `scripts/ir_placements.py` stands in for the IR figure, with an
   estimate of the top's own power.
-- Sign-off's `rtl` check cannot pair 144 of the tile's RTL registers with the
-  netlist's, whose names synthesis changed, so 3,508 next states stay
-  unproved; `equiv` (synthesis to final netlist) and gate-level simulation
-  pass. The top's `levels` check stays open while the tile is not PASS.
+- Sign-off's `rtl` check could not pair 144 of tile 4's RTL registers with
+  the netlist's, because synthesis re-encoded the state machines. Synthesis
+  now keeps the encodings (`flow/tile/synth_names.tcl`), and `rtl` passes on
+  tile 5's globally routed database (a PARTIAL run of that check alone); the
+  finished tile 5 has not been judged. The top's `levels` check stays open
+  while the tile is not PASS.
+- Flat timing across the hierarchy (tile 4 and top 6) misses setup by 376.7
+  ps on the whole 1.25 ns reset bound into `u_tile7`, and hold by 39.6 ps at
+  FF on the path from `u_disp`'s slice through `disp_data` into
+  `u_tile2/u_wm/events[71]`, whose capture clock arrives later inside the
+  tile than the tile's view lets the top see (the top's sign-off reads no
+  hold worse than -8.0 ps at FF).
 - The tile has more than twice the planned cells (the resolver and the seam
   port hold most of the excess, `runs/tile_timing.rst`).
 - No phase claims more than about 100 vertices, so bucket address bit 7 and
