@@ -193,6 +193,16 @@ taps; the eleven SRAMs of a tile add 4,261.3 um2.
      - 0 markers
      - 30,337 cells; TT clock slew 26.4 ps; 26 slew pins
      - ``top_route.rst``
+   * - top 7
+     - d4b79f3 and the scan-chain change of ``scd_top.sv``
+     - trial C's layout, GDS with tile 4; top sign-off 5
+     - -8.6 (sign-off, one ICG enable); +1.0 flow extraction
+     - -0.009
+     - hold passes at SS, TT and FF (sign-off)
+     - 0
+     - 0 router markers; routing and LVS pass
+     - 30,337 cells
+     - ``top_route.rst``, ``signoff_summary.rst``
    * - tile 5
      - d4b79f3 (state encodings kept in synthesis)
      - detailed route, not finished (2 markers from iteration 41)

@@ -150,3 +150,32 @@ database: PASS, 7 of 7 items, 351 s; 37 of 17,449 compare points rest on
 20,000 random cycles (``u_wm.event_count``), scan outputs not compared,
 scan_en and test_mode at 0. Tile 5 was not finished, so no full sign-off ran
 on it.
+
+Top sign-off 5 (top 7)
+----------------------
+
+``signoff run signoff/scd_top.toml -j 10 --record`` on top 7 with tile 4's
+views and GDS. Checks that had ended when this record was written:
+
+::
+
+    PASS  lock, size, placement, structure, design, grid, equiv, parasitics,
+          corners, crossings, macros, bench, clocks (16 of 16), constrained,
+          rtl, exceptions, sdc, coverage, gatesim, routing, lvs
+    OPEN  electrical   11 of 13: slew/func/SS and slew/shift/SS, 26 pins,
+                       worst _26343_/A2 0.3461 ns (at most 0.32)
+    OPEN  slack        35 of 36: setup/func/SS -0.008641 ns, syn_tvalid to
+                       u_sin.u_slice.u_cg_main.u_icg/ENA, 1 of 10106 endpoints
+    OPEN  power, ir    stop on the locked [power.macro_mw]
+    N/A   frozen, rebuilt, antenna
+
+DRC, mutants, levels, goals and the verdict are in the run's log
+(``build/signoff/scd_top``) and, if it ended before this landing, in the
+lines below.
+
+Flat timing (``scripts/flat_timing.sh --sessions func/FF``) on tile 4 and top
+7 with both SPEFs: hold -17.0 ps into ``u_tile5/u_wm/events[52]`` (top 6:
+-39.6 ps), setup +103.4 ps at FF; 720 s. The other three sessions were not
+run on top 7. Scan shift (8 chains) and cell mix (SLVT 20.7% tile, 20.2% top;
+utilization 51.6% on tile 5's placement, 75.3% top) pass on the same
+netlists.

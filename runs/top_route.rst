@@ -257,5 +257,36 @@ the tree stage on, again on top 6's placement with tile 4's views:
   TT clock slew 26.4 ps worst, no pin over 60 ps; 26 slew pins at SS, worst
   0.346 ns against 0.32 ns (top 6: 153, worst 0.447 ns).
 
+The 26 slew pins left in trial C are all on the nets of two tile outputs,
+``res_data[3]`` and ``res_data[13]``, of every tile; on ``u_tile0`` and
+``u_tile7`` the pin is over the limit even at the input of the repeater just
+below it, so the tile's own driver of those two outputs is too slow for any
+load. That is for the tile's flow to mend (a buffer at each output pin);
+``signoff/pending`` keeps the row.
+
+The flat timing script's hold miss (``signoff_summary.rst``) ends inside
+``u_tile2`` behind a clock gate whose clock reaches the register 363.7 ps
+after the tile's clock pin at FF in flat timing. A likely cause, not yet
+checked: the tile's views are written with an ideal driver on the clock port,
+so the charge of the tile's internal clock trunk (the first stage inside the
+tile takes 174.6 ps in flat timing) is not seen as it is behind the top's
+leaf buffer; a root buffer at the tile's clock pin would make the view's
+latency independent of the driver.
+
 The top has not yet been built with this flow against the current tile, and
 the trials are not signed off.
+
+Top 7: trial C as the top's layout
+----------------------------------
+
+Top 6's synthesis, floorplan, grid, scan and placement stages are unchanged
+in the flow of 5e1f282 (the placed database is byte-identical), so trial C is
+what that flow builds with tile 4's views; it is top 7 from here on, with
+GDS merged with tile 4's layout by the final stage's recipe. Top sign-off 5
+judged it (``signoff_summary.rst``): clock slew, hold, routing, LVS pass;
+setup misses by 8.6 ps at SS on one endpoint (``syn_tvalid`` into the enable
+of ``u_sin.u_slice.u_cg_main.u_icg``), which the flow's extraction read as
++1.0 ps; 26 slew pins on ``res_data[3]`` and ``res_data[13]``. A first run of
+sign-off 5 failed ``clocks`` only because the pending row for the clock slew
+miss no longer had a miss under it; the row was removed and the run started
+again.

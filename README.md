@@ -16,16 +16,15 @@ The specification is `doc/spec.rst`, the ports and registers are in
 ## Targets and results
 
 The RTL is frozen at commit d4b79f3, with one later change to `scd_top.sv`
-(see below). The signed-off figures come from tile 4 (flow of 3e0176a) and its
-sign-off 4, and from top 6 (flow of 03a14c8) and its sign-off 4; the flow of
-this commit changes both levels (tile pins, synthesis, ECO stages in the
-chain, top clock leaves and repeaters), and its layouts are not finished:
-tile 5's detailed route had not ended when this pass stopped, and the top
-changes were tried on top 6's placement with tile 4's views (trials A to C,
-`runs/top_route.rst`), whose figures are the flow's own extraction, not
-sign-off. Runs are listed in `runs/runs.rst`, sign-off summaries in
-`runs/signoff_summary.rst`. Nothing is signed off: both levels say SIGNOFF
-OPEN, and every miss stands in `signoff/pending`.
+(see below). The tile's signed-off figures come from tile 4 (flow of 3e0176a)
+and its sign-off 4. The top's come from top 7, built with the flow of
+5e1f282 on tile 4's views (top 6's placement stages are unchanged in that
+flow), and its sign-off 5. The tile flow of this commit (pins at the layer's
+width, state encodings kept, ECO in the chain) has not yet finished a
+layout: tile 5's detailed route was stopped by hand (`runs/tile_route.rst`).
+Runs are listed in `runs/runs.rst`, sign-off summaries in
+`runs/signoff_summary.rst`. Nothing is signed off: every miss stands in
+`signoff/pending`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -35,9 +34,8 @@ OPEN, and every miss stands in `signoff/pending`.
 | tile routing, DRC, LVS | clean | clean | tile sign-off 4 |
 | tile IR drop at peak | at most 0.4% | 0.200% VDD, 0.225% VSS | tile sign-off 4 |
 | tile power at peak | | 21.1 mW at TT on the peak workload, 12.0 mW of it the SRAMs | tile sign-off 4 |
-| core clock at SS, top | 1.25 ns | setup +29.0 ps; hold -22.4 ps (SS), -8.0 ps (FF) on 10 syndrome input endpoints; 153 slew pins; clock slew 192.1 ps at TT on 75 pins | top sign-off 4 |
-| top, flow of this commit (trial C, not signed off) | | setup +1.0 ps, hold +3.5 ps (SS) / +9.7 ps (FF) by the flow's extraction; clock slew 26.4 ps at TT, no pin over 60 ps; 26 slew pins (worst 0.346 ns); 0 router markers | trial C, `runs/top_route.rst` |
-| top routing, DRC, LVS | clean | detailed-routed with no router marker; routing, LVS and DRC (469 of 2,345 windows) pass | top 6, top sign-off 4 |
+| core clock at SS, top | 1.25 ns | setup -8.6 ps on one endpoint (`syn_tvalid` into an ICG enable), hold passes at SS, TT and FF; 26 slew pins (worst 0.346 ns, `res_data[3]` and `[13]` of every tile); clock slew passes (26.4 ps at TT by the flow's query) | top 7, top sign-off 5 |
+| top routing, DRC, LVS | clean | detailed-routed with no router marker; routing and LVS pass (top 7, sign-off 5); DRC (469 of 2,345 windows) passed on top 6 | top sign-offs 4 and 5 |
 | throughput, 0.5%, four lanes | at most 600 cycles a round | 356.1 cycles (bench `round_cycles`) | bench workload |
 | throughput estimate, 0.5% / 1% | | 133 / 216 cycles a round (model) | `runs/model_estimate.rst` |
 | tile cells | about 25,000 | 52,772 synthesized, 57,886 routed (without fill) | tile sign-off 2 |
@@ -53,7 +51,7 @@ OPEN, and every miss stands in `signoff/pending`.
 | four-state reset check | no control output unknown | passes | `tests/xcheck` |
 | static IR drop, per placement at 1.25 x peak | within 3% per rail | worst 0.889% (placement 7, tile VSS), with an estimated 13.5 mW for the top's own cells; the top's own IR check stops on the locked SRAM power entries | `scripts/ir_placements.py`, maps in `runs/ir/` |
 | power, sustained workload | | 172.1 mW at TT (cells 76.1 mW, SRAMs 96 mW) | `scripts/power_sustained.sh` |
-| flat timing across the hierarchy | setup and hold at SS and FF | tile 4 and top 6 with both SPEFs: setup -376.7 ps (reset bound, func SS), hold -39.6 ps (func and shift FF, inside u_tile2) | `scripts/flat_timing.sh` (scan_en now launched at the mean register arrival) |
+| flat timing across the hierarchy | setup and hold at SS and FF | tile 4 and top 6 with both SPEFs: setup -376.7 ps (reset bound, func SS), hold -39.6 ps (func and shift FF, into u_tile2); tile 4 and top 7, func FF only: hold -17.0 ps (into `u_tile5/u_wm/events[52]`) | `scripts/flat_timing.sh` (scan_en now launched at the mean register arrival) |
 
 ## RTL freeze
 
@@ -97,14 +95,15 @@ Open (each has its row in `signoff/pending`):
   route when this pass stopped (2 M3 spacing markers from the 41st iteration
   on, the 53rd iteration without progress for over 25 minutes;
   `runs/tile_route.rst`), so the ECO has not yet run on it.
-- The signed-off top (top 6) misses hold on ten syndrome input endpoints
-  (-22.4 ps at SS), the slew limit on 153 pins and the TT clock slew limit on
-  75 pins. The flow now splits clock leaves and moves leaf buffers to their
-  sinks, puts repeaters on long tile outputs and runs the ECO stage (repair on
-  extraction, detailed routing in fresh sessions) in the chain; trial C on top
-  6's placement with tile 4's views reads +1.0 ps setup, +3.5 ps hold, 26.4 ps
-  TT clock slew and 26 slew pins (worst 0.346 ns) by the flow's own
-  extraction. No top has been built with it against the current tile.
+- Top 7 misses setup by 8.6 ps at SS on one endpoint (`syn_tvalid` into the
+  enable of `u_sin.u_slice.u_cg_main.u_icg`) and the slew limit on 26 pins,
+  all on the tiles' `res_data[3]` and `res_data[13]`, whose drivers inside
+  the tile are too slow even for the repeater the top puts at the pin. Its
+  clock slew (192.1 ps on top 6) and hold (-22.4 ps on top 6) now pass, after
+  the tree stage split the wide clock leaves and moved their buffers, and the
+  ECO stage (repair on extraction, detailed routing in fresh sessions) joined
+  the chain. Top 7 was built on tile 4's views, not on a tile of the current
+  tile flow.
 - The top's `power` and `ir` checks stop before solving: the locked limits
   give `[power.macro_mw]` for the three SRAMs at the top, where they are no
   macros of the layout (they sit inside `scd_tile`, whose own run counts
