@@ -161,7 +161,8 @@ views and GDS. Checks that had ended when this record was written:
 
     PASS  lock, size, placement, structure, design, grid, equiv, parasitics,
           corners, crossings, macros, bench, clocks (16 of 16), constrained,
-          rtl, exceptions, sdc, coverage, gatesim, routing, lvs
+          rtl, exceptions, sdc, coverage, gatesim, routing, lvs,
+          mutants (2 of 2, 3,030 s)
     OPEN  electrical   11 of 13: slew/func/SS and slew/shift/SS, 26 pins,
                        worst _26343_/A2 0.3461 ns (at most 0.32)
     OPEN  slack        35 of 36: setup/func/SS -0.008641 ns, syn_tvalid to
@@ -169,9 +170,10 @@ views and GDS. Checks that had ended when this record was written:
     OPEN  power, ir    stop on the locked [power.macro_mw]
     N/A   frozen, rebuilt, antenna
 
-DRC, mutants, levels, goals and the verdict are in the run's log
-(``build/signoff/scd_top``) and, if it ended before this landing, in the
-lines below.
+DRC was still running when this pass had to land, so ``drc``, ``levels``,
+``goals`` and the run's verdict have no figure for top 7; top 6's DRC
+(sign-off 4) passed on the same tile and grid. ``runs/signoff.csv`` has no
+row for this run.
 
 Flat timing (``scripts/flat_timing.sh --sessions func/FF``) on tile 4 and top
 7 with both SPEFs: hold -17.0 ps into ``u_tile5/u_wm/events[52]`` (top 6:
