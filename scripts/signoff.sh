@@ -1,24 +1,32 @@
 #!/usr/bin/env bash
 # Builds both levels to GDS and runs the sign-off of each, then the own checks.
+#
+# Steps that read only finished results of earlier steps run side by side: the
+# tile's sign-off beside the top's build, and the sustained-power bench beside
+# flat timing. The heavy pairs (the top's sign-off with either bench) never
+# overlap, since together they outgrow the machine's memory.
+#
+#   SIGNOFF_JOBS  cores for each signoff run (default 6 beside the top's build,
+#                 10 for the top's run alone)
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=()
-mkdir -p build/signoff_run
+results=build/signoff_run
+rm -rf "$results"
+mkdir -p "$results"
 
+# Each step leaves its log and a status file; the tally reads the status files,
+# so steps in the background count as well.
 step() {
   local name="$1"
   shift
-  echo "=== $name"
-  if "$@" > "build/signoff_run/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "=== $name: passed ($(tail -n 1 "build/signoff_run/$name.log"))"
+  echo "=== $name ($(date +%T))"
+  if "$@" > "$results/$name.log" 2>&1; then
+    echo passed > "$results/$name.status"
+    echo "=== $name: passed ($(tail -n 1 "$results/$name.log"))"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "=== $name: FAILED ($(tail -n 1 "build/signoff_run/$name.log"))"
+    echo failed > "$results/$name.status"
+    echo "=== $name: FAILED ($(tail -n 1 "$results/$name.log"))"
   fi
 }
 
@@ -32,27 +40,43 @@ signoff_level() {
 # BUILD
 step tile-build make tile-final
 step tile-views make tile-views TOP_TILE_FIRST=
+
+# The tile's sign-off reads only the tile, so it runs beside the top's build.
+step scd_tile signoff_level signoff/scd_tile.toml --record -j "${SIGNOFF_JOBS:-6}" &
+tile_signoff=$!
 step top-build make top-final TOP_TILE_FIRST=
-
-# SIGN-OFF BY LEVEL
-step scd_tile signoff_level signoff/scd_tile.toml
-step scd_top signoff_level signoff/scd_top.toml
-
-# OWN CHECKS
 step scan-shift bash scripts/scan_shift.sh
 step scan-shift-selftest bash scripts/scan_shift.sh --selftest
 step cell-mix openroad -python -no_init -exit scripts/cell_mix.py
 step cell-mix-selftest openroad -python -no_init -exit scripts/cell_mix.py --selftest
+wait "$tile_signoff"
+
+# The top's run reads the tile's (levels), so it comes after it.
+step scd_top signoff_level signoff/scd_top.toml --record -j "${SIGNOFF_JOBS:-10}"
+
+# OWN CHECKS ON THE FINAL DATABASES
+step power-sustained bash scripts/power_sustained.sh &
+power=$!
 step flat-timing bash scripts/flat_timing.sh
 step flat-timing-selftest bash scripts/flat_timing.sh --selftest
-step power-sustained bash scripts/power_sustained.sh
-step power-sustained-selftest bash scripts/power_sustained.sh --selftest
+wait "$power"
+step power-sustained-selftest bash scripts/power_sustained.sh --selftest &
+power=$!
 step ir-placements python3 scripts/ir_placements.py --tile-power build/signoff/scd_tile/power/instances.tsv --top-power build/signoff/scd_top/power/instances.tsv
 step ir-placements-selftest python3 scripts/ir_placements.py --selftest --tile-power build/signoff/scd_tile/power/instances.tsv --top-power build/signoff/scd_top/power/instances.tsv
+wait "$power"
 
 echo
-for name in "${failures[@]}"; do
-  echo "failed: $name"
+passed=0
+failed=0
+for status in "$results"/*.status; do
+  name=$(basename "$status" .status)
+  if [ "$(cat "$status")" = passed ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    echo "failed: $name"
+  fi
 done
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

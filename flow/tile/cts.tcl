@@ -28,6 +28,10 @@ set_input_delay -clock clk 0 [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 
 # BUFFERING AND LEGALIZATION
+# Every output gets a buffer at its pin, so that the top sees one known driver
+# there, not a small cell far inside the tile (res_data[3] and res_data[13] of
+# tile 4 broke the top's slew limit even into a repeater at the pin).
+buffer_ports -outputs -buffer_cell BUFx4_ASAP7_75t_L
 estimate_parasitics -placement
 repair_design
 detailed_placement
@@ -74,6 +78,28 @@ foreach ram $rams {
   $pin connect $net
   puts [format "%s/clk on %s, %.1f um away" [$ram getName] [$net getName] [expr {$best_distance / 1000.0}]]
 }
+
+# CLOCK PIN BUFFER
+# The tree's root buffer sits at the sinks' centre, far from the clk pin. A
+# buffer at the pin drives that trunk from inside the tile, so the top's leaf
+# sees one buffer's input there and the views' latency does not depend on the
+# top's driver (flat timing read the trunk 174.6 ps slower behind the top's
+# leaf than the views did, which cost hold into the tile).
+set clk_term [$block findBTerm clk]
+set pin_box [$clk_term getBBox]
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set px [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin] + $dbu), [$core xMax] - 3 * $dbu)}]
+set py [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin] + $dbu), [$core yMax] - 2 * $dbu)}]
+insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets [[$clk_term getNet] getName]] \
+  -location [list [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]] -buffer_name clk_pin_buf -net_name clk_pin
+# insert_buffer appends a number to both names.
+set pin_iterms [[$clk_term getNet] getITerms]
+if {[llength $pin_iterms] != 1} { error "the clk pin drives more than its buffer" }
+set pin_buf [[lindex $pin_iterms 0] getInst]
+if {[[$pin_buf getMaster] getName] ne "BUFx12_ASAP7_75t_L"} { error "the clk pin drives [$pin_buf getName], not its buffer" }
+puts [format "clk pin buffer %s at (%.2f, %.2f) um drives %s" [$pin_buf getName] [expr {double($px) / $dbu}] \
+  [expr {double($py) / $dbu}] [[[$pin_buf findITerm Y] getNet] getName]]
 
 # Port budgets are set against the registers' mean clock arrival, so the
 # constraints are read again once the tree stands.

@@ -284,9 +284,11 @@ puts "$twins twin clock buffers"
 global_connect
 
 # REPAIR
-# The same margins as after global routing.
+# The same margins as after global routing, but for setup: on top 7 this
+# extraction read +1.0 ps where sign-off read -8.6 ps on the same path
+# (syn_tvalid into an ICG enable), so setup is repaired to 25 ps here.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 20
+repair_timing -setup -setup_margin 25 -repair_tns 100 -max_passes 20
 repair_timing -hold -hold_margin 15
 
 # Only new and resized cells move in legalization.
