@@ -213,6 +213,26 @@ taps; the eleven SRAMs of a tile add 4,261.3 um2.
      - 2 markers when stopped
      - 55,848 cells placed
      - ``tile_route.rst``
+   * - tile 6
+     - d4b79f3 (flow of 289d0b4: output and clock-pin buffers)
+     - detailed route (40 iterations); ECO not finished
+     - -99.3 on the routed tile's extraction; +25.9 after the ECO's repair (estimate)
+     - -7.25 extracted
+     - +2.0 extracted, +10.1 after the ECO's repair
+     - 0 at 0.20 adjustment
+     - 1 marker after 40 iterations; the first ECO route stood at 7,106 after 9
+     - 55,848 cells placed (utilization 51.6%)
+     - ``tile_route.rst``
+   * - top trial 8
+     - d4b79f3 and the scan-chain change of ``scd_top.sv``
+     - ECO and final netlist on tile 6's pre-ECO views; no GDS
+     - -71.5 (flow extraction after the ECO; syndrome inputs)
+     - -0.125
+     - -4.2 at SS, +6.0 at FF
+     - 0
+     - 0 router markers
+     - 30,372 cells
+     - ``top_route.rst``
 
 The tile's placed figure before repair is dominated by unbuffered nets (the
 reset tree and the ``phase_start`` fanout), so the figure after

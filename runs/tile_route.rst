@@ -199,3 +199,82 @@ A run of sign-off's ``rtl`` check alone on tile 5's globally routed database
 database and GDS, PARTIAL) passed, 7 of 7 items in 351 s, with 37 of 17,449
 compare points resting on 20,000 random cycles (``u_wm.event_count``);
 on tile 4 the same check left 3,508 next states unproved.
+
+Tile 6: port and clock-pin buffers, ECO in the chain
+----------------------------------------------------
+
+Built on a new machine from an empty ``build/`` with the flow of 289d0b4
+(``make signoff``, whose first step builds the tile), all at 4 threads.
+Synthesis to placement give tile 5's figures exactly (52,450 cells
+synthesized; 55,848 placed, SLVT 20.6%, utilization 51.6%; -91.8 ps after
+``repair_design``). New in the tree stage (``flow/tile/cts.tcl``):
+
+- ``buffer_ports -outputs``: ``[INFO RSZ-0028] Inserted 108 BUFx4_ASAP7_75t_L
+  output buffers.``, so that the top sees one BUFx4 at each output pin
+  (tile 4's ``res_data[3]`` and ``res_data[13]`` broke the top's slew limit
+  even into a repeater at the pin);
+- a BUFx12 at the ``clk`` pin after the tree (``clk pin buffer
+  clk_pin_buf713 at (39.47, 3.16) um``), which drives the trunk to the tree's
+  root from inside the tile; ``repair_clock_nets`` then put one buffer on
+  that 173 um wire.
+
+Figures (SS, func, the stage's own parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - note
+   * - tree (6_tree), before repair
+     - -105.3
+     - -8.7
+     - -89.7
+     - 132 s
+   * - repair (6_cts)
+     - +20.3
+     - 0
+     - +14.7
+     - 530 s
+   * - global route, after repair
+     - -52.4
+     - -0.14
+     - +9.6
+     - no overflow at 0.20
+   * - detailed route, extracted (ECO's first look)
+     - -99.3
+     - -7.25
+     - +2.0
+     - 454 endpoints, all on the reset bound from ``rst_n``
+   * - ECO repair (flow estimate on that extraction)
+     - +25.9
+     -
+     - +10.1
+     - 305 buffers, 222 resized, 82 hold buffers; 621 cells, 1,164 nets
+
+Detailed route, capped at 40 iterations: 37,086 markers after the first
+pass, 16 after the 24th, 1 from the 37th on (M3 metal spacing between
+``u_seam/_04058_`` and VDD at (47.22, 133.67) um, the crowded row of tile 5),
+1 h 36 min, 486,174 um of wire, 765,623 vias.
+
+The ECO's detailed route (wires of untouched nets kept, dirty nets'
+removed) did not converge: ``Number of violations`` 45,688, 14,424, 11,596,
+9,552, 8,671, 7,970, 7,662, 7,262, 7,106 over nine iterations of about seven
+minutes each, where the first route stood at 1,979 after four. A first-pass
+probe (``-droute_end_iter 1``) put its 14,424 markers in the middle of the
+tile (x 20 to 60 um, y 60 to 150 um): shorts, end-of-line keep-outs and
+spacing on M2 and M3 between ordinary signal nets. Its sessions also stopped
+twice on ``[ERROR DRT-1231] Pin u_xbar/s1_wdata\[42\]$_DFF_P_/SE does not
+have access point`` (and ``u_seam/remote\[313\]$_SDFF_PP0_/SE``), scan enable
+nets that the retry listed. The same ECO with the global-route stage's layer
+adjustment (0.20) set before its incremental route wrote a byte-identical
+repaired database, so the guides were not the cause; that probe was stopped.
+The ECO run was stopped by hand after nine iterations.
+
+The ECO now removes every signal wire after its incremental global route and
+routes the whole tile again on the guides (the dirty nets' new ones and the
+rest as the global-route stage left them). That run had started its first
+pass when this record was written; the ECO, final stage, views and sign-off
+of tile 6 are not finished.

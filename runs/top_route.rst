@@ -290,3 +290,41 @@ of ``u_sin.u_slice.u_cg_main.u_icg``), which the flow's extraction read as
 sign-off 5 failed ``clocks`` only because the pending row for the clock slew
 miss no longer had a miss under it; the row was removed and the run started
 again.
+
+Trial 8: the top on tile 6's routed views, before the tile's ECO
+----------------------------------------------------------------
+
+To see the top with tile 6's output and clock-pin buffers while the tile's
+ECO ran, the flow of this commit (top ECO repairing setup to 25 ps) built
+the top in a folder of its own (``make top-final TOP_BUILD=build/top_trial
+TOP_TILE_BUILD=...``) on views written from tile 6's detailed-routed
+database and its extraction (before the ECO, so not the tile that ships).
+Stages at 4 threads: views 108 s, synthesis to grid 38 s, placement 286 s,
+tree 475 s, route 1,544 s, ECO 1,511 s, final 45 s; no GDS, since the tile
+has none yet.
+
+- Tree stage: 255 tile-output repeaters; the tree put 16 BUFx4 delay buffers
+  in series at the root of ``clk`` (``clkdelay_top_clk1966`` to ``1981``,
+  about 400 ps at SS) to meet the tiles' insertion delay: the tile's pin sees
+  clk at 343 ps and its registers at 436.4 ps inside the tile (SS), the
+  top's registers at 812.4 ps. Tile 6's clock-pin buffer and its 173 um
+  trunk are part of that internal figure; how much of the chain they cause
+  was not separated.
+- Route: 0 markers after 8 iterations; ECO: extraction read setup +9.0 ps
+  and hold -27.6 ps (SS); repair put in 11 buffers and 89 hold buffers; the
+  route sessions stopped twice on ``DRT-1231`` (scan enable pins), the third
+  ended with 0 markers.
+- After the ECO (flow's extraction, SS): setup -71.5 ps (TNS -125.1 ps),
+  hold -4.2 ps; FF setup +223.6 ps, hold +6.0 ps. The worst paths are the
+  syndrome inputs: ``syn_tdata[72]`` into ``u_sin.u_slice.skid_data[72]``
+  carries four HB4 hold buffers (about 450 ps), and its capture register
+  sees the clock 67 ps before the register that its input budget refers to;
+  ``syn_tvalid`` into the ICG enable of ``u_sin.u_slice.u_cg_main`` at
+  -52.4 ps.
+- Slew and capacitance at SS (OpenSTA on the final netlist and SPEF with
+  the trial's SS view, the SDC of mode func): no violator, where top 7 had
+  26 slew pins on ``res_data[3]`` and ``[13]``; worst setup -67.3 ps, hold
+  -7.3 ps in that session.
+
+So the tile's output buffers cure the top's slew misses; the syndrome input
+paths now bind, between hold buffers and the deeper tree. Not signed off.

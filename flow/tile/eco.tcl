@@ -264,6 +264,24 @@ foreach net [$block getNets] {
 puts "$dirty nets to route again"
 global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt
 
+# EVERY SIGNAL WIRE GOES
+# With the untouched nets' wires kept, tile 6's ECO route started at 45,688
+# markers, crowded into the middle of the tile around the new cells, and
+# stood at 7,106 after nine iterations of about seven minutes each (its first
+# route was at 1,979 after four). The router now routes every signal net
+# again on the guides, the dirty nets' new ones and the rest as the global
+# route stage left them.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr cleared
+  }
+}
+puts "wires of $cleared nets removed"
+
 # FILL
 # Fillers go back before detailed routing, as in the route stage.
 set fill {}

@@ -20,8 +20,11 @@ The RTL is frozen at commit d4b79f3, with one later change to `scd_top.sv`
 and its sign-off 4. The top's come from top 7, built with the flow of
 5e1f282 on tile 4's views (top 6's placement stages are unchanged in that
 flow), and its sign-off 5. The tile flow of this commit (pins at the layer's
-width, state encodings kept, ECO in the chain) has not yet finished a
-layout: tile 5's detailed route was stopped by hand (`runs/tile_route.rst`).
+width, state encodings kept, a buffer at every output pin and at the clock
+pin, ECO in the chain) has not yet finished a layout: tile 5's detailed route
+and tile 6's first ECO route were stopped by hand (`runs/tile_route.rst`), and
+a top built on tile 6's views from before its ECO (trial 8,
+`runs/top_route.rst`) is a trial only.
 Runs are listed in `runs/runs.rst`, sign-off summaries in
 `runs/signoff_summary.rst`. Nothing is signed off: every miss stands in
 `signoff/pending`.
@@ -95,6 +98,20 @@ Open (each has its row in `signoff/pending`):
   route when this pass stopped (2 M3 spacing markers from the 41st iteration
   on, the 53rd iteration without progress for over 25 minutes;
   `runs/tile_route.rst`), so the ECO has not yet run on it.
+- Tile 6 (flow of 289d0b4, built from an empty `build/`) adds a BUFx4 at
+  each of its 108 outputs and a BUFx12 at its clock pin. It routed to 1
+  marker in 40 iterations, and its extraction read setup -99.3 ps on the
+  reset bound, which the ECO's repair brought to +25.9 ps by the flow's
+  estimate. The ECO's detailed route, with the untouched wires kept, did not
+  converge (7,106 markers after nine iterations of about seven minutes) and
+  was stopped; the ECO now removes every signal wire and routes the whole
+  tile again, a run that had not finished when this pass landed.
+- A top trial on tile 6's views from before its ECO (trial 8, not signed
+  off) had no slew or capacitance violator at SS, so the tile's output
+  buffers cure the top's slew misses; its setup read -71.5 ps after its ECO
+  on the syndrome inputs, whose paths carry four hold buffers each while the
+  tree put 16 delay buffers at the clock root to meet the tiles' insertion
+  delay (436.4 ps inside the tile at SS).
 - Top 7 misses setup by 8.6 ps at SS on one endpoint (`syn_tvalid` into the
   enable of `u_sin.u_slice.u_cg_main.u_icg`) and the slew limit on 26 pins,
   all on the tiles' `res_data[3]` and `res_data[13]`, whose drivers inside
@@ -159,7 +176,9 @@ four-state reset simulation, and ends with a line `N passed, N failed`.
     make top-final      # scd_top: clock tree, routing, fill, GDS with the tiles
     make signoff        # both levels from a clean build, signoff run on each, own checks
 
-`make signoff` takes hours and runs outside CI. It ends with `N passed, N
+`make signoff` takes hours and runs outside CI; the tile's sign-off runs
+beside the top's build, and the sustained-power bench beside flat timing
+(`SIGNOFF_JOBS` sets the cores of each sign-off run). It ends with `N passed, N
 failed` over the builds, the two sign-off runs (an OPEN verdict counts as
 passed, since its misses are listed) and the own checks with their self-tests:
 `scripts/scan_shift.sh` (every scan chain of both netlists),
