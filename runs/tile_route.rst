@@ -275,6 +275,12 @@ The ECO run was stopped by hand after nine iterations.
 
 The ECO now removes every signal wire after its incremental global route and
 routes the whole tile again on the guides (the dirty nets' new ones and the
-rest as the global-route stage left them). That run had started its first
-pass when this record was written; the ECO, final stage, views and sign-off
-of tile 6 are not finished.
+rest as the global-route stage left them). That run read 50,596, 22,335 and
+21,918 markers after its first three iterations of about 15 minutes each,
+where the first route of the same tile read 37,086, 13,050 and 11,852: the
+ECO's 305 repair buffers, 82 hold buffers and 222 resized cells crowd the
+middle of the tile further, where the first route's last marker also stood.
+It was still running when this pass landed, so the ECO, final stage, views
+and sign-off of tile 6 are not finished. The next step is room for the
+router there (a lower placement density or cell padding in that region),
+judged at global route, rather than another router setting.

@@ -105,7 +105,10 @@ Open (each has its row in `signoff/pending`):
   estimate. The ECO's detailed route, with the untouched wires kept, did not
   converge (7,106 markers after nine iterations of about seven minutes) and
   was stopped; the ECO now removes every signal wire and routes the whole
-  tile again, a run that had not finished when this pass landed.
+  tile again, a run that read 21,918 markers after three iterations (the
+  first route: 11,852) and had not finished when this pass landed. The
+  middle of the tile is too crowded for the router once the ECO's cells are
+  in.
 - A top trial on tile 6's views from before its ECO (trial 8, not signed
   off) had no slew or capacitance violator at SS, so the tile's output
   buffers cure the top's slew misses; its setup read -71.5 ps after its ECO
