@@ -32,9 +32,28 @@ set_false_path -setup -from [get_ports scan_en]
 # there, not a small cell far inside the tile (res_data[3] and res_data[13] of
 # tile 4 broke the top's slew limit even into a repeater at the pin).
 buffer_ports -outputs -buffer_cell BUFx4_ASAP7_75t_L
+# test_mode is held by case analysis in both modes' constraints, so the timer
+# propagates no slew on its net and repair_design left it alone: tile 8's
+# sign-off read 0.536 ns at SS on its three loads, 226 um from the pin. The
+# case analysis is lifted for this repair, so that the net gets repeaters like
+# any other input's.
+unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 detailed_placement
+# The pin's own net must now be short: one repeater near the pin, or loads
+# that sit close to it.
+set test_mode_net [[$block findBTerm test_mode] getNet]
+set tm_box [[$block findBTerm test_mode] getBBox]
+set far 0
+foreach iterm [$test_mode_net getITerms] {
+  lassign [$iterm getAvgXY] ok x y
+  set distance [expr {(abs($x - [$tm_box xMin]) + abs($y - [$tm_box yMin])) / double([$block getDbUnitsPerMicron])}]
+  set far [expr {max($far, $distance)}]
+}
+puts [format "test_mode's pin net: %d loads, the farthest %.1f um from the pin" [llength [$test_mode_net getITerms]] $far]
+if {$far > 100} { error "test_mode's pin net still reaches [format %.1f $far] um into the tile" }
 estimate_parasitics -placement
 puts "before the tree:"
 report_worst_slack -max -digits 1
@@ -64,6 +83,8 @@ foreach inst [$block getInsts] {
 }
 if {![llength $leaves]} { error "no leaf buffers of clk" }
 puts "[llength $leaves] leaf buffers of clk"
+set ram_leaves {}
+set db [ord::get_db]
 foreach ram $rams {
   set pin [$ram findITerm clk]
   lassign [$pin getAvgXY] ok x y
@@ -77,6 +98,19 @@ foreach ram $rams {
   set net [[$best findITerm Y] getNet]
   $pin connect $net
   puts [format "%s/clk on %s, %.1f um away" [$ram getName] [$net getName] [expr {$best_distance / 1000.0}]]
+  lappend ram_leaves $best
+}
+# A BUFx8 leaf with two SRAMs on it drove 70 fF at 128 ps of slew in tile 8,
+# and the registers behind it were clocked 68.3 ps after the mean of the port
+# registers (u_xbar/g_rdata[4].word_q[21], 62.5 ps allowed). Each leaf that
+# carries an SRAM is made a BUFx16f, which has the same pins; the legalization
+# below makes room for its greater width.
+set strong [$db findMaster BUFx16f_ASAP7_75t_L]
+if {$strong eq "NULL"} { error "no BUFx16f_ASAP7_75t_L in the libraries" }
+foreach leaf [lsort -unique $ram_leaves] {
+  set before [[$leaf getMaster] getName]
+  if {![$leaf swapMaster $strong]} { error "[$leaf getName] could not take BUFx16f_ASAP7_75t_L" }
+  puts "[$leaf getName]: $before -> BUFx16f_ASAP7_75t_L (drives an SRAM)"
 }
 
 # CLOCK PIN BUFFER
