@@ -263,6 +263,26 @@ taps; the eleven SRAMs of a tile add 4,261.3 um2.
      - 0 markers after 30 iterations, and after the ECO's route step (58, 2, 1, 0); without that step 2 nets were open
      - 55,848 cells placed
      - ``tile_route.rst``
+   * - top 9a
+     - d4b79f3 and the scan change (flow of 3ba670f, in a worktree)
+     - GDS on tile 8's final views; sign-off FAIL only on its stale slack row and record
+     - +34.3 (sign-off); +39.2 flow extraction
+     - 0
+     - +15.0 (sign-off, FF); +16.1 SS, +15.0 FF flow extraction
+     - 0
+     - 0 router markers after 8 iterations and after the ECO's route step; DRC passes
+     - 3,579.4 um2 of cells
+     - ``top_route.rst``
+   * - tile 9
+     - d4b79f3 (flow of 3ba670f: test_mode buffered, SRAM leaves BUFx16f)
+     - GDS and views; sign-off started, unfinished at landing
+     - +26.1 (flow extraction; no swap)
+     - 0
+     - -1.6 at FF (four scan paths in ring_clk)
+     - none reported
+     - 0 markers after 22 iterations
+     - tile 8's placement
+     - ``tile_route.rst``
 
 The tile's placed figure before repair is dominated by unbuffered nets (the
 reset tree and the ``phase_start`` fanout), so the figure after

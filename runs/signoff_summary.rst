@@ -389,3 +389,53 @@ Setup +31.4 ps at SS, hold +7.4 ps at FF, IR 0.36% VDD and 0.34% VSS at
 21.2 mW; routing, DRC and LVS pass. Open: 3 slew pins on the ``test_mode``
 net and port skew 68.3 ps on 3 of 417 port registers. The figures in
 ``runs/signoff.csv`` for scd_tile are this run's.
+
+Top sign-off of top 9a (tile 8)
+-------------------------------
+
+Run in the worktree of top 9a (no lock folder beside it, so ``lock`` is N/A),
+without ``--record``, with signoff 1.6d at 6 cores. Its lines:
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 24 s
+    PASS  placement    4 of 4 items passed, 28 s
+    PASS  structure    7 of 7 items passed, 39 s
+    PASS  design       14 of 14 items passed, 45 s
+    PASS  grid         7 of 7 items passed, 84 s
+    PASS  equiv        6 of 6 items passed, 101 s
+    PASS  electrical   13 of 13 items passed, 102 s
+    PASS  parasitics   3 of 3 items passed, 104 s
+    FAIL  slack        36 of 37 items passed, 110 s
+    PASS  corners      11 of 11 items passed, 110 s
+    PASS  crossings    8 of 8 items passed, 128 s
+    PASS  macros       7 of 7 items passed, 330 s
+    PASS  bench        15 of 15 items passed, 379 s
+    PASS  exceptions   3 of 3 items passed, 400 s
+    PASS  clocks       16 of 16 items passed, 400 s
+    PASS  constrained  19 of 19 items passed, 400 s
+    PASS  sdc          23 of 23 items passed, 400 s
+    OPEN  power        0 of 1 items passed, 431 s
+    OPEN  ir           0 of 1 items passed, 431 s
+    PASS  coverage     3 of 3 items passed, 594 s
+    PASS  rtl          6 of 6 items passed, 710 s
+    PASS  routing      6 of 6 items passed, 753 s
+    PASS  lvs          7 of 7 items passed, 774 s
+    PASS  gatesim      22 of 22 items passed, 1268 s
+    PASS  mutants      2 of 2 items passed, 3354 s
+    PASS  drc          3 of 3 items passed, 4639 s
+    OPEN  levels       0 of 1 items passed, 0 s
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    FAIL  record       14 of 15 items passed, 0 s
+    figures: bench_round_cycles=356.1 synth_cells=16420 die_area_um2=2.3234e+05 core_area_um2=2.3198e+05 cell_area_um2=3579.4 wire_length_um=2.8394e+05 period_ns=1.25 setup_slack_ns=0.034339 hold_slack_ns=0.014958 timed_endpoints=20418 exceptions=21 excepted_endpoints=19350 max_delays_ns=1.25
+    SIGNOFF FAIL scd_top (not signed off): 24 passed; failed: slack, record; open: power, ir, levels; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Setup +34.3 ps and hold +15.0 ps: the scan-input miss of top 8 is gone, and
+``slack`` fails only because its pending row (the scan_in[0] miss) had
+nothing left under it; that row is removed. ``record`` fails because the
+setup figure moved from the recorded -11.8 ps. ``power`` and ``ir`` stop on
+the locked SRAM entries, as in sign-off 6; ``levels`` reads tile 8's
+sign-off 7 as OPEN. DRC passed (3 of 3 items, 4,639 s).

@@ -473,3 +473,36 @@ went 58, 2, 1, 0 in four iterations in one session (no DRT-1231 stop), and
 the extraction after it reads setup +31.4 ps, hold +3.4 ps, and the same 3
 slew pins. The same cause explains tile 6's route step, which began at
 3,077 markers after 221 swaps.
+
+Tile 9: the tree stage's port fixes
+-----------------------------------
+
+Tile 9 is tile 8's placement (``5_place.odb`` unchanged) rebuilt from the
+tree stage with the ``cts.tcl`` of 3ba670f, by ``make tile-final`` in the
+main build folder (tile 8's databases and stamps copied in first, so that
+only the stages after placement ran). Two changes, each from a miss of tile
+8's sign-off 7:
+
+- ``test_mode`` drove 226 um of wire to three gates with no buffer (0.536 ns
+  of slew at SS). Both modes hold it by case analysis, so the timer gave its
+  net no slew and ``repair_design`` left it alone. The tree stage now lifts
+  that case analysis for its ``repair_design``. Log: ``test_mode's pin net:
+  1 loads, the farthest 28.8 um from the pin``.
+- The SRAMs join the nearest leaf of ``clk`` after the tree is built. The
+  BUFx8 leaf with banks 4 and 5 drove 70.3 fF at 128 ps of slew and took
+  124 ps, so the registers behind it (``u_xbar/g_rdata[4].word_q``) were
+  clocked 68.3 ps after the mean of the port registers. Every leaf that
+  carries an SRAM is now a BUFx16f (five leaves).
+
+Stage figures (flow, 4 threads): tree 130 s (after the tree -223.6 ps / hold
+-75.1 ps; tile 8 -234.2 / -85.8), repair 457 s (+18.8 / +13.6; tile 8 +19.8
+/ +10.1), global route 495 s (+20.6 / +9.1), detailed route 4,476 s beside
+two other runs: 38,025, 13,660, 12,466, 2,016, 649 ... 5 from the 17th
+iteration and 0 at the 22nd (486,096 um of wire, 768,750 vias). The ECO's
+extraction read setup +26.1 ps and hold -1.6 ps at FF; it swapped nothing
+and, with no marker left, took no route step. The hold misses are four scan
+paths in ``ring_clk`` (``u_ring.u_status.gen_dst_gated.u_dst_data.q[5]`` to
+``u_ring.u_hop.held[1]/SI``, -1.6 ps, flop to flop with no cell between),
+which the ECO does not repair, since it only swaps threshold voltages. Tile
+8's sign-off read hold 4.0 ps better than the flow's extraction; tile 9's
+sign-off was started at this landing and had not finished.

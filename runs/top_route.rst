@@ -373,3 +373,23 @@ An OpenSTA query of our own on the final netlist and SPEF (SS, func) found
 no slew or capacitance violator and read setup +3.9 ps. Sign-off 6 read
 -11.8 ps on one endpoint, ``scan_in[0]`` into ``u_tile0``
 (``signoff_summary.rst``).
+
+Top 9a: scan inputs beside u_tile0, on tile 8
+---------------------------------------------
+
+Top 8's one setup miss was ``scan_in[0]`` into ``u_tile0`` (-11.8 ps at SS
+in func): the scan inputs sat with the other test pins at x = 438.7 um, and
+``u_tile0``'s ``scan_in`` pins are at x = 42.8 um, so three BUFx16f
+repeaters took 238 ps. The floorplan of 3ba670f places ``scan_in[*]`` on the
+south edge within 6 um of ``u_tile0``'s ``scan_in[0]`` pin
+(``PPL-0067 ... region 36.78u-48.78u``).
+
+Top 9a was built with that floorplan on tile 8's final views, in a worktree
+of 5028bda with the new ``floorplan.tcl`` (4 threads): tree 338 s, route
+1,631 s (10,535, 2,056, 1,677, 63, 7, 6, 6, 0), ECO 833 s (its route step
+358, 28, 17, 0), final 46 s. Flow extraction after the ECO: SS setup
++39.2 ps, hold +16.1 ps; FF setup +72.9 ps, hold +15.0 ps.
+
+Its sign-off (``signoff_summary.rst``) reads setup +34.3 ps and hold
++15.0 ps. A top on tile 9's views was started and stopped unfinished at this
+landing, so no top has yet been built on tile 9.

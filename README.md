@@ -8,7 +8,7 @@ seam links between adjacent tiles, merges the corrections and closes an 8-bit
 register ring. Each tile holds eleven SRAM macros (eight vertex banks, a region
 table and two bucket queues), 88 in the decoder.
 
-![scd_top routed, with its eight tiles (top 8)](runs/top_final.png)
+![scd_top routed, with its eight tiles (top 8; top 9a differs in its scan-input pins)](runs/top_final.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, and the design review is `doc/design_review.rst`.
@@ -18,23 +18,26 @@ The specification is `doc/spec.rst`, the ports and registers are in
 The RTL is frozen at commit d4b79f3, with one later change to `scd_top.sv`
 (see below). The tile's figures come from tile 8 (flow of 8732e49, with the
 ECO's route step of 0d33119) and its sign-off 7, run in a worktree of
-b857287 whose build folder held tile 8. The top's come from top 8, built by `make signoff` at 6b82e94 on the
-views of tile 6 (the tile flow before 8732e49), and its sign-off 6; the top
-has not yet been built on tile 8. Runs are listed in `runs/runs.rst`,
+b857287 whose build folder held tile 8, and where stated from tile 9 (flow of
+3ba670f, tree stage changed) and its sign-off 8. The top's come from top 9a
+(floorplan of 3ba670f, built in a worktree on tile 8's views) and its
+sign-off, run there without `--record`; `runs/signoff.csv` still holds the
+top's sign-off 6 (top 8), so the top's `record` check reads a changed setup
+figure. No top has yet been built on tile 9. Runs are listed in `runs/runs.rst`,
 sign-off summaries in `runs/signoff_summary.rst`. Nothing is signed off:
 every miss stands in `signoff/pending`.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, tile routed | 1.25 ns, slack at least 0 | setup +31.4 ps at SS, hold +7.4 ps (FF); setup and hold pass in both modes at SS, TT and FF (tile 6: -30.1 ps) | tile sign-off 7 (tile 8) |
-| slew and capacitance, tile | Liberty limits | 3 slew pins at SS, TT and FF, all on the `test_mode` port net (0.536 ns against 0.32 ns at SS); tile 6 had 737 | tile sign-off 7 |
-| clocks, tile | clock slew 60 ps at TT, port skew 62.5 ps | clock slew passes; port skew 68.3 ps on 3 of 417 port registers | tile sign-off 7 |
+| slew and capacitance, tile | Liberty limits, a buffer at each port | tile 9: 4 slew pins at SS (`u_wm/_3389_/C`, 0.349 ns against 0.32 ns), TT and FF pass, `test_mode` fixed; 63 ports meet logic with no buffer (tile 8: 46, and 3 slew pins on `test_mode` at 0.536 ns) | tile sign-off 8 (tile 9) |
+| clocks, tile | clock slew 60 ps at TT, port skew 62.5 ps | tile 9: passes (tile 8: port skew 68.3 ps on 3 of 417 port registers) | tile sign-off 8 (tile 9) |
 | tile routing, DRC, LVS | clean | routing, DRC and LVS pass (sign-off 6 of the same tile before the ECO's route step found 2 open nets) | tile sign-off 7 |
 | tile IR drop at peak | at most 0.4% | 0.36% VDD, 0.34% VSS (tile 6: 0.412% VDD) | tile sign-off 7 |
 | tile power at peak | | 21.2 mW at TT on the peak workload | tile sign-off 7 |
-| core clock at SS, top | 1.25 ns | setup -11.8 ps on one endpoint (`scan_in[0]` into `u_tile0`, a budget of the configuration's own for the idle scan ports), hold, clocks, slew and capacitance pass | top 8, top sign-off 6 |
-| top routing, DRC, LVS | clean | no router marker; routing, LVS and DRC (469 of 2,345 windows) pass | top sign-off 6 |
-| top power and IR | 2.0% IR at peak | not judged: sign-off stops on the locked SRAM power entries (`signoff/pending`) | top sign-off 6 |
+| core clock at SS, top | 1.25 ns | setup +34.3 ps, hold +15.0 ps; clocks, slew, capacitance and port buffers pass (top 8: -11.8 ps on `scan_in[0]`, fixed by placing the scan inputs below `u_tile0`) | top 9a, its sign-off |
+| top routing, DRC, LVS | clean | no router marker; routing, LVS and DRC pass | top 9a, its sign-off |
+| top power and IR | 2.0% IR at peak | not judged: sign-off (1.6d) stops on the locked SRAM power entries (`signoff/pending`) | top 9a, its sign-off |
 | throughput, 0.5%, four lanes | at most 600 cycles a round | 356.1 cycles (bench `round_cycles`) | bench workload |
 | throughput estimate, 0.5% / 1% | | 133 / 216 cycles a round (model) | `runs/model_estimate.rst` |
 | tile cells | about 25,000 | 52,439 synthesized, 55,848 placed (without fill) | tile sign-off 7, tile 8 |
@@ -50,7 +53,7 @@ every miss stands in `signoff/pending`.
 | four-state reset check | no control output unknown | passes | `tests/xcheck` |
 | static IR drop, per placement at 1.25 x peak | within 3% per rail | not rerun to a figure in this pass (running at landing); earlier: worst 0.889% on tile 4 and top 6, with an estimated 13.5 mW for the top's own cells | `scripts/ir_placements.py`, maps in `runs/ir/` |
 | power, sustained workload | | 171.6 mW at TT (cells 75.6 mW, SRAMs 96 mW), tile 6 and top 8 | `scripts/power_sustained.sh` |
-| flat timing across the hierarchy | setup and hold at SS and FF | tile 6 and top 8 with both SPEFs: setup -312.0 ps on the whole reset bound into `u_tile7` (func SS), hold -3.1 ps at FF into `u_tile2/u_wm/round_q[7]` | `scripts/flat_timing.sh` in `make signoff` |
+| flat timing across the hierarchy | setup and hold at SS and FF | tile 8 and top 9a with both SPEFs: setup -229.4 ps on the whole reset bound into `u_tile7` (func SS), hold +2.2 ps (FF); tile 6 and top 8: -312.0 ps, hold -3.1 ps | `scripts/flat_timing.sh`, run by hand in top 9a's worktree |
 
 ## RTL freeze
 
@@ -79,38 +82,50 @@ with their views, and `make signoff` with the project's own checks. At
 6b82e94 `make signoff` ran to a verdict at both levels: the tile's sign-off 5
 (tile 6) says FAIL (its IR miss had no row, and the `rtl` row had gone
 stale), the top's sign-off 6 (top 8) says OPEN. Tile 8's sign-off 7 says
-OPEN (clocks and electrical, both pending).
+OPEN (clocks and electrical, both pending). The top's sign-off of top 9a says FAIL only on two checks with no design miss
+behind them: `slack`, whose pending row had nothing left under it (the row
+is now removed), and `record`, since `runs/signoff.csv` still holds top 8.
 
 What changed in this pass (`runs/tile_route.rst`, `runs/top_route.rst`):
 
-- The tile's ECO swaps threshold voltages only (LVT and SLVT cells share
-  their outlines and pins), so the routed wires stay. Tile 6's full repair
-  had left a route that did not converge.
-- The tile's wire estimate is scaled to its extraction (signal-layer
-  capacitance x1.21), and global route repairs to wider margins. With that,
-  tile 8 routed to 0 markers and meets setup and hold after its route
-  (+19.2 ps / +3.4 ps by the flow's extraction), where tile 6 read -99.3 ps.
-- The top repairs hold behind its input buffers. The syndrome inputs, which
-  missed by 71.5 ps on trial 8, pass on top 8.
+- The tile's tree stage buffers `test_mode` (both modes hold it by case
+  analysis, so `repair_design` saw no slew on it) and makes each clock leaf
+  that drives an SRAM a BUFx16f. Tile 9, built with it from tile 8's
+  placement, meets setup and hold in its sign-off 8, and its clocks check
+  passes (port skew was 68.3 ps on tile 8).
+- The top's scan inputs sit below `u_tile0`'s scan inputs. Top 9a (on tile
+  8's views) meets setup by +34.3 ps, where top 8 missed by 11.8 ps on
+  `scan_in[0]`.
+- Earlier in this pass: the tile's ECO swaps threshold voltages only, its
+  wire estimate is scaled to its extraction (x1.21), and the top repairs
+  hold behind its input buffers.
 
 Open (each has its row in `signoff/pending`):
 
-- The tile's `test_mode` port drives a 226 um wire to three gates with no
-  buffer (3 slew pins); a buffer at that pin in the tree stage is the fix.
-  The tile's clock tree leaves 3 port registers 68.3 ps from the mean (limit
-  62.5 ps).
-- The top has not been built on tile 8; its figures come from top 8 on tile
-  6's views. Its one setup miss is `scan_in[0]` into `u_tile0` in func mode,
-  a budget of the configuration's own for the idle scan ports.
+- Tile electrical (tile 9, sign-off 8): 63 ports meet logic with no buffer
+  between, since the tile flow buffers only its outputs (tile 8 had 46,
+  and that row did not name them), and 4 slew pins at SS at 0.349 ns in
+  `u_wm`. An input buffer at each port in the tree stage is the next change.
+- The flow's extraction of tile 9 read hold -1.6 ps at FF on four scan
+  paths in `ring_clk`, which its ECO (threshold-voltage swaps only) does not
+  repair; sign-off 8 passes hold.
+- No top has been built on tile 9 yet: the top's figures are top 9a's, on
+  tile 8's views.
 - The top's `power` and `ir` checks stop before solving: the locked limits
   give `[power.macro_mw]` for the three SRAMs at the top, where they are no
   macros of the layout (they sit inside `scd_tile`, whose own run counts
-  them). `scripts/ir_placements.py` stands in for the IR figure, with an
-  estimate of the top's own power.
+  them). signoff 1.6d stops the same way. `scripts/ir_placements.py` stands
+  in for the IR figure, with an estimate of the top's own power.
 - The top's `levels` check stays open while the tile is not PASS.
-- Flat timing across the hierarchy misses setup by 312.0 ps on the whole
-  1.25 ns reset bound into `u_tile7` (each level meets its own share), and
-  hold by 3.1 ps at FF into `u_tile2`.
+- Flat timing across the hierarchy misses setup by 229.4 ps on the whole
+  1.25 ns reset bound into `u_tile7` (tile 8, top 9a). The tile's view
+  turns its latency-free 1,000 ps share into a clocked setup of 568.8 ps at
+  `rst_n`, so the top's own check lets the top take about 681 ps where the
+  split leaves it 250 ps; top 9a takes 530 ps to `u_tile7`, and the tile
+  about 950 ps inside. The split must be met by both flows, with the
+  tile's reset tree faster; not yet done. Hold passes (+2.2 ps).
+- The per-placement IR script has not been rerun to a figure on the
+  current pair.
 - The place stage's incremental global placement skips itself (every cell
   is already placed by the scan stage), so the tile keeps the scan stage's
   quick placement; a full timing-driven placement was tried and not taken.
