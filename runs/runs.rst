@@ -275,10 +275,10 @@ taps; the eleven SRAMs of a tile add 4,261.3 um2.
      - ``top_route.rst``
    * - tile 9
      - d4b79f3 (flow of 3ba670f: test_mode buffered, SRAM leaves BUFx16f)
-     - GDS and views; sign-off started, unfinished at landing
+     - GDS and views; sign-off 8 FAIL only on its stale clocks row, electrical open
      - +26.1 (flow extraction; no swap)
      - 0
-     - -1.6 at FF (four scan paths in ring_clk)
+     - -1.6 at FF flow extraction; +0.6 at sign-off
      - none reported
      - 0 markers after 22 iterations
      - tile 8's placement

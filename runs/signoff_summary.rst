@@ -439,3 +439,52 @@ nothing left under it; that row is removed. ``record`` fails because the
 setup figure moved from the recorded -11.8 ps. ``power`` and ``ir`` stop on
 the locked SRAM entries, as in sign-off 6; ``levels`` reads tile 8's
 sign-off 7 as OPEN. DRC passed (3 of 3 items, 4,639 s).
+
+Tile sign-off 8 (tile 9)
+------------------------
+
+Run in the main build folder on tile 9, signoff 1.6d at 10 cores, without
+``--record`` (``runs/signoff.csv`` keeps sign-off 7). It read the pending
+rows of 5028bda. Its lines:
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 28 s
+    PASS  grid         7 of 7 items passed, 37 s
+    PASS  size         2 of 2 items passed, 37 s
+    PASS  structure    7 of 7 items passed, 40 s
+    PASS  design       14 of 14 items passed, 49 s
+    PASS  crossings    6 of 6 items passed, 75 s
+    PASS  coverage     3 of 3 items passed, 77 s
+    PASS  equiv        6 of 6 items passed, 96 s
+    OPEN  electrical   10 of 13 items passed, 135 s
+    PASS  parasitics   3 of 3 items passed, 137 s
+    PASS  slack        45 of 45 items passed, 138 s
+    PASS  corners      11 of 11 items passed, 138 s
+    PASS  macros       15 of 15 items passed, 154 s
+    PASS  bench        15 of 15 items passed, 165 s
+    PASS  lvs          7 of 7 items passed, 214 s
+    PASS  constrained  19 of 19 items passed, 346 s
+    FAIL  clocks       16 of 17 items passed, 346 s
+    PASS  exceptions   3 of 3 items passed, 346 s
+    PASS  sdc          23 of 23 items passed, 346 s
+    PASS  routing      6 of 6 items passed, 494 s
+    PASS  drc          3 of 3 items passed, 838 s
+    PASS  power        4 of 4 items passed, 864 s
+    PASS  ir           2 of 2 items passed, 987 s
+    PASS  gatesim      22 of 22 items passed, 1099 s
+    PASS  rtl          7 of 7 items passed, 1164 s
+    PASS  mutants      2 of 2 items passed, 1456 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF FAIL scd_tile (not signed off): 26 passed; failed: clocks; open: electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Setup +26.1 ps at SS, hold +0.6 ps at FF (func and shift), port skew
+40.6 ps (tile 8: 68.3 ps), clock slew 36.2 ps at TT, IR 0.344%, 21.2 mW,
+58,019 placed cells. ``clocks`` fails only on its stale pending row.
+Open: ``electrical``, with 4 slew pins at SS (``u_wm/_3389_/C`` and
+``u_wm/_3229_/C`` at 0.349 ns) and 63 ports with no buffer before logic.

@@ -505,4 +505,5 @@ paths in ``ring_clk`` (``u_ring.u_status.gen_dst_gated.u_dst_data.q[5]`` to
 ``u_ring.u_hop.held[1]/SI``, -1.6 ps, flop to flop with no cell between),
 which the ECO does not repair, since it only swaps threshold voltages. Tile
 8's sign-off read hold 4.0 ps better than the flow's extraction; tile 9's
-sign-off was started at this landing and had not finished.
+sign-off 8 reads hold +0.6 ps at FF, setup +26.1 ps, and port skew 40.6 ps
+(``signoff_summary.rst``).

@@ -29,12 +29,12 @@ every miss stands in `signoff/pending`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, tile routed | 1.25 ns, slack at least 0 | setup +31.4 ps at SS, hold +7.4 ps (FF); setup and hold pass in both modes at SS, TT and FF (tile 6: -30.1 ps) | tile sign-off 7 (tile 8) |
+| core clock, tile routed | 1.25 ns, slack at least 0 | tile 9: setup +26.1 ps at SS, hold +0.6 ps (FF); setup and hold pass in both modes at SS, TT and FF (tile 8: +31.4 / +7.4 ps; tile 6: -30.1 ps) | tile sign-off 8 (tile 9) |
 | slew and capacitance, tile | Liberty limits, a buffer at each port | tile 9: 4 slew pins at SS (`u_wm/_3389_/C`, 0.349 ns against 0.32 ns), TT and FF pass, `test_mode` fixed; 63 ports meet logic with no buffer (tile 8: 46, and 3 slew pins on `test_mode` at 0.536 ns) | tile sign-off 8 (tile 9) |
 | clocks, tile | clock slew 60 ps at TT, port skew 62.5 ps | tile 9: passes (tile 8: port skew 68.3 ps on 3 of 417 port registers) | tile sign-off 8 (tile 9) |
-| tile routing, DRC, LVS | clean | routing, DRC and LVS pass (sign-off 6 of the same tile before the ECO's route step found 2 open nets) | tile sign-off 7 |
-| tile IR drop at peak | at most 0.4% | 0.36% VDD, 0.34% VSS (tile 6: 0.412% VDD) | tile sign-off 7 |
-| tile power at peak | | 21.2 mW at TT on the peak workload | tile sign-off 7 |
+| tile routing, DRC, LVS | clean | routing, DRC and LVS pass | tile sign-offs 7 and 8 |
+| tile IR drop at peak | at most 0.4% | 0.344% (tile 8: 0.36% VDD, 0.34% VSS; tile 6: 0.412% VDD) | tile sign-off 8 (tile 9) |
+| tile power at peak | | 21.2 mW at TT on the peak workload (SRAMs 12.0 mW) | tile sign-off 8 (tile 9) |
 | core clock at SS, top | 1.25 ns | setup +34.3 ps, hold +15.0 ps; clocks, slew, capacitance and port buffers pass (top 8: -11.8 ps on `scan_in[0]`, fixed by placing the scan inputs below `u_tile0`) | top 9a, its sign-off |
 | top routing, DRC, LVS | clean | no router marker; routing, LVS and DRC pass | top 9a, its sign-off |
 | top power and IR | 2.0% IR at peak | not judged: sign-off (1.6d) stops on the locked SRAM power entries (`signoff/pending`) | top 9a, its sign-off |
@@ -82,7 +82,9 @@ with their views, and `make signoff` with the project's own checks. At
 6b82e94 `make signoff` ran to a verdict at both levels: the tile's sign-off 5
 (tile 6) says FAIL (its IR miss had no row, and the `rtl` row had gone
 stale), the top's sign-off 6 (top 8) says OPEN. Tile 8's sign-off 7 says
-OPEN (clocks and electrical, both pending). The top's sign-off of top 9a says FAIL only on two checks with no design miss
+OPEN (clocks and electrical, both pending). Tile 9's sign-off 8 says FAIL only
+on `clocks`, whose pending row had nothing left under it (now removed); with
+the committed rows its one open check is `electrical`. The top's sign-off of top 9a says FAIL only on two checks with no design miss
 behind them: `slack`, whose pending row had nothing left under it (the row
 is now removed), and `record`, since `runs/signoff.csv` still holds top 8.
 
