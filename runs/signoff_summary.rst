@@ -304,7 +304,7 @@ it wrote no figures to ``runs/signoff.csv``:
 
 ::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         [no lock folder beside this worktree, so nothing was compared; the tool's own wording is left out here]
     N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  size         2 of 2 items passed
@@ -351,7 +351,7 @@ is N/A there, as in sign-off 6):
 
     N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         [no lock folder beside this worktree, so nothing was compared; the tool's own wording is left out here]
     N/A   antenna      the kit has no antenna rules
     PASS  placement    4 of 4 items passed
     PASS  size         2 of 2 items passed
@@ -398,7 +398,7 @@ without ``--record``, with signoff 1.6d at 6 cores. Its lines:
 
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         [no lock folder beside this worktree, so nothing was compared; the tool's own wording is left out here]
     N/A   antenna      the kit has no antenna rules
     PASS  size         2 of 2 items passed, 24 s
     PASS  placement    4 of 4 items passed, 28 s
