@@ -1,5 +1,6 @@
 # Clock trees, with the SRAMs hung on the register tree
 source [file dirname [info script]]/kit.tcl
+source [file dirname [info script]]/targets.tcl
 set_thread_count 4
 set build $::env(SCD_TILE_BUILD)
 set reports $build/reports
@@ -23,6 +24,7 @@ unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 # Functional constraints with scan_en free, so that shift paths get hold repair.
 # Its setup is judged in the shift mode at 10 ns, not here.
 read_sdc constraints/scd_tile_func.sdc
+set_flow_reset_target
 unset_case_analysis [get_ports scan_en]
 set_input_delay -clock clk 0 [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
@@ -32,6 +34,31 @@ set_false_path -setup -from [get_ports scan_en]
 # there, not a small cell far inside the tile (res_data[3] and res_data[13] of
 # tile 4 broke the top's slew limit even into a repeater at the pin).
 buffer_ports -outputs -buffer_cell BUFx4_ASAP7_75t_L
+# Every input that reaches logic gets a buffer at its pin too: tile 9's
+# sign-off found 63 ports that met logic or a hold cell with no buffer between
+# (disp_data[*] into u_wm's gates, seam_w_rx_data[*] into u_seam's registers).
+# buffer_ports skips inputs under case analysis (test_mode), so each net gets
+# insert_buffer by hand. The clocks keep their own pin buffers (clk below, and
+# the tree's root for ring_clk).
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND CLOCK}} continue
+  if {[$bterm getName] in {clk ring_clk}} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] == 0} continue
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $dbu), [$core xMax] - 3 * $dbu)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $dbu), [$core yMax] - 2 * $dbu)}]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  incr port_buffers
+}
+puts "$port_buffers input ports given a buffer at the pin"
+if {[llength [unbuffered_inputs]]} { error "inputs still without a pin buffer: [unbuffered_inputs]" }
 # test_mode is held by case analysis in both modes' constraints, so the timer
 # propagates no slew on its net and repair_design left it alone: tile 8's
 # sign-off read 0.536 ns at SS on its three loads, 226 um from the pin. The
@@ -139,6 +166,7 @@ puts [format "clk pin buffer %s at (%.2f, %.2f) um drives %s" [$pin_buf getName]
 # constraints are read again once the tree stands.
 set ::clock_tree_built 1
 read_sdc constraints/scd_tile_func.sdc
+set_flow_reset_target
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk] 0 [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]

@@ -31,6 +31,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set ::clock_tree_built 1
 read_sdc constraints/scd_tile_func.sdc
+set_flow_reset_target
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk] 0 [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
@@ -145,6 +146,39 @@ global_route -start_incremental
 # critical-cone swap pass cost tile 6 5 ps of WNS against the plain one.
 repair_timing -setup -sequence vt_swap -skip_last_gasp -skip_pin_swap -skip_size_down -skip_crit_vt_swap \
   -setup_margin 20 -repair_tns 100 -max_passes 20
+
+# SLEW SWAPS
+# Tile 9's sign-off read 0.349 ns at SS (0.32 allowed) on the four loads of
+# u_wm/_3228_, an LVT AND3x1 driving 22 fF of routed wire. Swapping that
+# driver to its SLVT twin, which has the same outline, brought all four under
+# the limit on the extracted tile. Each driver of a pin over the slew limit is
+# swapped so, where it has an SLVT twin.
+set slew_swaps 0
+for {set round 1} {$round <= 2} {incr round} {
+  tee -quiet -variable report_text {report_check_types -max_slew -violators -digits 3}
+  set drivers {}
+  foreach {all pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $report_text] {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} { set iterm [$block findITerm [string map {\\ {}} $pin]] }
+    if {$iterm eq "NULL"} { error "eco: no pin $pin in the database" }
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} { lappend drivers [$other getInst] }
+    }
+  }
+  set drivers [lsort -unique $drivers]
+  if {![llength $drivers]} break
+  foreach inst $drivers {
+    set master [[$inst getMaster] getName]
+    if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin]} continue
+    set twin_master [[ord::get_db] findMaster $twin]
+    if {$twin_master eq "NULL" || [string match HB* $master]} continue
+    if {![$inst swapMaster $twin_master]} { error "eco: [$inst getName] could not take $twin" }
+    puts "slew: [$inst getName] $master -> $twin"
+    incr slew_swaps
+  }
+}
+puts "slew swaps: $slew_swaps"
+report_check_types -max_slew -violators -digits 3
 global_route -end_incremental
 
 # OUTLINE CHECK

@@ -20,12 +20,15 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/7_grt_congestion_repair.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 10
-repair_timing -hold -hold_margin 10 -allow_setup_violations
+# Tile 9's extraction read hold at -1.6 ps on four ring_clk scan paths after
+# a margin of 10 ps here, so the margin is that of the tree stage.
+repair_timing -hold -hold_margin 15 -allow_setup_violations
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/7_grt_congestion_repair.rpt
 estimate_parasitics -global_routing
 report_stage 7_grt
+puts "inputs without a pin buffer after repair: [llength [unbuffered_inputs]] [unbuffered_inputs]"
 
 # FILL
 # Fillers and decaps go in before detailed routing, so that the router sees them.

@@ -17,5 +17,6 @@ detailed_placement
 check_placement
 estimate_parasitics -placement
 report_stage 6_cts
+puts "inputs without a pin buffer after repair: [llength [unbuffered_inputs]] [unbuffered_inputs]"
 
 write_db $build/6_cts.odb

@@ -3,6 +3,7 @@
 # against the built tree. scan_en is left free so that shift paths get hold
 # repair. Its setup is judged in the shift mode at 10 ns, not here.
 source [file dirname [info script]]/kit.tcl
+source [file dirname [info script]]/targets.tcl
 set_thread_count 4
 set build $::env(SCD_TILE_BUILD)
 set reports $build/reports
@@ -17,6 +18,7 @@ proc open_stage {database} {
   unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
   set ::clock_tree_built 1
   read_sdc constraints/scd_tile_func.sdc
+  set_flow_reset_target
   unset_case_analysis [get_ports scan_en]
   set_input_delay {*}[at_mean_arrival clk] 0 [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]

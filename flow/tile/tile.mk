@@ -98,14 +98,14 @@ tile-check: tile-place
 # CLOCK TREES AND TIMING REPAIR
 tile-cts: tile-place
 	$(call tile_stage,$(SCD_TILE_BUILD)/6_tree.odb,\
-	  $(SCD_TILE_BUILD)/5_place.odb $(SCD_TILE_FLOW)/cts.tcl $(SCD_TILE_FLOW)/kit.tcl $(SCD_TILE_SDC),\
+	  $(SCD_TILE_BUILD)/5_place.odb $(SCD_TILE_FLOW)/cts.tcl $(SCD_TILE_FLOW)/kit.tcl $(SCD_TILE_FLOW)/targets.tcl $(SCD_TILE_SDC),\
 	  $(SCD_TILE_OPENROAD) $(SCD_TILE_FLOW)/cts.tcl > $(SCD_TILE_BUILD)/logs/6_tree.log 2>&1)
 	$(call tile_stage,$(SCD_TILE_BUILD)/6_cts.odb,\
-	  $(SCD_TILE_BUILD)/6_tree.odb $(SCD_TILE_FLOW)/repair.tcl $(SCD_TILE_FLOW)/session.tcl $(SCD_TILE_FLOW)/kit.tcl $(SCD_TILE_SDC),\
+	  $(SCD_TILE_BUILD)/6_tree.odb $(SCD_TILE_FLOW)/repair.tcl $(SCD_TILE_FLOW)/session.tcl $(SCD_TILE_FLOW)/kit.tcl $(SCD_TILE_FLOW)/targets.tcl $(SCD_TILE_SDC),\
 	  $(SCD_TILE_OPENROAD) $(SCD_TILE_FLOW)/repair.tcl > $(SCD_TILE_BUILD)/logs/6_cts.log 2>&1)
 
 # GLOBAL ROUTE, REPAIR AND FILL
-SCD_TILE_SESSION := $(SCD_TILE_FLOW)/session.tcl $(SCD_TILE_FLOW)/kit.tcl $(SCD_TILE_SDC)
+SCD_TILE_SESSION := $(SCD_TILE_FLOW)/session.tcl $(SCD_TILE_FLOW)/kit.tcl $(SCD_TILE_FLOW)/targets.tcl $(SCD_TILE_SDC)
 tile-grt: tile-cts
 	$(call tile_stage,$(SCD_TILE_BUILD)/7_grt.odb,\
 	  $(SCD_TILE_BUILD)/6_cts.odb $(SCD_TILE_FLOW)/grt.tcl $(SCD_TILE_SESSION),\

@@ -128,3 +128,39 @@ proc repair_hold {margin} {
   repair_timing -hold -hold_margin $margin
   unset_dont_touch $port_nets
 }
+
+# TILE CLOCK LATENCY
+# A view gives the range of a clock pin's internal latency to the tile's
+# registers as min_ and max_clock_tree_path; this returns one end of it, for
+# the rising edge that clocks them, in the view's unit (ps).
+proc tile_clock_tree_path {lib_file clock end} {
+  set source [open $lib_file]
+  set text [read $source]
+  close $source
+  if {![regexp {time_unit\s*:\s*"1ps"} $text]} { error "$lib_file does not give its times in ps" }
+  set start [string first "pin(\"$clock\")" $text]
+  set at [string first cell_rise $text [string first ${end}_clock_tree_path $text $start]]
+  if {$start < 0 || $at < 0 || ![regexp -start $at {values\("([0-9.eE+-]+)"\)} $text -> delay]} {
+    error "$lib_file gives no ${end}_clock_tree_path for $clock"
+  }
+  return $delay
+}
+
+# RESET TARGET OF THE FLOW
+# The reset bound of one core period runs from rst_n through the top into
+# each tile's registers. The tile's view turns its part into a setup check at
+# its rst_n pin, taken against the tile's internal clock latency, which the
+# bound's -ignore_clock_latency then drops: flat timing of tile 8 in top 9a
+# read the whole bound 229.4 ps short, where the top's own check passed with
+# 151 ps to spare. The flow's bound to the tiles' rst_n pins is therefore
+# shortened by the longest internal clock path of the view, so that the top's
+# repair sees what flat timing sees. Sign-off judges the constraints as they are.
+proc set_flow_reset_target {} {
+  global views
+  set latency [tile_clock_tree_path $views/scd_tile_SS.lib clk max]
+  set pins [get_pins -quiet u_tile*/rst_n]
+  if {[llength $pins] != 8} { error "the reset target found [llength $pins] tile rst_n pins, not 8" }
+  set bound [expr {1250.0 - $latency}]
+  set_max_delay -ignore_clock_latency $bound -from [get_ports rst_n] -to $pins
+  puts [format "flow reset bound to the tiles' rst_n pins: %.1f ps (1250 ps less the view's %.1f ps of clock latency)" $bound $latency]
+}

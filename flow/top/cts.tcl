@@ -36,6 +36,7 @@ unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 # ideal edge its hold would be short by the whole tree latency at every flop.
 proc read_stage_constraints {} {
   read_constraints constraints/scd_top_func.sdc
+  set_flow_reset_target
   unset_case_analysis [get_ports scan_en]
   set_input_delay 0 {*}[at_mean_arrival clk] [get_ports scan_en]
   set_input_delay 0 {*}[at_mean_arrival ring_clk] -add_delay [get_ports scan_en]
@@ -270,19 +271,9 @@ estimate_parasitics -placement
 # clocks them. The tile holds its port registers near its mean latency, and
 # the midpoint of the range stands for that mean.
 proc tile_insertion_delay {lib_file clock} {
-  set source [open $lib_file]
-  set text [read $source]
-  close $source
-  set start [string first "pin(\"$clock\")" $text]
-  set delays {}
-  foreach type {min_clock_tree_path max_clock_tree_path} {
-    set at [string first cell_rise $text [string first $type $text $start]]
-    if {$start < 0 || $at < 0 || ![regexp -start $at {values\("([0-9.eE+-]+)"\)} $text -> delay]} {
-      error "$lib_file gives no $type for $clock"
-    }
-    lappend delays $delay
-  }
-  return [expr {([lindex $delays 0] + [lindex $delays 1]) / 2.0}]
+  set min [tile_clock_tree_path $lib_file $clock min]
+  set max [tile_clock_tree_path $lib_file $clock max]
+  return [expr {($min + $max) / 2.0}]
 }
 
 # The tiles' clock arrival at one corner, their internal latency included

@@ -27,6 +27,7 @@ if {[info exists ::env(TOP_MODE)] && $::env(TOP_MODE) eq "shift"} {
 read_db $build/4_scan.odb
 require_legal_tiles
 read_constraints constraints/scd_top_func.sdc
+set_flow_reset_target
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 
