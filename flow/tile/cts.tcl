@@ -53,8 +53,12 @@ foreach bterm [$block getBTerms] {
   set box [$bterm getBBox]
   set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $dbu), [$core xMax] - 3 * $dbu)}]
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $dbu), [$core yMax] - 2 * $dbu)}]
+  # Without -buffer_name the command crashed in its naming (tile 10's first
+  # tree stage); it appends a number to the names that it is given.
+  regsub -all {[^A-Za-z0-9_]} [$bterm getName] _ stem
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name in_buf_$stem -net_name in_$stem
   incr port_buffers
 }
 puts "$port_buffers input ports given a buffer at the pin"
