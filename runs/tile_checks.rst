@@ -39,3 +39,15 @@ The floorplan check ``flow/tile/check_floorplan.py --selftest`` moves
 ``seam_e_tx_data[0]`` of a copy of the placed database to the south edge and
 reports it twice (off its long edge, and not level with ``seam_w_rx_data[0]``),
 so the self-test passes. On the real database it reports no miss.
+
+Input pin buffers
+-----------------
+
+The tree stage (``flow/tile/cts.tcl``) gives each input but the clocks a
+buffer at its pin and then stops with an error if the query
+``unbuffered_inputs`` (``flow/tile/targets.tcl``) still names an input whose
+pin net reaches anything but a single buffer. Run on tile 8's final database,
+which has no input buffers, the query named 74 inputs (``disp_data[10]``,
+``disp_data[12]`` and on); sign-off 7 had counted 46, since the query also
+counts a hold cell at a pin as no buffer. The repair and global-route stages
+print the same query's count after their hold repair.

@@ -147,6 +147,51 @@ global_route -start_incremental
 repair_timing -setup -sequence vt_swap -skip_last_gasp -skip_pin_swap -skip_size_down -skip_crit_vt_swap \
   -setup_margin 20 -repair_tns 100 -max_passes 20
 
+# HOLD CELLS ON SETUP MISSES
+# Hold repair at global route put HB4xp67 cells on SRAM address pins, some on
+# paths that then missed setup: tile 10's ECO left -27.7 ps on
+# u_xbar/g_bank[4].u_bank/u_ram/addr_in[4] behind hold4334, a 122 ps hold cell
+# where the pin kept 63.3 ps of hold slack at FF. A hold cell on a path that
+# still misses setup goes when the hold slack at its output, less its own
+# least delay, keeps 6 ps (flat timing reads hold inside a block 4 to 6 ps
+# worse than the block alone); its output's loads move to its input net.
+# Tile 10's cell would leave 9.4 ps.
+set hold_keep_ps 6.0
+set removed_holds {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 0] {
+  foreach pin [[$path_end path] pins] {
+    if {[get_property $pin direction] ne "output"} continue
+    set cell [get_cells -of_objects $pin]
+    set name [get_full_name $cell]
+    if {![string match HB* [get_property $cell ref_name]] || $name in $removed_holds} continue
+    set out [get_pins $name/Y]
+    set in [get_pins $name/A]
+    set least [expr {max([get_property $out arrival_min_rise] - [get_property $in arrival_min_rise], \
+                         [get_property $out arrival_min_fall] - [get_property $in arrival_min_fall])}]
+    set after [expr {[get_property $out slack_min] - $least}]
+    if {$after < $hold_keep_ps} {
+      puts [format "hold cell %s stays: %.1f ps of hold would be left" $name $after]
+      continue
+    }
+    set inst [$block findInst $name]
+    set in_net [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm Y] getNet]
+    if {[llength [$out_net getBTerms]]} { puts "hold cell $name drives a port and stays"; continue }
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm getInst] eq $inst} continue
+      $iterm disconnect
+      $iterm connect $in_net
+    }
+    puts [format "hold cell %s removed (%.1f ps of setup slack, %.1f ps of hold left)" $name \
+      [get_property $out slack_max] $after]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+    lappend removed_holds $name
+    break
+  }
+}
+puts "hold cells removed: [llength $removed_holds]"
+
 # SLEW SWAPS
 # Tile 9's sign-off read 0.349 ns at SS (0.32 allowed) on the four loads of
 # u_wm/_3228_, an LVT AND3x1 driving 22 fF of routed wire. Swapping that
