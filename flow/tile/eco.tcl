@@ -173,17 +173,21 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 50 -endpoi
       puts [format "hold cell %s stays: %.1f ps of hold would be left" $name $after]
       continue
     }
-    set inst [$block findInst $name]
+    # The database keeps the hierarchy's brackets escaped in the name.
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "NULL" || $inst eq ""} { error "eco: no database instance for $name" }
     set in_net [[$inst findITerm A] getNet]
     set out_net [[$inst findITerm Y] getNet]
     if {[llength [$out_net getBTerms]]} { puts "hold cell $name drives a port and stays"; continue }
+    set setup [get_property $out slack_max]
     foreach iterm [$out_net getITerms] {
       if {[$iterm getInst] eq $inst} continue
       $iterm disconnect
       $iterm connect $in_net
     }
-    puts [format "hold cell %s removed (%.1f ps of setup slack, %.1f ps of hold left)" $name \
-      [get_property $out slack_max] $after]
+    puts [format "hold cell %s removed (%.1f ps of setup slack, %.1f ps of hold left)" $name $setup $after]
+    # The hold cells are dont_touch for the swaps above.
+    $inst setDoNotTouch 0
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $out_net
     lappend removed_holds $name
