@@ -507,3 +507,58 @@ which the ECO does not repair, since it only swaps threshold voltages. Tile
 8's sign-off read hold 4.0 ps better than the flow's extraction; tile 9's
 sign-off 8 reads hold +0.6 ps at FF, setup +26.1 ps, and port skew 40.6 ps
 (``signoff_summary.rst``).
+
+Tile 10: input buffers, the flow's reset target and the hold-cell ECO
+----------------------------------------------------------------------
+
+Tile 10 is tile 8's placement (``5_place.odb`` unchanged) rebuilt from the
+tree stage by ``make tile-final`` in the main build folder, with the flow of
+this pass. Its changes, each from a miss of tile 9 or of flat timing:
+
+- Tile 9's sign-off 8 found 63 inputs that met logic with no buffer
+  (``disp_data[*]`` into ``u_wm``'s gates, ``seam_w_rx_data[*]`` straight
+  into ``u_seam``'s registers); the flow buffered only outputs. The tree stage
+  now puts a BUFx4 at every input but the clocks (``buffer_ports`` skips
+  inputs under case analysis, so ``insert_buffer`` is used on each net). Its
+  first run stopped with a segmentation fault inside ``insert_buffer``, which
+  crashes while naming the new cell when no ``-buffer_name`` is given; with
+  names the log reads ``110 input ports given a buffer at the pin``. Hold
+  repair later puts a hold cell between the pin and that buffer on 13 inputs
+  (``scan_en``, ``scan_in[0..2]``, nine ``seam_e_rx_data`` bits), which
+  sign-off counts as a buffer.
+- Flat timing of tile 8 in top 9a read the one-period reset bound 229.4 ps
+  short; the tile took about 930 ps of it. The flow (not the sign-off
+  constraints) now holds ``rst_n`` to 850 ps in the tile
+  (``flow/tile/targets.tcl``). The tree stage read -403.3 ps against it and
+  the repair stage's setup repair mended it with 10 buffers and 261 resized
+  cells (+21.9 ps, hold +14.7 ps).
+- Global route's hold margin went from 10 to 15 ps (tile 9's extraction read
+  -1.6 ps of hold). After it, global route read -85.0 ps on
+  ``u_xbar/g_bank[4].u_bank/u_ram/addr_in[4]``: hold repair had put
+  ``hold4334``, an HB4xp67 of 122 ps at SS, in front of the pin.
+- The ECO swaps the driver of any slew miss to its SLVT twin (tile 9's
+  ``u_wm/_3228_``, 0.349 ns at SS, came under the limit with that swap in a
+  trial session). Tile 10 had no slew miss left for it.
+- The ECO removes a hold cell that sits on a path still missing setup after
+  the swaps, when its output keeps 6 ps of hold without it. Its first run
+  stopped on ``invalid command name "NULL"`` (the database keeps the
+  hierarchy's brackets escaped in instance names) and the second on
+  ``ODB-0362`` (the hold cells are dont_touch during the swaps); both fixed.
+
+Stage figures (flow, 4 threads): tree 135 s (-403.3 ps against the flow's
+850 ps reset target, hold -75.1 ps), repair 547 s (+21.9 / +14.7), global
+route 698 s (-85.0 / +14.7), detailed route 4,919 s beside another tile run:
+38,428, 13,973, 12,380, 1,960, 835 ... 1 from the 17th iteration to the
+40th (485,998 um, 769,615 vias). ECO: extraction read -67.7 ps and hold
++4.5 ps; six threshold-voltage swaps left -27.7 ps on the one endpoint;
+``hold cell u_xbar/g_bank[4].u_bank/hold4334 removed (-27.7 ps of setup
+slack, 9.4 ps of hold left)`` gave +22.6 ps; the route step went 297, 12, 5,
+2, 2, 1, 1, 0. After the ECO and in the final extraction: setup +22.4 ps,
+hold +4.5 ps, no slew or capacitance miss, 61,784 cells without fill
+(SLVT 18.9%).
+
+A second build of the same flow with the tile's reset target left at the
+constraints' 1000 ps ran beside it in a worktree, as a fallback in case the
+target cost setup: its final extraction read +22.9 ps and hold +3.8 ps, and
+global route -0.9 ps on ``seam_e_rx_credit``. It was not needed and was not
+signed off.
