@@ -1,18 +1,18 @@
 name,figure,value
 scd_tile,bench_round_cycles,356.1
-scd_tile,cell_area_um2,7160.84
+scd_tile,cell_area_um2,7170.21
 scd_tile,core_area_um2,20974.2
 scd_tile,die_area_um2,21446.8
 scd_tile,excepted_endpoints,5856
 scd_tile,exceptions,15
-scd_tile,hold_slack_ns,0.007418
+scd_tile,hold_slack_ns,0.006266
 scd_tile,max_delays_ns,2.25
 scd_tile,period_ns,1.25
-scd_tile,power_mw,21.2031
-scd_tile,setup_slack_ns,0.031379
+scd_tile,power_mw,21.2253
+scd_tile,setup_slack_ns,0.022362
 scd_tile,synth_cells,52439
 scd_tile,timed_endpoints,23128
-scd_tile,wire_length_um,487666
+scd_tile,wire_length_um,485997
 scd_top,bench_round_cycles,356.1
 scd_top,cell_area_um2,3597.19
 scd_top,core_area_um2,231983

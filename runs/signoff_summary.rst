@@ -488,3 +488,57 @@ Setup +26.1 ps at SS, hold +0.6 ps at FF (func and shift), port skew
 58,019 placed cells. ``clocks`` fails only on its stale pending row.
 Open: ``electrical``, with 4 slew pins at SS (``u_wm/_3389_/C`` and
 ``u_wm/_3229_/C`` at 0.349 ns) and 63 ports with no buffer before logic.
+
+Tile sign-off 9 (tile 10)
+-------------------------
+
+Run in the main build folder on tile 10, signoff 1.6d at 6 cores beside the
+top's build, with ``--record``, so ``runs/signoff.csv`` now holds its tile
+figures. It read the pending rows of 7235d06 (the tile's electrical row
+removed). Its lines:
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 41 s
+    PASS  structure    7 of 7 items passed, 52 s
+    PASS  placement    4 of 4 items passed, 55 s
+    PASS  design       14 of 14 items passed, 56 s
+    PASS  grid         7 of 7 items passed, 65 s
+    PASS  crossings    6 of 6 items passed, 130 s
+    PASS  equiv        6 of 6 items passed, 235 s
+    PASS  lvs          7 of 7 items passed, 238 s
+    PASS  coverage     3 of 3 items passed, 249 s
+    PASS  electrical   13 of 13 items passed, 580 s
+    PASS  parasitics   3 of 3 items passed, 586 s
+    PASS  corners      11 of 11 items passed, 586 s
+    PASS  slack        45 of 45 items passed, 586 s
+    PASS  macros       15 of 15 items passed, 936 s
+    PASS  clocks       16 of 16 items passed, 1075 s
+    PASS  constrained  19 of 19 items passed, 1075 s
+    PASS  exceptions   3 of 3 items passed, 1075 s
+    PASS  sdc          23 of 23 items passed, 1075 s
+    PASS  bench        15 of 15 items passed, 1118 s
+    PASS  power        4 of 4 items passed, 1125 s
+    PASS  ir           2 of 2 items passed, 1428 s
+    PASS  rtl          7 of 7 items passed, 1680 s
+    PASS  routing      6 of 6 items passed, 1957 s
+    PASS  drc          3 of 3 items passed, 2095 s
+    PASS  gatesim      22 of 22 items passed, 2280 s
+    PASS  mutants      2 of 2 items passed, 2803 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS scd_tile: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Setup +22.4 ps at SS (``u_seam/access_addr[8]`` to bank 2's
+``addr_in[4]``), hold +6.3 ps at FF (+25.1 ps at SS), port skew 45.3 ps
+(62.5 ps allowed), clock slew 44.8 ps at TT, no slew, capacitance or port
+buffer miss, IR 0.349% VDD and 0.348% VSS (0.4% allowed), 21.2 mW at TT on
+the peak workload (SRAMs 12.0 mW), 58,371 placed cells, 0 router markers,
+DRC and LVS pass; mutants 26 of 30 and 18 of 20, lines 98.3%, branches
+96.8%. The first start of this run was stopped after ``electrical`` had
+passed all its items and failed only on its stale pending row; the row was
+removed and the run started again.
