@@ -273,6 +273,16 @@ taps; the eleven SRAMs of a tile add 4,261.3 um2.
      - 0 router markers after 8 iterations and after the ECO's route step; DRC passes
      - 3,579.4 um2 of cells
      - ``top_route.rst``
+   * - top 10
+     - d4b79f3 and the scan change (flow of f7aec10: reset target to the tiles' pins)
+     - GDS on tile 10's final views; sign-off 10 started (electrical fails on one net)
+     - +9.3 flow extraction with the constraints; -33.3 against the flow's reset target
+     - 0
+     - +15.8 SS, +15.0 FF flow extraction (scan_en free in the flow: -102.9)
+     - 0
+     - 0 router markers after 8 iterations and after the ECO's route step
+     - see sign-off 10
+     - ``top_route.rst``
    * - tile 9
      - d4b79f3 (flow of 3ba670f: test_mode buffered, SRAM leaves BUFx16f)
      - GDS and views; sign-off 8 FAIL only on its stale clocks row, electrical open
@@ -282,6 +292,16 @@ taps; the eleven SRAMs of a tile add 4,261.3 um2.
      - none reported
      - 0 markers after 22 iterations
      - tile 8's placement
+     - ``tile_route.rst``
+   * - tile 10
+     - d4b79f3 (flow of f7aec10: input pin buffers, flow reset target 850 ps, ECO hold-cell removal and slew swaps)
+     - GDS and views; sign-off 9 SIGNOFF PASS
+     - +22.4 (sign-off and flow extraction; -67.7 before the ECO)
+     - 0
+     - +4.5 flow extraction; +6.3 at sign-off (FF)
+     - none reported
+     - 1 marker after 40 iterations, 0 after the ECO's route step; DRC passes
+     - 7,170.2 um2 of cells (58,371 placed)
      - ``tile_route.rst``
 
 The tile's placed figure before repair is dominated by unbuffered nets (the

@@ -393,3 +393,43 @@ of 5028bda with the new ``floorplan.tcl`` (4 threads): tree 338 s, route
 Its sign-off (``signoff_summary.rst``) reads setup +34.3 ps and hold
 +15.0 ps. A top on tile 9's views was started and stopped unfinished at this
 landing, so no top has yet been built on tile 9.
+
+Top 10: on tile 10's views, with the flow's reset target
+---------------------------------------------------------
+
+Top 10 is built by ``make top-final TOP_TILE_FIRST=`` in the main build
+folder on tile 10's views, with the flow of f7aec10. Its one change is the
+flow's bound on the reset path to each tile's ``rst_n`` pin
+(``set_flow_reset_target`` in ``flow/top/common.tcl``), read after the
+constraints in the place, tree, route and ECO stages. The tile's view gives
+the tile's part of the reset bound as a setup of 407.4 ps at ``rst_n`` (tile
+8's view: 568.8 ps), taken against the tile's internal clock, which the
+bound's ``-ignore_clock_latency`` then drops; the flow therefore bounds the
+path to the tile pins by 1,250 ps less the view's longest internal clock
+path, ``flow reset bound to the tiles' rst_n pins: 806.6 ps (1250 ps less
+the view's 443.4 ps of clock latency)``.
+
+Stage figures (flow, 4 threads, beside the tile's sign-off): synthesis
+27 s, floorplan 5 s, grid 13 s, scan 29 s, placement 83 s (the reset path
+to ``u_tile7`` arrives at 443.9 ps against 399.2 ps allowed, -44.7 ps), tree
+483 s, route 1,986 s (markers 10,310, 2,154, 1,574, 48, 10, 9, 9, 0), ECO
+1,303 s (its route step went 481, 40, 34, 0 in a second session, after the
+first stopped in pin access on ``net976``), final 55 s, GDS 17 s. The ECO
+read setup -33.3 ps against the flow's reset target, on the path to
+``u_tile7/rst_n``; the final reports, with the constraints alone, read SS
+setup +9.3 ps and hold +15.8 ps, FF setup +48.3 ps and hold +15.0 ps.
+
+The tree stage's hold repair inserted 3,546 hold buffers and ended at
+-112.8 ps at SS (top 9a: 3,503 buffers and +15.2 ps), with
+``RSZ-0064 Unable to repair all hold checks within margin``; the misses are
+``scan_en`` into ``u_disp``'s SE pins, which the flow times with
+``scan_en`` free. The route stage's and the ECO's hold repair left them too
+(-102.9 ps). The cause was not found before landing. Sign-off holds
+``scan_en`` constant in both modes, so its hold checks do not see this path;
+flat timing's shift sessions, which free ``scan_en``, do (-95.2 ps).
+
+Sign-off 10 (``signoff_summary.rst``) finds one net over the electrical
+limits: ``wire5176/Y`` drives 24.9 fF (23.04 fF allowed) and
+``u_sin.push_valid[6]/D`` sees 0.499 ns of slew at SS. Flat timing with both
+SPEFs reads -14.3 ps on the reset bound (tile 8 and top 9a: -229.4 ps): the
+top takes 402 ps to ``u_tile7``'s pin and the tile 836 ps inside it.

@@ -16,44 +16,43 @@ The specification is `doc/spec.rst`, the ports and registers are in
 ## Targets and results
 
 The RTL is frozen at commit d4b79f3, with one later change to `scd_top.sv`
-(see below). The tile's figures come from tile 8 (flow of 8732e49, with the
-ECO's route step of 0d33119) and its sign-off 7, run in a worktree of
-b857287 whose build folder held tile 8, and where stated from tile 9 (flow of
-3ba670f, tree stage changed) and its sign-off 8. The top's come from top 9a
-(floorplan of 3ba670f, built in a worktree on tile 8's views) and its
-sign-off, run there without `--record`; `runs/signoff.csv` still holds the
-top's sign-off 6 (top 8), so the top's `record` check reads a changed setup
-figure. No top has yet been built on tile 9. Runs are listed in `runs/runs.rst`,
-sign-off summaries in `runs/signoff_summary.rst`. Nothing is signed off:
-every miss stands in `signoff/pending`.
+(see below). The tile's figures come from tile 10 (flow of f7aec10, built in
+the main build folder from tile 8's placement) and its sign-off 9, run with
+`--record` (`runs/signoff.csv` holds its tile figures): SIGNOFF PASS. The
+top's come from top 10 (flow of f7aec10, on tile 10's views) and its
+sign-off 10, started with `--record` and still running in DRC at landing
+where the table says so. Runs are listed in `runs/runs.rst`, sign-off
+summaries in `runs/signoff_summary.rst`. Only the tile is signed off; every
+other miss stands in `signoff/pending`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, tile routed | 1.25 ns, slack at least 0 | tile 9: setup +26.1 ps at SS, hold +0.6 ps (FF); setup and hold pass in both modes at SS, TT and FF (tile 8: +31.4 / +7.4 ps; tile 6: -30.1 ps) | tile sign-off 8 (tile 9) |
-| slew and capacitance, tile | Liberty limits, a buffer at each port | tile 9: 4 slew pins at SS (`u_wm/_3389_/C`, 0.349 ns against 0.32 ns), TT and FF pass, `test_mode` fixed; 63 ports meet logic with no buffer (tile 8: 46, and 3 slew pins on `test_mode` at 0.536 ns) | tile sign-off 8 (tile 9) |
-| clocks, tile | clock slew 60 ps at TT, port skew 62.5 ps | tile 9: passes (tile 8: port skew 68.3 ps on 3 of 417 port registers) | tile sign-off 8 (tile 9) |
-| tile routing, DRC, LVS | clean | routing, DRC and LVS pass | tile sign-offs 7 and 8 |
-| tile IR drop at peak | at most 0.4% | 0.344% (tile 8: 0.36% VDD, 0.34% VSS; tile 6: 0.412% VDD) | tile sign-off 8 (tile 9) |
-| tile power at peak | | 21.2 mW at TT on the peak workload (SRAMs 12.0 mW) | tile sign-off 8 (tile 9) |
-| core clock at SS, top | 1.25 ns | setup +34.3 ps, hold +15.0 ps; clocks, slew, capacitance and port buffers pass (top 8: -11.8 ps on `scan_in[0]`, fixed by placing the scan inputs below `u_tile0`) | top 9a, its sign-off |
-| top routing, DRC, LVS | clean | no router marker; routing, LVS and DRC pass | top 9a, its sign-off |
-| top power and IR | 2.0% IR at peak | not judged: sign-off (1.6d) stops on the locked SRAM power entries (`signoff/pending`) | top 9a, its sign-off |
+| core clock, tile routed | 1.25 ns, slack at least 0 | tile 10: setup +22.4 ps at SS, hold +6.3 ps (FF); setup and hold pass in both modes at SS, TT and FF (tile 9: +26.1 / +0.6 ps) | tile sign-off 9 (tile 10) |
+| slew and capacitance, tile | Liberty limits, a buffer at each port | tile 10: passes; every input has a buffer at its pin (tile 9: 63 unbuffered ports and 4 slew pins at 0.349 ns) | tile sign-off 9 (tile 10) |
+| clocks, tile | clock slew 60 ps at TT, port skew 62.5 ps | tile 10: passes, port skew 45.3 ps, clock slew 44.8 ps | tile sign-off 9 (tile 10) |
+| tile routing, DRC, LVS | clean | routing, DRC and LVS pass, 0 router markers | tile sign-off 9 (tile 10) |
+| tile IR drop at peak | at most 0.4% | 0.349% VDD, 0.348% VSS (tile 9: 0.344%) | tile sign-off 9 (tile 10) |
+| tile power at peak | | 21.2 mW at TT on the peak workload (SRAMs 12.0 mW) | tile sign-off 9 (tile 10) |
+| core clock at SS, top | 1.25 ns | slack check passes (36 of 36 items); flow extraction: setup +9.3 ps, hold +15.8 ps (top 9a: +34.3 / +15.0 ps at sign-off) | top 10, its sign-off 10 |
+| slew and capacitance, top | Liberty limits, a buffer at each port | one net over: `wire5176/Y` drives 24.9 fF (23.04 allowed), 0.499 ns of slew at `u_sin.push_valid[6]/D` at SS; port buffers pass (top 9a: passes) | top 10, its sign-off 10 |
+| top routing, DRC, LVS | clean | no router marker; routing and LVS pass; DRC see the sign-off summary | top 10, its sign-off 10 |
+| top power and IR | 2.0% IR at peak | not judged: sign-off (1.6d) stops on the locked SRAM power entries (`signoff/pending`) | top 10, its sign-off 10 |
 | throughput, 0.5%, four lanes | at most 600 cycles a round | 356.1 cycles (bench `round_cycles`) | bench workload |
 | throughput estimate, 0.5% / 1% | | 133 / 216 cycles a round (model) | `runs/model_estimate.rst` |
-| tile cells | about 25,000 | 52,439 synthesized, 55,848 placed (without fill) | tile sign-off 7, tile 8 |
+| tile cells | about 25,000 | 52,439 synthesized, 58,371 placed (without fill) | tile sign-off 9, tile 10 |
 | top cells, own logic | about 14,000 | 16,420 synthesized, 30,367 after repair and hold buffers | top 8 |
 | tile utilization at RTL freeze | 52% | 52.0% (tile 4); 51.6% with the state encodings kept (tiles 5 to 8) | `scripts/cell_mix.py`, `flow/tile/check_floorplan.py` |
 | tile outline | long and narrow, about 4:1 | die 73.008 x 293.760 um, core 71.928 x 291.600 um | tile 4 on |
 | top die | eight tiles in a row, channels at most 10 um | 663.984 x 349.920 um, channels 9.936 um | top 4 on |
-| SLVT share | at most 25% of cells | 20.4% (tile 6), 20.0% (top 8 with its tiles) | `scripts/cell_mix.py` in `make signoff` |
-| scan chains | shift through every chain | 8 of 8 pass on the final netlists of tile 6 and top 8 | `scripts/scan_shift.sh` |
+| SLVT share | at most 25% of cells | 20.0% (tile 10), 19.6% (top 10 with its tiles); utilization tile 51.6%, top 75.3% | `scripts/cell_mix.py`, run by hand on tile 10 and top 10 |
+| scan chains | shift through every chain | 8 of 8 pass on the final netlists of tile 10 and top 10 | `scripts/scan_shift.sh`, run by hand |
 | bench on RTL and netlists | every run passes | 11 of 11 on RTL, synthesis and final netlists of both levels | sign-off bench, gatesim |
 | mutants | 26 of 30, 14 of 20 in control | pass at both levels | CI, tile and top sign-offs |
 | coverage | 90% of lines and branches | 98.45% of lines, 97.06% of branches | CI |
 | four-state reset check | no control output unknown | passes | `tests/xcheck` |
 | static IR drop, per placement at 1.25 x peak | within 3% per rail | not rerun to a figure in this pass (running at landing); earlier: worst 0.889% on tile 4 and top 6, with an estimated 13.5 mW for the top's own cells | `scripts/ir_placements.py`, maps in `runs/ir/` |
 | power, sustained workload | | 171.6 mW at TT (cells 75.6 mW, SRAMs 96 mW), tile 6 and top 8 | `scripts/power_sustained.sh` |
-| flat timing across the hierarchy | setup and hold at SS and FF | tile 8 and top 9a with both SPEFs: setup -229.4 ps on the whole reset bound into `u_tile7` (func SS), hold +2.2 ps (FF); tile 6 and top 8: -312.0 ps, hold -3.1 ps | `scripts/flat_timing.sh`, run by hand in top 9a's worktree |
+| flat timing across the hierarchy | setup and hold at SS and FF | tile 10 and top 10 with both SPEFs: setup -14.3 ps on the whole reset bound into `u_tile7` (func SS; tile 8 and top 9a: -229.4 ps); hold -0.8 ps at FF into `u_tile2/u_wm`, and -95.2 ps at SS in shift on `scan_en` into `u_disp`'s SE pins | `scripts/flat_timing.sh`, run by hand |
 
 ## RTL freeze
 
@@ -79,55 +78,45 @@ cases and estimate, the RTL of both levels at full size with `LANES` = 4, the
 bench (all eleven runs pass on the RTL and on both netlists of each level),
 mutants and coverage, the four-state reset check, both levels routed to GDS
 with their views, and `make signoff` with the project's own checks. At
-6b82e94 `make signoff` ran to a verdict at both levels: the tile's sign-off 5
-(tile 6) says FAIL (its IR miss had no row, and the `rtl` row had gone
-stale), the top's sign-off 6 (top 8) says OPEN. Tile 8's sign-off 7 says
-OPEN (clocks and electrical, both pending). Tile 9's sign-off 8 says FAIL only
-on `clocks`, whose pending row had nothing left under it (now removed); with
-the committed rows its one open check is `electrical`. The top's sign-off of top 9a says FAIL only on two checks with no design miss
-behind them: `slack`, whose pending row had nothing left under it (the row
-is now removed), and `record`, since `runs/signoff.csv` still holds top 8.
+6b82e94 `make signoff` ran to a verdict at both levels (tile sign-off 5 FAIL,
+top sign-off 6 OPEN); it has not been run whole since. The tile is signed
+off: tile 10's sign-off 9 says SIGNOFF PASS (27 checks pass).
 
 What changed in this pass (`runs/tile_route.rst`, `runs/top_route.rst`):
 
-- The tile's tree stage buffers `test_mode` (both modes hold it by case
-  analysis, so `repair_design` saw no slew on it) and makes each clock leaf
-  that drives an SRAM a BUFx16f. Tile 9, built with it from tile 8's
-  placement, meets setup and hold in its sign-off 8, and its clocks check
-  passes (port skew was 68.3 ps on tile 8).
-- The top's scan inputs sit below `u_tile0`'s scan inputs. Top 9a (on tile
-  8's views) meets setup by +34.3 ps, where top 8 missed by 11.8 ps on
-  `scan_in[0]`.
-- Earlier in this pass: the tile's ECO swaps threshold voltages only, its
-  wire estimate is scaled to its extraction (x1.21), and the top repairs
-  hold behind its input buffers.
+- The tile's tree stage puts a buffer at every input but the clocks, so the
+  tile's `electrical` check passes (tile 9 had 63 unbuffered ports).
+- The flows hold the reset bound as flat timing sees it: the tile's flow
+  holds `rst_n` to 850 ps inside the tile, and the top's flow bounds the
+  path to each tile's `rst_n` pin by 1,250 ps less the longest internal
+  clock path of the tile's view (`flow/top/common.tcl`). Sign-off still
+  judges the constraints' own bounds. Flat timing went from -229.4 ps to
+  -14.3 ps on that bound.
+- The tile's ECO swaps the driver of a slew miss to SLVT, and removes a
+  hold cell from a path that still misses setup when 6 ps of hold remain
+  without it (tile 10: -27.7 ps to +22.6 ps on an SRAM address).
 
 Open (each has its row in `signoff/pending`):
 
-- Tile electrical (tile 9, sign-off 8): 63 ports meet logic with no buffer
-  between, since the tile flow buffers only its outputs (tile 8 had 46,
-  and that row did not name them), and 4 slew pins at SS at 0.349 ns in
-  `u_wm`. An input buffer at each port in the tree stage is the next change.
-- The flow's extraction of tile 9 read hold -1.6 ps at FF on four scan
-  paths in `ring_clk`, which its ECO (threshold-voltage swaps only) does not
-  repair; sign-off 8 passes hold.
-- No top has been built on tile 9 yet: the top's figures are top 9a's, on
-  tile 8's views.
+- Top electrical (top 10): one net, `wire5176`, drives 24.9 fF where
+  23.04 fF is allowed, and its load sees 0.499 ns of slew at SS. An ECO
+  round on it was not run before landing.
+- Top sign-off 10 was still running (DRC, mutants, levels) at landing; the
+  checks that had ended are in `runs/signoff_summary.rst`. It will say FAIL,
+  since its electrical miss had no pending row when the check ran.
 - The top's `power` and `ir` checks stop before solving: the locked limits
   give `[power.macro_mw]` for the three SRAMs at the top, where they are no
   macros of the layout (they sit inside `scd_tile`, whose own run counts
   them). signoff 1.6d stops the same way. `scripts/ir_placements.py` stands
   in for the IR figure, with an estimate of the top's own power.
-- The top's `levels` check stays open while the tile is not PASS.
-- Flat timing across the hierarchy misses setup by 229.4 ps on the whole
-  1.25 ns reset bound into `u_tile7` (tile 8, top 9a). The tile's view
-  turns its latency-free 1,000 ps share into a clocked setup of 568.8 ps at
-  `rst_n`, so the top's own check lets the top take about 681 ps where the
-  split leaves it 250 ps; top 9a takes 530 ps to `u_tile7`, and the tile
-  about 950 ps inside. The split must be met by both flows, with the
-  tile's reset tree faster; not yet done. Hold passes (+2.2 ps).
-- The per-placement IR script has not been rerun to a figure on the
-  current pair.
+- Flat timing: setup -14.3 ps on the reset bound into `u_tile7` (the top's
+  ECO ended 33.3 ps short of its flow target); hold -0.8 ps at FF from the
+  top's dispatch slice into `u_tile2/u_wm`; and -95.2 ps in shift on
+  `scan_en` into `u_disp`'s SE pins, which the top's hold repair left
+  unrepaired in this build (top 9a repaired it). Sign-off holds `scan_en`
+  constant in both modes and does not time that path.
+- The sustained-power bench was not rerun on tile 10 and top 10: its last
+  figure is from tile 6 and top 8.
 - The place stage's incremental global placement skips itself (every cell
   is already placed by the scan stage), so the tile keeps the scan stage's
   quick placement; a full timing-driven placement was tried and not taken.
