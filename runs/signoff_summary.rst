@@ -542,3 +542,69 @@ DRC and LVS pass; mutants 26 of 30 and 18 of 20, lines 98.3%, branches
 96.8%. The first start of this run was stopped after ``electrical`` had
 passed all its items and failed only on its stale pending row; the row was
 removed and the run started again.
+
+Top sign-off 10 (top 10)
+------------------------
+
+Run in the main build folder on top 10 and tile 10's views, signoff 1.6d at 8
+cores, with ``--record`` (``runs/signoff.csv`` now holds its top figures),
+after tile sign-off 9. It read the pending rows of 21cd716. Its lines:
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 29 s
+    PASS  placement    4 of 4 items passed, 32 s
+    PASS  structure    7 of 7 items passed, 40 s
+    PASS  design       14 of 14 items passed, 43 s
+    PASS  grid         7 of 7 items passed, 82 s
+    PASS  crossings    8 of 8 items passed, 89 s
+    PASS  equiv        6 of 6 items passed, 98 s
+    PASS  macros       7 of 7 items passed, 109 s
+    PASS  rtl          6 of 6 items passed, 136 s
+    PASS  parasitics   3 of 3 items passed, 144 s
+    FAIL  electrical   3 of 13 items passed, 145 s
+    PASS  slack        36 of 36 items passed, 146 s
+    PASS  corners      11 of 11 items passed, 146 s
+    PASS  constrained  19 of 19 items passed, 385 s
+    PASS  exceptions   3 of 3 items passed, 385 s
+    PASS  clocks       16 of 16 items passed, 386 s
+    PASS  sdc          23 of 23 items passed, 405 s
+    OPEN  power        0 of 1 items passed, 434 s
+    OPEN  ir           0 of 1 items passed, 434 s
+    PASS  coverage     3 of 3 items passed, 454 s
+    PASS  bench        15 of 15 items passed, 590 s
+    PASS  gatesim      22 of 22 items passed, 640 s
+    PASS  routing      6 of 6 items passed, 667 s
+    PASS  lvs          7 of 7 items passed, 775 s
+    PASS  mutants      2 of 2 items passed, 2211 s
+    PASS  drc          3 of 3 items passed, 3492 s
+    FAIL  levels       1 of 2 items passed, 0 s
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       13 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL scd_top (not signed off): 25 passed; failed: electrical, levels; open: power, ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup +5.1 ps at SS (+30.7 ps TT, +44.6 ps FF), hold +12.7 ps at SS
+(+15.0 ps at FF), clocks, routing, LVS and DRC pass, 22,765 placed cells.
+``electrical`` fails on one net: ``wire5176/Y`` drives 24.9 fF (23.04 fF
+allowed) and ``u_sin.push_valid[6]$_SDFF_PN0_/D`` sees 0.499 ns at SS
+(0.345 ns at TT); its row was added after the check had run. ``levels``
+fails only because its pending row had nothing left under it, since tile
+sign-off 9 passes; the row was removed after the run had read it.
+``power`` and ``ir`` stop on the locked SRAM entries, as before.
+
+Own checks on tile 10 and top 10, run by hand:
+
+- ``scripts/flat_timing.sh``: FAIL, setup -14.3 ps (func SS) and -5.2 ps
+  (shift SS) on the reset bound into ``u_tile7``; hold -0.8 ps at FF in func
+  into ``u_tile2/u_wm/events[67]``, -95.2 ps (shift SS) and -9.8 ps (shift
+  FF) on ``scan_en`` into ``u_disp``'s SE pins; 1,370 s.
+- ``scripts/scan_shift.sh``: PASS, 8 chains.
+- ``scripts/cell_mix.py``: PASS, SLVT tile 20.0%, top 19.6%; utilization
+  tile 51.6%, top 75.3%.
+- ``scripts/ir_placements.py --tile-power (tile sign-off 9's
+  power/instances.tsv) --top-power 13.5``: PASS, worst 1.012% (placement 7,
+  tile VSS), top rails up to 0.463% and 0.534%; maps in ``ir/``.
+- ``scripts/power_sustained.sh``: not rerun.

@@ -20,8 +20,9 @@ The RTL is frozen at commit d4b79f3, with one later change to `scd_top.sv`
 the main build folder from tile 8's placement) and its sign-off 9, run with
 `--record` (`runs/signoff.csv` holds its tile figures): SIGNOFF PASS. The
 top's come from top 10 (flow of f7aec10, on tile 10's views) and its
-sign-off 10, started with `--record` and still running in DRC at landing
-where the table says so. Runs are listed in `runs/runs.rst`, sign-off
+sign-off 10, run with `--record`: SIGNOFF FAIL on `electrical` (one net,
+now pending) and `levels` (its pending row, which had nothing left under it,
+was removed while the run went on). Runs are listed in `runs/runs.rst`, sign-off
 summaries in `runs/signoff_summary.rst`. Only the tile is signed off; every
 other miss stands in `signoff/pending`.
 
@@ -33,9 +34,9 @@ other miss stands in `signoff/pending`.
 | tile routing, DRC, LVS | clean | routing, DRC and LVS pass, 0 router markers | tile sign-off 9 (tile 10) |
 | tile IR drop at peak | at most 0.4% | 0.349% VDD, 0.348% VSS (tile 9: 0.344%) | tile sign-off 9 (tile 10) |
 | tile power at peak | | 21.2 mW at TT on the peak workload (SRAMs 12.0 mW) | tile sign-off 9 (tile 10) |
-| core clock at SS, top | 1.25 ns | slack check passes (36 of 36 items); flow extraction: setup +9.3 ps, hold +15.8 ps (top 9a: +34.3 / +15.0 ps at sign-off) | top 10, its sign-off 10 |
+| core clock at SS, top | 1.25 ns | setup +5.1 ps at SS, hold +12.7 ps (SS); clocks pass (top 9a: +34.3 / +15.0 ps) | top 10, its sign-off 10 |
 | slew and capacitance, top | Liberty limits, a buffer at each port | one net over: `wire5176/Y` drives 24.9 fF (23.04 allowed), 0.499 ns of slew at `u_sin.push_valid[6]/D` at SS; port buffers pass (top 9a: passes) | top 10, its sign-off 10 |
-| top routing, DRC, LVS | clean | no router marker; routing and LVS pass; DRC see the sign-off summary | top 10, its sign-off 10 |
+| top routing, DRC, LVS | clean | no router marker; routing, LVS and DRC pass | top 10, its sign-off 10 |
 | top power and IR | 2.0% IR at peak | not judged: sign-off (1.6d) stops on the locked SRAM power entries (`signoff/pending`) | top 10, its sign-off 10 |
 | throughput, 0.5%, four lanes | at most 600 cycles a round | 356.1 cycles (bench `round_cycles`) | bench workload |
 | throughput estimate, 0.5% / 1% | | 133 / 216 cycles a round (model) | `runs/model_estimate.rst` |
@@ -50,7 +51,7 @@ other miss stands in `signoff/pending`.
 | mutants | 26 of 30, 14 of 20 in control | pass at both levels | CI, tile and top sign-offs |
 | coverage | 90% of lines and branches | 98.45% of lines, 97.06% of branches | CI |
 | four-state reset check | no control output unknown | passes | `tests/xcheck` |
-| static IR drop, per placement at 1.25 x peak | within 3% per rail | not rerun to a figure in this pass (running at landing); earlier: worst 0.889% on tile 4 and top 6, with an estimated 13.5 mW for the top's own cells | `scripts/ir_placements.py`, maps in `runs/ir/` |
+| static IR drop, per placement at 1.25 x peak | within 3% per rail | PASS, worst 1.012% (placement 7, tile VSS); top rails 0.46% and 0.53%, with an estimated 13.5 mW for the top's own cells, since the top's power check stops | `scripts/ir_placements.py` on tile 10 (its sign-off 9's power table) and top 10, run by hand; maps in `runs/ir/` |
 | power, sustained workload | | 171.6 mW at TT (cells 75.6 mW, SRAMs 96 mW), tile 6 and top 8 | `scripts/power_sustained.sh` |
 | flat timing across the hierarchy | setup and hold at SS and FF | tile 10 and top 10 with both SPEFs: setup -14.3 ps on the whole reset bound into `u_tile7` (func SS; tile 8 and top 9a: -229.4 ps); hold -0.8 ps at FF into `u_tile2/u_wm`, and -95.2 ps at SS in shift on `scan_en` into `u_disp`'s SE pins | `scripts/flat_timing.sh`, run by hand |
 
@@ -101,9 +102,10 @@ Open (each has its row in `signoff/pending`):
 - Top electrical (top 10): one net, `wire5176`, drives 24.9 fF where
   23.04 fF is allowed, and its load sees 0.499 ns of slew at SS. An ECO
   round on it was not run before landing.
-- Top sign-off 10 was still running (DRC, mutants, levels) at landing; the
-  checks that had ended are in `runs/signoff_summary.rst`. It will say FAIL,
-  since its electrical miss had no pending row when the check ran.
+- Top sign-off 10 says SIGNOFF FAIL: `electrical` had no pending row when
+  it ran (the row now stands), and `levels` failed only on its stale row,
+  since the tile now passes (the row is removed). With the committed rows
+  its open checks are `electrical`, `power` and `ir`.
 - The top's `power` and `ir` checks stop before solving: the locked limits
   give `[power.macro_mw]` for the three SRAMs at the top, where they are no
   macros of the layout (they sit inside `scd_tile`, whose own run counts
