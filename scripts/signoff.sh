@@ -2,12 +2,13 @@
 # Builds both levels to GDS and runs the sign-off of each, then the own checks.
 #
 # Steps that read only finished results of earlier steps run side by side: the
-# tile's sign-off beside the top's build, and the sustained-power bench beside
-# flat timing. The heavy pairs (the top's sign-off with either bench) never
-# overlap, since together they outgrow the machine's memory.
+# tile's sign-off beside the top's build, and flat timing (two sessions of
+# about 5 GB) beside the top's sign-off. The sustained-power bench (about
+# 16 GB) never overlaps the top's sign-off, since together they outgrow the
+# machine's memory.
 #
-#   SIGNOFF_JOBS  cores for each signoff run (default 6 beside the top's build,
-#                 10 for the top's run alone)
+#   SIGNOFF_JOBS  cores for each signoff run (default 6 for the tile's beside
+#                 the top's build, 8 for the top's beside flat timing)
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -51,20 +52,21 @@ step cell-mix openroad -python -no_init -exit scripts/cell_mix.py
 step cell-mix-selftest openroad -python -no_init -exit scripts/cell_mix.py --selftest
 wait "$tile_signoff"
 
-# The top's run reads the tile's (levels), so it comes after it.
-step scd_top signoff_level signoff/scd_top.toml --record -j "${SIGNOFF_JOBS:-10}"
+# The top's run reads the tile's (levels), so it comes after it. Flat timing
+# reads only the final databases of both levels, so it runs beside it (two
+# single-threaded sessions).
+{ step flat-timing bash scripts/flat_timing.sh; step flat-timing-selftest bash scripts/flat_timing.sh --selftest; } &
+flat=$!
+step scd_top signoff_level signoff/scd_top.toml --record -j "${SIGNOFF_JOBS:-8}"
+wait "$flat"
 
-# OWN CHECKS ON THE FINAL DATABASES
+# OWN CHECKS ON THE SIGN-OFF RESULTS
 step power-sustained bash scripts/power_sustained.sh &
-power=$!
-step flat-timing bash scripts/flat_timing.sh
-step flat-timing-selftest bash scripts/flat_timing.sh --selftest
-wait "$power"
-step power-sustained-selftest bash scripts/power_sustained.sh --selftest &
 power=$!
 step ir-placements python3 scripts/ir_placements.py --tile-power build/signoff/scd_tile/power/instances.tsv --top-power build/signoff/scd_top/power/instances.tsv
 step ir-placements-selftest python3 scripts/ir_placements.py --selftest --tile-power build/signoff/scd_tile/power/instances.tsv --top-power build/signoff/scd_top/power/instances.tsv
 wait "$power"
+step power-sustained-selftest bash scripts/power_sustained.sh --selftest
 
 echo
 passed=0

@@ -26,12 +26,20 @@ define_scene FF -liberty $fast_libraries
 #   in 7_eco_retry.txt and the session ends with code 3; the next session
 #   removes their wires as well and routes again. A second router run in the
 #   same session started from the first one's markers and ended at 1,481.
+# Rounds: the first repairs 7_route.odb with 7_route.spef. When its routed
+# result still has slew or capacitance violators on the flow's extraction
+# (top 10's sign-off found one net, 24.9 fF on a 23.04 fF pin after the
+# ECO's detailed route), a second round repairs 7_eco_round1.odb, which is the
+# first round's 7_eco.odb, with that round's SPEF.
 set step repair
 if {[info exists ::env(ECO_STEP)]} { set step $::env(ECO_STEP) }
+set round 1
+if {[info exists ::env(ECO_ROUND)]} { set round $::env(ECO_ROUND) }
+if {$round == 1} { set input 7_route } else { set input 7_eco_round[expr {$round - 1}] }
 if {$step eq "route"} {
   read_db $build/7_eco_repaired.odb
 } else {
-  read_db $build/7_route.odb
+  read_db $build/$input.odb
 }
 require_legal_tiles
 set block [ord::get_db_block]
@@ -145,13 +153,24 @@ if {$step eq "route"} {
     read_spef -corner $scene $build/7_eco.spef
   }
   report_scenes "after repair"
+  # Electrical violators on the flow's extraction, against the Liberty limits
+  # without margin; the repair step reads the counts to decide on a round.
+  set slew_violators [sta::max_slew_violation_count]
+  set cap_violators [sta::max_capacitance_violation_count]
+  puts "after repair: $slew_violators slew and $cap_violators capacitance violators"
+  report_check_types -max_slew -max_capacitance -violators
+  set sink [open $build/7_eco_check.txt w]
+  puts $sink "$slew_violators $cap_violators"
+  close $sink
   exit 0
 }
 
+puts "eco round $round on $input"
 foreach scene {SS FF} {
-  read_spef -corner $scene $build/7_route.spef
+  read_spef -corner $scene $build/$input.spef
 }
 report_scenes "routed, before repair"
+report_check_types -max_slew -max_capacitance -violators
 
 # STATE BEFORE
 proc inst_key {inst} {
@@ -288,7 +307,9 @@ global_connect
 # The same margins as after global routing, but for setup: on top 7 this
 # extraction read +1.0 ps where sign-off read -8.6 ps on the same path
 # (syn_tvalid into an ICG enable), so setup is repaired to 25 ps here.
-repair_design -slew_margin 10 -cap_margin 10
+# Slew and capacitance margins of 20%: top 10's ECO, at 10%, left one net
+# that sign-off found 8% over its capacitance limit after detailed routing.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 25 -repair_tns 100 -max_passes 20
 repair_hold 15
 
@@ -327,10 +348,10 @@ require_supplies
 
 # DETAILED ROUTE IN NEW SESSIONS
 write_db $build/7_eco_repaired.odb
-file delete -force $build/7_eco_retry.txt $build/7_eco.odb
+file delete -force $build/7_eco_retry.txt $build/7_eco.odb $build/7_eco_check.txt
 set script [info script]
 for {set attempt 1} {1} {incr attempt} {
-  set status [catch {exec env ECO_STEP=route openroad -exit -no_init -threads 4 $script >@ stdout 2>@ stderr} message options]
+  set status [catch {exec env ECO_STEP=route ECO_ROUND=$round openroad -exit -no_init -threads 4 $script >@ stdout 2>@ stderr} message options]
   if {!$status} break
   set code [lindex [dict get $options -errorcode] end]
   if {[lindex [dict get $options -errorcode] 0] ne "CHILDSTATUS" || $code != 3 || $attempt >= 4} {
@@ -339,3 +360,20 @@ for {set attempt 1} {1} {incr attempt} {
   puts "route session $attempt stopped in pin access; routing again"
 }
 if {![file exists $build/7_eco.odb]} { error "eco: the route session wrote no 7_eco.odb" }
+if {![file exists $build/7_eco_check.txt]} { error "eco: the route session wrote no 7_eco_check.txt" }
+
+# SECOND ROUND
+set source [open $build/7_eco_check.txt]
+lassign [string trim [read $source]] slew_violators cap_violators
+close $source
+if {$slew_violators + $cap_violators > 0} {
+  if {$round >= 2} {
+    puts "eco: $slew_violators slew and $cap_violators capacitance violators remain after round $round"
+  } else {
+    puts "eco: $slew_violators slew and $cap_violators capacitance violators after round 1; round 2"
+    file rename -force $build/7_eco.odb $build/7_eco_round1.odb
+    file rename -force $build/7_eco.spef $build/7_eco_round1.spef
+    exec env ECO_ROUND=2 openroad -exit -no_init -threads 4 $script >@ stdout 2>@ stderr
+    if {![file exists $build/7_eco.odb]} { error "eco: round 2 wrote no 7_eco.odb" }
+  }
+}
