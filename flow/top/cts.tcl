@@ -44,6 +44,35 @@ proc read_stage_constraints {} {
 }
 read_stage_constraints
 
+# SCAN ENABLE AND TEST MODE PIN BUFFERS
+# buffer_ports in the placement stage skips inputs under case analysis, so
+# scan_en and test_mode kept their port nets, and repair_design hung SE pins
+# on scan_en's port net. The hold repair holds port nets (repair_hold in
+# common.tcl), so it could not delay those pins: top 10's tree stage left
+# -112.8 ps at SS on scan_en into u_disp's SE pins (RSZ-0064), and a trial of
+# this stage on tile 10's flow -110.1 ps, with scan_en straight into
+# u_disp.gen_tile[5].gen_entry[1].u_entry.q[47]/SE. Each gets one buffer at
+# its pin, which then drives the whole net.
+proc buffer_test_ports {} {
+  global block dbu
+  set core [$block getCoreArea]
+  foreach name {scan_en test_mode} {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { error "no port net for $name" }
+    set net [$bterm getNet]
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $dbu), [$core xMax] - 3 * $dbu)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $dbu), [$core yMax] - 2 * $dbu)}]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name in_buf_$name -net_name in_$name
+    puts "$name: [llength $loads] loads moved behind a buffer at its pin"
+  }
+}
+buffer_test_ports
+
 # TILE OUTPUT REPEATERS
 # The tile drives its outputs with small cells sized for the view's load, and
 # the top's repair cannot resize a cell inside the tile. On top 6 the res_data
