@@ -433,3 +433,54 @@ limits: ``wire5176/Y`` drives 24.9 fF (23.04 fF allowed) and
 ``u_sin.push_valid[6]/D`` sees 0.499 ns of slew at SS. Flat timing with both
 SPEFs reads -14.3 ps on the reset bound (tile 8 and top 9a: -229.4 ps): the
 top takes 402 ps to ``u_tile7``'s pin and the tile 836 ps inside it.
+
+Trial on the rebuilt tile's tree-stage views: scan_en pin buffer and a second ECO round
+---------------------------------------------------------------------------------------
+
+The build machine was replaced between sessions, so both levels are rebuilt
+from an empty build folder (tile 11 and top 11, below). While the tile
+routed, a top was built in a separate worktree on views written from the
+rebuilt tile's tree-stage database (``6_cts.odb``, placement parasitics), to
+try the top's flow changes before the real top ran. Its figures depend on
+those early views and say nothing about the final top's timing.
+
+**scan_en hold.** With the flow of 55ee797, the trial's tree stage inserted
+3,538 hold buffers and ended at -110.1 ps at SS (FF -57.2 ps) with
+``RSZ-0064 Unable to repair all hold checks within margin`` on
+``u_disp.gen_tile[5].gen_entry[1].u_entry.q[47]$_DFF_P_/SE``, as top 10 did
+(-112.8 ps). The path reported in a session on that database::
+
+     6   15.0   46.8   26.8  702.0 v scan_en (in)
+                64.1    0.0  702.0 v u_disp.gen_tile[5].gen_entry[1].u_entry.q[47]$_DFF_P_/SE (SDFHx1_ASAP7_75t_L)
+                            -106.3   slack (VIOLATED)
+
+``scan_en``'s port net drives six loads directly: the placement stage's
+``buffer_ports`` skips inputs under case analysis, and ``repair_hold`` in
+``flow/top/common.tcl`` holds every port net, so no hold buffer could go in
+front of those SE pins. The tree stage now puts one BUFx4 at the pins of
+``scan_en`` and ``test_mode`` (``buffer_test_ports`` in ``flow/top/cts.tcl``;
+``scan_en: 6 loads moved behind a buffer at its pin``; ``test_mode`` already
+had one load, a buffer). On the same placement the tree stage then inserted
+3,535 hold buffers and ended at +14.8 ps (SS) and +14.4 ps (FF) of hold,
+setup unchanged (-185.3 ps on the trial's views, on ``scan_out``).
+
+**Second ECO round.** The ECO's repair now uses slew and capacitance margins
+of 20% (10% before), and its route step counts the slew and capacitance
+violators on the flow's extraction of the routed result; if any remain, a
+second round repairs that result with its own SPEF. In the trial (route
+2,004 s, markers 10,310, 2,141, 1,626, 66, 13, 13, 0), round 1 repaired 21
+slew nets and 109 hold endpoints (132 new or changed cells, 262 nets; route
+756, 48, 35, 0), and its routed result still had two violators::
+
+    u_sin.push_valid[6]$_SDFF_PN0_/D      320.00  413.37  -93.37 (VIOLATED)
+    wire5270/Y                            320.00  396.50  -76.50 (VIOLATED)
+    eco: 2 slew and 0 capacitance violators after round 1; round 2
+
+These are the load pin of top 10's sign-off miss and a buffer that round 1
+itself had placed, so the net was made worse by the ECO's own route, after
+its repair had read the pre-ECO parasitics. Round 2 resized one cell and
+added two buffers (7 cells, 13 nets; route 158, 2, 1, 0) and ended with
+``after repair: 0 slew and 0 capacitance violators``. The ECO took 1,734 s
+(top 10: 1,303 s). The trial's final report read SS setup -23.6 ps (on
+``scan_out[2]``, with the tree-stage views), hold +15.1 ps (SS) and
++15.0 ps (FF).
