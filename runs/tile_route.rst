@@ -562,3 +562,28 @@ constraints' 1000 ps ran beside it in a worktree, as a fallback in case the
 target cost setup: its final extraction read +22.9 ps and hold +3.8 ps, and
 global route -0.9 ps on ``seam_e_rx_credit``. It was not needed and was not
 signed off.
+
+Tile 11: tile 10's flow from an empty build folder
+--------------------------------------------------
+
+The build machine was replaced between sessions, and with it the build
+folder. Tile 11 is the tile built by ``make signoff`` (``scripts/signoff.sh``,
+its first step ``make tile-final``) from an empty build folder at 55ee797,
+whose tile flow is the one of tile 10. Every figure that both builds report
+came out the same: tree stage -403.3 ps / -75.1 ps, global route
+-85.0 / +14.7 ps, the same detailed-route marker series (38,428, 13,973,
+12,380, 1,960, 835, 442, ... 1 from the 17th iteration to the 37th), the
+same ECO (``hold cell u_xbar/g_bank[4].u_bank/hold4334 removed``, six swaps,
++22.6 ps), whose first route session stopped on ``DRT-1231`` at
+``u_seam/remote[49]``'s SE pin and whose second went 297, 12, 5, 2, 2, 1,
+1, 0; after the ECO, setup +22.4 ps and hold +4.5 ps. The top's placement
+stage read the same view figure (443.4 ps of internal clock latency) and the
+same reset-path slack (-44.65 ps) as on tile 10. Runs at a fixed thread
+count repeat, so tile 11 is taken to be tile 10's layout; its databases were
+not compared bit for bit, since tile 10's are gone with the old machine.
+
+Stage times (4 threads, alone on the machine until the route stage, then
+beside a top trial): synthesis 146 s, floorplan 7 s, grid 39 s, scan 23 s,
+placement 46 s, tree 135 s, repair 510 s, global route 637 s, detailed route
+5,038 s, ECO 2,019 s, final 118 s, GDS 12 s: 2 h 25 min in all.
+``tile_route.png`` is tile 11's final DEF (``flow/common/picture.py``).
