@@ -8,7 +8,7 @@ seam links between adjacent tiles, merges the corrections and closes an 8-bit
 register ring. Each tile holds eleven SRAM macros (eight vertex banks, a region
 table and two bucket queues), 88 in the decoder.
 
-![scd_top routed, with its eight tiles (top 8; top 9a differs in its scan-input pins)](runs/top_final.png)
+![scd_top routed, with its eight tiles (top 11, final DEF, flow/common/picture.py)](runs/top_final.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, and the design review is `doc/design_review.rst`.
