@@ -608,3 +608,54 @@ Own checks on tile 10 and top 10, run by hand:
   power/instances.tsv) --top-power 13.5``: PASS, worst 1.012% (placement 7,
   tile VSS), top rails up to 0.463% and 0.534%; maps in ``ir/``.
 - ``scripts/power_sustained.sh``: not rerun.
+
+Tile sign-off 10 (tile 11), in ``make signoff``
+-----------------------------------------------
+
+``signoff run signoff/scd_tile.toml --record -j 6``, started by
+``scripts/signoff.sh`` beside the top's build, on tile 11 (tile 10's flow
+from an empty build folder, ``tile_route.rst``), with the pending rows of
+55ee797. Its lines:
+
+::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 37 s
+    PASS  structure    7 of 7 items passed, 42 s
+    PASS  placement    4 of 4 items passed, 47 s
+    PASS  grid         7 of 7 items passed, 58 s
+    PASS  design       14 of 14 items passed, 60 s
+    PASS  crossings    6 of 6 items passed, 68 s
+    PASS  equiv        6 of 6 items passed, 100 s
+    PASS  lvs          7 of 7 items passed, 240 s
+    PASS  parasitics   3 of 3 items passed, 457 s
+    PASS  electrical   13 of 13 items passed, 457 s
+    PASS  slack        45 of 45 items passed, 458 s
+    PASS  corners      11 of 11 items passed, 458 s
+    PASS  coverage     3 of 3 items passed, 459 s
+    PASS  constrained  19 of 19 items passed, 887 s
+    PASS  clocks       16 of 16 items passed, 887 s
+    PASS  exceptions   3 of 3 items passed, 887 s
+    PASS  sdc          23 of 23 items passed, 887 s
+    PASS  routing      6 of 6 items passed, 902 s
+    PASS  macros       15 of 15 items passed, 1340 s
+    PASS  bench        15 of 15 items passed, 1573 s
+    PASS  power        4 of 4 items passed, 1587 s
+    PASS  ir           2 of 2 items passed, 1977 s
+    PASS  drc          3 of 3 items passed, 2143 s
+    PASS  gatesim      22 of 22 items passed, 2144 s
+    PASS  rtl          7 of 7 items passed, 2390 s
+    PASS  mutants      2 of 2 items passed, 2768 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    figures: bench_round_cycles=356.1 synth_cells=52439 die_area_um2=21447 core_area_um2=20974 cell_area_um2=7170.2 wire_length_um=4.86e+05 power_mw=21.225 period_ns=1.25 setup_slack_ns=0.022362 hold_slack_ns=0.006266 timed_endpoints=23128 exceptions=15 excepted_endpoints=5856 max_delays_ns=2.25
+    SIGNOFF PASS scd_tile: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Every figure equals tile sign-off 9's on tile 10: setup +22.4 ps, hold
++6.3 ps, 21.2 mW at TT on the peak workload, IR drop 0.35% (2.44 mV worst
+on VDD, 2.45 mV on VSS), DRC in 2,143 s.

@@ -484,3 +484,36 @@ added two buffers (7 cells, 13 nets; route 158, 2, 1, 0) and ended with
 (top 10: 1,303 s). The trial's final report read SS setup -23.6 ps (on
 ``scan_out[2]``, with the tree-stage views), hold +15.1 ps (SS) and
 +15.0 ps (FF).
+
+Top 11: both levels from an empty build folder
+----------------------------------------------
+
+Top 11 is the top built by ``make signoff`` at 55ee797 plus b51647a's tree
+stage (the run read each stage's script when the stage started; the
+commits between them change only records), on tile 11's views (tile 11 is
+tile 10's layout again, ``tile_route.rst``). Its flow changes against top 10
+are the two tried above: the pin buffer on ``scan_en`` and ``test_mode`` in
+the tree stage, and the ECO's 20% margins with the second round.
+
+Stage figures (4 threads, beside the tile's sign-off): synthesis 31 s,
+floorplan 7 s, grid 12 s, scan 38 s, placement 112 s (reset path to
+``u_tile7``: -44.65 ps against the flow's target, as top 10), tree 511 s
+(``scan_en: 6 loads moved behind a buffer at its pin``; hold +14.7 ps at SS,
++14.4 ps at FF, where top 10 ended at -112.8 ps with RSZ-0064), route
+1,976 s (markers 10,412, 2,003, 1,667, 71, 6, 5, 5, 0), ECO 1,342 s, final
+52 s, GDS 17 s.
+
+ECO round 1 read, on the routed top's extraction, setup +5.2 ps at SS
+(the worst endpoint ``u_tile7/rst_n`` against the flow's reset target, which
+top 10's ECO had left at -33.3 ps) and hold -16.0 ps (SS) and -10.6 ps (FF);
+it repaired 19 slew nets with 25 buffers and inserted 158 hold buffers
+(183 new or changed cells, 357 nets). Its setup repair could not rebuffer the
+reset chain (``RSZ-0075 makeBufferedNet failed for driver wire818/Y`` and
+the other repeaters on it). The first route session stopped in pin access
+(``DRT-1231`` at ``u_cmg.gen_link[2].u_slice.out_data[50]``'s SE pin); the
+second went 795, 62, 59, 0. After it: setup +3.0 ps, hold +15.9 ps (SS) and
++6.3 ps (FF), ``after repair: 0 slew and 0 capacitance violators``, so no
+second round ran. The final stage's reports, with the constraints alone:
+SS setup +8.1 ps and hold +15.9 ps, FF setup +46.8 ps and hold +6.3 ps
+(``u_disp.gen_tile[3].u_slice.out_data[41]`` into
+``u_cmg.u_out.main_valid``), no slew, capacitance or fanout violator.
