@@ -303,6 +303,26 @@ taps; the eleven SRAMs of a tile add 4,261.3 um2.
      - 1 marker after 40 iterations, 0 after the ECO's route step; DRC passes
      - 7,170.2 um2 of cells (58,371 placed)
      - ``tile_route.rst``
+   * - tile 11
+     - d4b79f3 (flow of tile 10, from an empty build folder by ``make signoff`` at 55ee797)
+     - GDS and views; sign-off 10 SIGNOFF PASS
+     - +22.4 (sign-off and flow extraction)
+     - 0
+     - +4.5 flow extraction; +6.3 at sign-off (FF)
+     - none reported
+     - as tile 10 (the same marker series); DRC passes
+     - 7,170.2 um2 of cells, 485,997 um of wire (as tile 10)
+     - ``tile_route.rst``
+   * - top 11
+     - d4b79f3 and the scan change (flow of b51647a: scan_en pin buffer, ECO margins and second round)
+     - GDS on tile 11's final views, in ``make signoff``; sign-off 11
+     - +3.5 (sign-off, func SS); +8.1 flow extraction
+     - 0
+     - +6.3 (sign-off, FF); +13.0 at SS
+     - none reported
+     - 0 markers after route and ECO; DRC and LVS pass
+     - 3,568.8 um2 of cells; sign-off 11 OPEN (power, ir)
+     - ``top_route.rst``, ``signoff_summary.rst``
 
 The tile's placed figure before repair is dominated by unbuffered nets (the
 reset tree and the ``phase_start`` fanout), so the figure after

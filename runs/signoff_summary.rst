@@ -659,3 +659,76 @@ from an empty build folder, ``tile_route.rst``), with the pending rows of
 Every figure equals tile sign-off 9's on tile 10: setup +22.4 ps, hold
 +6.3 ps, 21.2 mW at TT on the peak workload, IR drop 0.35% (2.44 mV worst
 on VDD, 2.45 mV on VSS), DRC in 2,143 s.
+
+Top sign-off 11 (top 11), in ``make signoff``
+---------------------------------------------
+
+``signoff run signoff/scd_top.toml --record -j 8``, started by
+``scripts/signoff.sh`` after tile sign-off 10 and beside flat timing, on top
+11 with tile 11's views and GDS, with the pending rows of 28ac276 (the
+electrical row removed before the run). Its lines:
+
+::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 32 s
+    PASS  placement    4 of 4 items passed, 41 s
+    PASS  structure    7 of 7 items passed, 43 s
+    PASS  design       14 of 14 items passed, 44 s
+    PASS  grid         7 of 7 items passed, 92 s
+    PASS  equiv        6 of 6 items passed, 92 s
+    PASS  crossings    8 of 8 items passed, 106 s
+    PASS  parasitics   3 of 3 items passed, 152 s
+    PASS  electrical   13 of 13 items passed, 153 s
+    PASS  slack        36 of 36 items passed, 153 s
+    PASS  corners      11 of 11 items passed, 157 s
+    PASS  macros       7 of 7 items passed, 157 s
+    PASS  rtl          6 of 6 items passed, 277 s
+    PASS  clocks       16 of 16 items passed, 362 s
+    PASS  constrained  19 of 19 items passed, 377 s
+    PASS  exceptions   3 of 3 items passed, 413 s
+    PASS  sdc          23 of 23 items passed, 436 s
+    PASS  coverage     3 of 3 items passed, 455 s
+    OPEN  power        0 of 1 items passed, 473 s
+    OPEN  ir           0 of 1 items passed, 473 s
+    PASS  bench        15 of 15 items passed, 555 s
+    PASS  routing      6 of 6 items passed, 698 s
+    PASS  gatesim      22 of 22 items passed, 748 s
+    PASS  lvs          7 of 7 items passed, 848 s
+    PASS  mutants      2 of 2 items passed, 2970 s
+    PASS  drc          3 of 3 items passed, 3979 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       13 figures were written to runs/signoff.csv, not compared
+    figures: bench_round_cycles=356.1 synth_cells=16420 die_area_um2=2.3234e+05 core_area_um2=2.3198e+05 cell_area_um2=3568.8 wire_length_um=2.8395e+05 period_ns=1.25 setup_slack_ns=0.00346 hold_slack_ns=0.006281 timed_endpoints=20418 exceptions=21 excepted_endpoints=19350 max_delays_ns=1.25
+    SIGNOFF OPEN scd_top (not signed off): 27 passed; open: power, ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup +3.5 ps at SS (+29.3 ps TT, +41.6 ps FF; shift +123.6 ps), hold
++6.3 ps at FF (+13.0 ps SS, +17.4 ps TT), 3,568.8 um2 of the top's own
+cells. ``electrical`` passes all 13 items (top 10: one net over), and
+``levels`` passes now that the tile signs off. ``power`` and ``ir`` stop on
+the locked SRAM entries, as before; the power step nevertheless wrote its
+per-instance table (``power/instances.tsv``, 154,805 rows, 2.0 mW in all,
+the tiles' rows near zero) before it stopped, which ``make signoff``'s
+``ir-placements`` step then reads. The verdict is OPEN, not PASS, so the top
+is not signed off.
+
+Own checks in the same ``make signoff`` run:
+
+- ``scripts/flat_timing.sh``: FAIL, setup -17.4 ps (func SS) from
+  ``gen_link_reset[7].u_rst_sync/stage2`` through ``u_tile7``'s
+  ``res_ready`` input into ``u_tile7/u_pwb/u_mask_cg.u_icg/ENA``; hold
+  -2.5 ps (shift SS) from ``syn_tdata[69]`` into
+  ``u_sin.u_slice.skid_data[69]/D``; the reset bound passes (+22.4 ps),
+  func FF hold +6.3 ps, shift FF hold +6.3 ps; 1,623 s. Its self-test
+  passes.
+- ``scripts/scan_shift.sh``: PASS, 8 chains; self-test passes.
+- ``scripts/cell_mix.py``: PASS, SLVT tile 20.0%, top 19.6%; utilization
+  tile 51.6%, top 75.3%; self-test passes.
+- ``scripts/ir_placements.py`` by hand beside the run, with the top's own
+  power estimated at 13.5 mW: PASS, worst 1.012% (placement 7, tile VSS),
+  top rails up to 0.463% and 0.543%; maps in ``ir/``.
