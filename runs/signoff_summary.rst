@@ -732,3 +732,9 @@ Own checks in the same ``make signoff`` run:
 - ``scripts/ir_placements.py`` by hand beside the run, with the top's own
   power estimated at 13.5 mW: PASS, worst 1.012% (placement 7, tile VSS),
   top rails up to 0.463% and 0.543%; maps in ``ir/``.
+- ``make signoff``'s own ``ir-placements`` step, reading the top's
+  ``power/instances.tsv`` from the stopped power check: placements 0 to 6
+  done when this was written, worst 0.858% (placement 1, tile VSS), top
+  rails up to 0.318% (VDD) and 0.578% (VSS); placement 7, the self-test
+  and ``scripts/power_sustained.sh`` (started at 02:03, no output yet) were
+  still running and end with the session, so they have no figure.

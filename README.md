@@ -52,7 +52,7 @@ stands in `signoff/pending`.
 | mutants | 26 of 30, 14 of 20 in control | pass at both levels | CI, tile and top sign-offs |
 | coverage | 90% of lines and branches | 98.45% of lines, 97.06% of branches | CI |
 | four-state reset check | no control output unknown | passes | `tests/xcheck` |
-| static IR drop, per placement at 1.25 x peak | within 3% per rail | PASS, worst 1.012% (placement 7, tile VSS); top rails up to 0.463% and 0.543%, with an estimated 13.5 mW for the top's own cells, since the top's power check stops | `scripts/ir_placements.py` on tile 11 (tile sign-off 10's power table) and top 11, run by hand beside `make signoff`, whose own step has no top power table to read; maps in `runs/ir/` |
+| static IR drop, per placement at 1.25 x peak | within 3% per rail | PASS, worst 1.012% (placement 7, tile VSS); top rails up to 0.463% and 0.543%, with an estimated 13.5 mW for the top's own cells, since the top's power check stops | `scripts/ir_placements.py` on tile 11 (tile sign-off 10's power table) and top 11, run by hand beside `make signoff`; maps in `runs/ir/`. The run's own step, reading the table of the top's stopped power check (2.0 mW), had placements 0 to 6 at worst 0.858% (tile VSS), top rails up to 0.318% and 0.578%, when this was written |
 | power, sustained workload | | not finished in this pass (its step was still running at landing); last figure 171.6 mW at TT (cells 75.6 mW, SRAMs 96 mW) on tile 6 and top 8 | `scripts/power_sustained.sh` in `make signoff` |
 | flat timing across the hierarchy | setup and hold at SS and FF | tile 11 and top 11 with both SPEFs: setup -17.4 ps (func SS) from the top's link reset synchronizer of `u_tile7` through its `res_ready` input into a clock-gate enable; hold -2.5 ps (shift SS) on `syn_tdata[69]`; the reset bound passes (+22.4 ps; top 10: -14.3 ps), and so do `scan_en` in shift (top 10: -95.2 ps) and func FF hold (+6.3 ps; top 10: -0.8 ps) | `scripts/flat_timing.sh` in `make signoff` |
 
@@ -83,8 +83,9 @@ with their views, and `make signoff` with the project's own checks. The
 build machine was replaced between sessions, and `make signoff` was run
 whole from an empty build folder (started at 55ee797): both levels built to
 GDS, tile sign-off 10 PASS, top sign-off 11 OPEN, scan shift and cell mix
-pass, flat timing fails (its self-test passes); its sustained-power and
-per-placement IR steps were still running when this was written. The tile
+pass, flat timing fails (its self-test passes); its sustained-power step
+(its log empty) and per-placement IR step (placement 7 of 0 to 7 left) were
+still running when this was written, and the session's end stops them. The tile
 is signed off: tile sign-off 10 says SIGNOFF PASS (27 checks pass), with
 every figure of tile sign-off 9.
 
