@@ -85,7 +85,7 @@ whole from an empty build folder (started at 55ee797): both levels built to
 GDS, tile sign-off 10 PASS, top sign-off 11 OPEN, scan shift and cell mix
 pass, flat timing fails (its self-test passes); its sustained-power step
 (its log empty) and per-placement IR step (placement 7 of 0 to 7 left) were
-still running when this was written, and the session's end stops them. The tile
+still running when this was written and did not finish. The tile
 is signed off: tile sign-off 10 says SIGNOFF PASS (27 checks pass), with
 every figure of tile sign-off 9.
 
