@@ -164,3 +164,22 @@ proc set_flow_reset_target {} {
   set_max_delay -ignore_clock_latency $bound -from [get_ports rst_n] -to $pins
   puts [format "flow reset bound to the tiles' rst_n pins: %.1f ps (1250 ps less the view's %.1f ps of clock latency)" $bound $latency]
 }
+
+# HOLD ALLOWANCE AT THE INPUT PORTS
+# The port budgets count from the mean clock arrival at the registers. The
+# top's own sessions see the tiles as macros, so that mean is over the top's
+# registers; across the whole hierarchy it is over the tiles' registers too,
+# and on top 11 it came 15.5 ps earlier at SS (664.4 against 679.9 ps), so
+# that flat timing found syn_tdata[69] 2.5 ps short of hold where the top's
+# sign-off read +13.0 ps. The flow's hold repair therefore works to a minimum
+# input delay 20 ps below the budget's 0 on every clocked input with a
+# budget; sign-off reads the SDC as written.
+proc set_port_hold_allowance {} {
+  set allowance 20
+  set core_inputs [get_ports {syn_tdata[*] syn_tvalid syn_tlast cor_tready scan_in[0] scan_in[1] scan_in[2]}]
+  set ring_inputs [get_ports {ring_in[*] scan_in[3]}]
+  if {[llength $core_inputs] == 0 || [llength $ring_inputs] == 0} { error "set_port_hold_allowance: inputs not found" }
+  set_input_delay {*}[at_mean_arrival clk] -min [expr {-$allowance}] $core_inputs
+  set_input_delay {*}[at_mean_arrival ring_clk] -min [expr {-$allowance}] $ring_inputs
+  puts "port hold allowance: $allowance ps below the budget on [llength $core_inputs] clk and [llength $ring_inputs] ring_clk inputs"
+}

@@ -60,6 +60,7 @@ unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 set ::clock_tree_built 1
 read_constraints constraints/scd_top_func.sdc
 set_flow_reset_target
+set_port_hold_allowance
 unset_case_analysis [get_ports scan_en]
 set_input_delay 0 {*}[at_mean_arrival clk] [get_ports scan_en]
 set_input_delay 0 {*}[at_mean_arrival ring_clk] -add_delay [get_ports scan_en]

@@ -102,7 +102,7 @@ proc south_span {from to} {
 set_io_pin_constraint -pin_names [get_ports {syn_*}] -region [south_span 0.25 0.50]
 set_io_pin_constraint -pin_names [get_ports {cor_*}] -region [south_span 0.50 0.66]
 set_io_pin_constraint -pin_names [get_ports rst_n] -region [south_span 0.49 0.51]
-set_io_pin_constraint -pin_names [get_ports {clk ring_clk ring_rst_n ring_in* ring_out* scan_en scan_out* test_mode}] \
+set_io_pin_constraint -pin_names [get_ports {clk ring_clk ring_rst_n ring_in* ring_out* scan_en test_mode}] \
   -region [south_span 0.66 0.76]
 # Every chain enters at u_tile0, so the scan inputs sit below that tile's own
 # scan_in pins. Beside the other test pins they were 396 um away, and top 8
@@ -111,6 +111,13 @@ set first_scan_in [[[lindex [tile_instances] 0] findITerm {scan_in[0]}] getBBox]
 set scan_x [expr {double([$first_scan_in xMin] + [$first_scan_in xMax]) / 2 / $dbu}]
 set_io_pin_constraint -pin_names [get_ports {scan_in*}] \
   -region [format "bottom:%.3f-%.3f" [expr {$scan_x - 6}] [expr {$scan_x + 6}]]
+# Each chain leaves u_tile7 and runs through the top's own flops from east to
+# west (scan stage), so it ends at the west end of the strip, and its scan_out
+# sits just east of the scan inputs. Beside the other test pins, 455 um east
+# of the last flop, scan_out[2] took 460.7 ps of wire at SS behind its output
+# buffer on top 11, the top's worst setup path in func (+3.5 ps).
+set_io_pin_constraint -pin_names [get_ports {scan_out*}] \
+  -region [format "bottom:%.3f-%.3f" [expr {$scan_x + 6}] [expr {$scan_x + 18}]]
 place_pins -hor_layers M4 -ver_layers M5 -exclude left:* -exclude right:* -exclude top:*
 
 # TIES

@@ -70,6 +70,46 @@ set_clock_latency -source 0 [all_clocks]
 
 # VIEWS
 write_timing_model -library_name scd_tile_$corner -cell_name scd_tile $views_dir/scd_tile_$corner.lib
+
+# INPUT SLEW LIMIT
+# The model's setup and hold constraints are scalars, taken at the ideal slew
+# that an input without a driving cell gets. At the top, a slow edge at a tile
+# input lengthens the path inside the tile beyond what the view says: top 11
+# drove u_tile7/res_ready with a 298 ps edge, its input buffer took 84 ps
+# from the pin, and flat timing found the path 83 ps shorter of its capture
+# than the view's 249.5 ps setup constraint allowed. Every signal input of
+# the view therefore carries a max_transition of 60 ps, which the top's
+# repair and sign-off then hold the top's drivers to. Clock and supply pins
+# keep none.
+set input_slew_limit_ps 60.0
+set lib_file $views_dir/scd_tile_$corner.lib
+set source [open $lib_file]
+set lines [split [read $source] "\n"]
+close $source
+set limited 0
+set pin ""
+set output {}
+foreach line $lines {
+  lappend output $line
+  if {[regexp {^\s*pin\("([^"]+)"\)\s*\{\s*$} $line -> name]} {
+    set pin $name
+    continue
+  }
+  if {$pin ne "" && [regexp {^(\s*)direction : input;\s*$} $line -> indent]} {
+    if {$pin ni {clk ring_clk VDD VSS}} {
+      lappend output "${indent}max_transition : $input_slew_limit_ps;"
+      incr limited
+    }
+  }
+  set pin ""
+}
+if {$limited == 0} {
+  error "no input pin found in $lib_file for the slew limit"
+}
+set sink [open $lib_file w]
+puts -nonewline $sink [join $output "\n"]
+close $sink
+puts "view $corner: max_transition $input_slew_limit_ps ps on $limited input pins"
 if {$corner eq "SS"} {
   # PIN WIDTHS FOR THE ROUTER
   # The south signal pins on M3 are 0.024 um wide, which M3's width table (0.018,
