@@ -323,6 +323,16 @@ taps; the eleven SRAMs of a tile add 4,261.3 um2.
      - 0 markers after route and ECO; DRC and LVS pass
      - 3,568.8 um2 of cells; sign-off 11 OPEN (power, ir)
      - ``top_route.rst``, ``signoff_summary.rst``
+   * - top 12
+     - d4b79f3 and the scan change (flow of f1cea35: 60 ps input limit in the tile views, scan_out beside the chains' end, 20 ps input hold allowance)
+     - GDS on tile 11's views; sign-off 12
+     - +54.3 (sign-off, func SS; reset bound into ``u_cmg.grant[1]``); +22.0 flow extraction against the flow's reset target
+     - 0
+     - +14.9 (sign-off, FF); +33.6 at SS
+     - none reported
+     - 0 markers after route and both ECO rounds; DRC and LVS pass
+     - 3,611.1 um2 of cells; sign-off 12 OPEN (power, ir)
+     - ``top_route.rst``, ``signoff_summary.rst``
 
 The tile's placed figure before repair is dominated by unbuffered nets (the
 reset tree and the ``phase_start`` fanout), so the figure after

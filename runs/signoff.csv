@@ -14,15 +14,15 @@ scd_tile,synth_cells,52439
 scd_tile,timed_endpoints,23128
 scd_tile,wire_length_um,485997
 scd_top,bench_round_cycles,356.1
-scd_top,cell_area_um2,3568.79
+scd_top,cell_area_um2,3611.09
 scd_top,core_area_um2,231983
 scd_top,die_area_um2,232341
-scd_top,excepted_endpoints,19350
+scd_top,excepted_endpoints,19348
 scd_top,exceptions,21
-scd_top,hold_slack_ns,0.006281
+scd_top,hold_slack_ns,0.014917
 scd_top,max_delays_ns,1.25
 scd_top,period_ns,1.25
-scd_top,setup_slack_ns,0.00346
+scd_top,setup_slack_ns,0.054341
 scd_top,synth_cells,16420
-scd_top,timed_endpoints,20418
-scd_top,wire_length_um,283947
+scd_top,timed_endpoints,20417
+scd_top,wire_length_um,282869

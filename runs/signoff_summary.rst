@@ -738,3 +738,114 @@ Own checks in the same ``make signoff`` run:
   rails up to 0.318% (VDD) and 0.578% (VSS); placement 7, the self-test
   and ``scripts/power_sustained.sh`` (started at 02:03, no output yet) were
   still running and end with the session, so they have no figure.
+
+The two unfinished steps of that run were repeated by hand on the same
+build folder (tile 11, top 11, the tile's and the top's power tables of
+sign-offs 10 and 11), with the commands of ``scripts/signoff.sh``, before
+top 12 replaced top 11:
+
+- ``scripts/ir_placements.py`` with the top's table from its stopped power
+  check: PASS, worst 1.009% (placement 7, tile VSS); top rails up to 0.570%
+  (VDD) and 0.797% (VSS), both at placement 7; about 330 s a placement. Its
+  self-test passes: a tenfold current gives 7.556% on placement 0, and a
+  grid without the M7 straps stops the solver (``PSM-0069``).
+- ``scripts/power_sustained.sh``: PASS 172.9 mW at TT in func (cells
+  76.9 mW, of which clock 36.9 mW and sequential 33.0 mW; SRAMs 96 mW from
+  the specification's figures; activity on 1,746,310 of 1,746,310 pins;
+  ``clk`` at a mean period of 1.25001 ns over 77,674 ns). The gate-level
+  bench had been built by the stopped run (1,940 s); the workload ran in
+  925 s (``BENCH PASS``, ``round_cycles`` 356.1) and the whole step in
+  1,653 s. Its self-test passes: the ports-only activity gives 0.0% of the
+  pins and fails.
+
+``make signoff`` at f1cea35: tile sign-off 11 and top sign-off 12
+------------------------------------------------------------------
+
+``make signoff`` was run again at f1cea35 (started 04:36) on the same build
+folder, after ``make top-final`` had built top 12 on that commit
+(``top_route.rst``). The tile's build, its views and the top's build were up
+to date, so the run began with the two sign-offs and the own checks.
+
+Tile sign-off 11 (tile 11): SIGNOFF PASS, 27 checks, every figure equal to
+tile sign-off 10's (setup +22.4 ps, hold +6.3 ps, 21.2 mW, IR 0.35%); DRC
+1,533 s, mutants 2,356 s.
+
+Top sign-off 12 (top 12), ``signoff run signoff/scd_top.toml --record -j 8``:
+
+::
+
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 33 s
+    PASS  placement    4 of 4 items passed, 38 s
+    PASS  structure    7 of 7 items passed, 44 s
+    PASS  design       14 of 14 items passed, 54 s
+    PASS  equiv        6 of 6 items passed, 69 s
+    PASS  electrical   13 of 13 items passed, 73 s
+    PASS  parasitics   3 of 3 items passed, 74 s
+    PASS  corners      11 of 11 items passed, 74 s
+    PASS  slack        36 of 36 items passed, 75 s
+    PASS  grid         7 of 7 items passed, 96 s
+    PASS  crossings    8 of 8 items passed, 114 s
+    PASS  rtl          6 of 6 items passed, 180 s
+    PASS  clocks       16 of 16 items passed, 180 s
+    PASS  constrained  19 of 19 items passed, 181 s
+    PASS  sdc          23 of 23 items passed, 181 s
+    PASS  exceptions   3 of 3 items passed, 182 s
+    PASS  macros       7 of 7 items passed, 197 s
+    OPEN  power        0 of 1 items passed, 452 s
+    OPEN  ir           0 of 1 items passed, 452 s
+    PASS  bench        15 of 15 items passed, 471 s
+    PASS  coverage     3 of 3 items passed, 475 s
+    PASS  routing      6 of 6 items passed, 765 s
+    PASS  gatesim      22 of 22 items passed, 773 s
+    PASS  lvs          7 of 7 items passed, 845 s
+    PASS  mutants      2 of 2 items passed, 2689 s
+    PASS  drc          3 of 3 items passed, 3511 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       13 figures were written to runs/signoff.csv, not compared
+    figures: bench_round_cycles=356.1 synth_cells=16420 die_area_um2=2.3234e+05 core_area_um2=2.3198e+05 cell_area_um2=3611.1 wire_length_um=2.8287e+05 period_ns=1.25 setup_slack_ns=0.054341 hold_slack_ns=0.014917 timed_endpoints=20417 exceptions=21 excepted_endpoints=19348 max_delays_ns=1.25
+    SIGNOFF OPEN scd_top (not signed off): 27 passed; open: power, ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup +54.3 ps at SS (TT +199.2 ps, FF +261.1 ps; shift +92.9 ps at SS),
+against +3.5 ps on top 11; its worst path is now ``rst_n`` into
+``u_cmg.grant[1]`` on the reset bound. Hold +14.9 ps at FF (SS +33.6 ps,
+TT +21.5 ps), against +6.3 ps. ``electrical`` passes all 13 items with the
+tile views' 60 ps input limit. Port skew 45.6 ps, clock slew 28.5 ps at TT,
+3,611.1 um2 of the top's own cells. ``power`` and ``ir`` stop on the locked
+SRAM entries as before, so the verdict is OPEN and the top is not signed
+off.
+
+Own checks of the same run and by hand on the same build folder:
+
+- ``scripts/scan_shift.sh``: PASS, 8 chains; self-test passes.
+- ``scripts/cell_mix.py``: PASS, SLVT tile 20.0%, top 19.6%; utilization
+  tile 51.6%, top 75.3%; self-test passes.
+- ``scripts/flat_timing.sh``: the run's step failed with ``a session gave no
+  result``: the out-of-memory killer ended its func FF session (9.7 GB) at
+  05:26, while a run of the same script by hand (``--out`` of its own,
+  started 04:59 to read top 12 early) still held two sessions beside the
+  top's sign-off. That run by hand finished in 1,370 s: FAIL, setup
+  +15.2 ps (func SS, ``u_tile7/u_pwb/u_mask_cg.u_icg/ENA``, top 11:
+  -17.4 ps), SS hold +28.4 ps in both modes (top 11: -2.5 ps), hold -2.4 ps
+  at FF in both modes from ``u_disp.gen_tile[5].u_slice.out_data[25]``
+  through ``u_tile5/disp_data[25]`` into ``u_tile5/u_wm/events[25]``
+  (TNS -10.6 ps; ``u_tile4/u_wm/events[82]`` and ``[18]`` at -1.2 ps). The
+  step's self-test passes.
+- ``scripts/power_sustained.sh`` by hand on top 12 before the run's own
+  step (which rebuilds nothing when the bench is up to date): PASS
+  172.9 mW at TT in func (cells 76.9 mW, SRAMs 96 mW, activity on 1,747,314
+  of 1,747,314 pins); bench built in 2,688 s beside the sign-offs, workload
+  1,048 s.
+
+The hold miss comes from the tile's Liberty view. In a session of the
+tile alone at FF with its SPEF and the views' SDC, the path from
+``disp_data[25]`` to ``u_wm/events[25]`` asks for the data to stay
+151.8 ps after the clock pin's edge (falling data), while the FF view
+gives 133.2 ps, which is the same path without the SDC's derates (the
+early data 5% faster, the late clock 5% slower). ``res_ready`` reads the
+same at FF: 116.5 ps in the view, 135.6 ps derated for hold; 111.3 ps and
+135.4 ps for setup. ``write_timing_model`` leaves the derates out, so the
+top's view-based timing is optimistic at every tile input by 5% of the
+tile's internal clock and data delays, where flat timing is not.

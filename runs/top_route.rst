@@ -517,3 +517,85 @@ second round ran. The final stage's reports, with the constraints alone:
 SS setup +8.1 ps and hold +15.9 ps, FF setup +46.8 ps and hold +6.3 ps
 (``u_disp.gen_tile[3].u_slice.out_data[41]`` into
 ``u_cmg.u_out.main_valid``), no slew, capacitance or fanout violator.
+
+Top 12: tile input slew, scan_out pins and an input hold allowance
+------------------------------------------------------------------
+
+Top 11's flat timing (``scripts/flat_timing.sh`` in ``make signoff``) read
+three misses that the top's sign-off, which times each tile by its view,
+did not:
+
+- setup -17.4 ps at SS from ``gen_link_reset[7].u_rst_sync/stage2`` through
+  ``u_tile7/res_ready`` into ``u_tile7/u_pwb/u_mask_cg.u_icg/ENA``. The
+  top's ``_27127_`` (NOR2x1) drove the 23 fF net to ``res_ready`` with a
+  298 ps edge::
+
+       1   23.1280    0.2894    0.1313    1.1663 ^ _27127_/Y (NOR2x1_ASAP7_75t_L)
+                      0.2981    0.0289    1.1952 ^ u_tile7/res_ready (scd_tile)
+
+  The view's setup constraint at ``res_ready`` is a scalar, 249.5 ps, taken
+  at the ideal input slew of an SDC without driving cells. Flat, the tile's
+  input buffer took 84 ps from the pin at that edge, and the path from the
+  pin to the gate's enable less the gate's clock latency from the tile's
+  clock pin, plus its setup time, came to 332.8 ps: 83 ps more than the
+  view allows. A query on top 11 (SS, its SPEF) found 1,744 signal inputs
+  of the tiles, 200 of them over 50 ps, 153 over 80 ps and 19 over
+  150 ps.
+- setup -10.5 ps at SS on ``scan_out[2]`` in func: ``output382`` sat beside
+  the chain's last flop at x = 49 um and drove 455 um of wire to the pin at
+  x = 504 um (460.7 ps). At sign-off this was the top's worst func setup
+  path (+3.5 ps). Each chain runs from ``u_tile7`` through the top's flops
+  from east to west, so it ends at the west end of the strip, while the
+  floorplan put ``scan_out`` beside the other test pins.
+- hold -2.5 ps at SS in shift on ``syn_tdata[69]``: the mean register
+  arrival that the port budgets count from is 664.4 ps across both levels
+  and 679.9 ps over the top's own registers, so a port path with the
+  flow's 15 ps of hold margin kept only +13.0 ps at sign-off, and less flat.
+
+Changes (f1cea35):
+
+- ``flow/top/tile_views.tcl`` gives every signal input of each Liberty view
+  a ``max_transition`` of 60 ps (216 pins; clocks and supplies keep none),
+  so that the top's repair and its sign-off hold the drivers to an edge
+  near the one the view was written for.
+- ``flow/top/floorplan.tcl`` puts ``scan_out*`` just east of the scan
+  inputs, at the chains' west end.
+- ``flow/top/common.tcl`` (``set_port_hold_allowance``): the tree, route and
+  ECO stages repair hold against a minimum input delay 20 ps below the
+  budget's 0 on the 134 clocked inputs of ``clk`` and the 9 of
+  ``ring_clk``; the committed SDC, which sign-off reads, is unchanged.
+
+Stage figures (4 threads): views 132 s (three sessions), synthesis 24 s, floorplan
+5 s, grid 12 s, scan 35 s, placement 75 s (``repair_design``: 387 slew
+violations, 825 buffers), tree 416 s (3,644 hold buffers; hold +14.9 ps at
+SS and +14.7 ps at FF; setup -59.5 ps at SS on ``u_tile7``'s reset pin
+against the flow's reset target of 806.6 ps), route 1,688 s (44 slew nets,
+78 buffers, 203 hold buffers; markers 10,343, 2,014, 1,449, 41, 8, 8, 0),
+ECO 1,974 s, final 49 s, GDS 17 s.
+
+ECO round 1 read setup +12.1 ps and hold -34.7 ps (SS) and -22.5 ps (FF) on
+the routed top's extraction; it repaired 28 slew nets with 30 buffers and
+inserted 219 hold buffers (250 new or changed cells). The first route
+session stopped in pin access (``DRT-1231`` at
+``u_cmg.gen_link[6].u_slice.out_data[12]``'s SE pin), the second went 943,
+59, 34, 1, 1, 0. After it: setup -18.7 ps against the flow's reset target,
+hold +28.1 ps (SS) and +4.5 ps (FF), and one slew violator::
+
+    u_tile2/ring_in[4]                     60.00  102.86  -42.86 (VIOLATED)
+
+so a second round ran: 6 slew nets (5 buffers), 2 cells upsized on the
+reset chain (``RSZ-0075 makeBufferedNet failed`` on its repeaters again), 6
+hold buffers, 13 new or changed cells; route 107, 4, 4, 0. After it: setup
++22.0 ps, hold +31.8 ps (SS) and +14.9 ps (FF), ``after repair: 0 slew and
+0 capacitance violators``. The final stage's reports, with the constraints
+alone: SS setup +54.3 ps and hold +33.6 ps, FF setup +261.1 ps and hold
++14.9 ps (top 11: +8.1, +15.9, +46.8 and +6.3 ps); 30,744 cells besides
+fill and decap.
+
+Top sign-off 12 (``signoff_summary.rst``): SIGNOFF OPEN with 27 checks
+passed and only ``power`` and ``ir`` open; setup +54.3 ps at SS (top 11:
++3.5 ps), hold +14.9 ps at FF (top 11: +6.3 ps), ``electrical`` passes with
+the 60 ps limit at every tile input. Flat timing on top 12: setup
++15.2 ps (top 11: -17.4 ps), SS hold +28.4 ps (top 11: -2.5 ps); hold
+-2.4 ps at FF into ``u_tile5/u_wm/events[25]`` from ``u_tile5/disp_data[25]``,
+where the tile's view leaves out the derates (next section).

@@ -8,20 +8,21 @@ seam links between adjacent tiles, merges the corrections and closes an 8-bit
 register ring. Each tile holds eleven SRAM macros (eight vertex banks, a region
 table and two bucket queues), 88 in the decoder.
 
-![scd_top routed, with its eight tiles (top 11, final DEF, flow/common/picture.py)](runs/top_final.png)
+![scd_top routed, with its eight tiles (top 12, final DEF, flow/common/picture.py)](runs/top_final.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in
-`doc/interface.rst`, and the design review is `doc/design_review.rst`.
+`doc/interface.rst`, the design review is `doc/design_review.rst`, and the
+hand-off views and their assumptions are in `doc/integration.rst`.
 
 ## Targets and results
 
 The RTL is frozen at commit d4b79f3, with one later change to `scd_top.sv`
-(see below). The figures come from one run of `make signoff` from an empty
-build folder, started at 55ee797 (the top's tree stage from b51647a, which
-was committed before the run reached it): tile 11, whose every figure equals
-tile 10's, with its tile sign-off 10 (SIGNOFF PASS), and top 11 on tile 11's
-views with its top sign-off 11: SIGNOFF OPEN (27 checks pass; power and
-ir open). Both sign-offs ran with
+(see below). The tile's figures come from tile 11, built by `make signoff`
+from an empty build folder at 55ee797, and its tile sign-offs 10 and 11
+(SIGNOFF PASS, equal figures). The top's figures come from top 12, built by
+`make top-final` at f1cea35 on tile 11's views, and the run of `make signoff`
+at f1cea35 on that build folder: top sign-off 12, SIGNOFF OPEN (27 checks
+pass; power and ir open), and the own checks. Both sign-offs ran with
 `--record` (`runs/signoff.csv`). Runs are listed in `runs/runs.rst`, sign-off
 summaries in `runs/signoff_summary.rst`. The tile is signed off; the top is
 not, since its `power` and `ir` checks stop on the locked limits. Every miss
@@ -35,10 +36,10 @@ stands in `signoff/pending`.
 | tile routing, DRC, LVS | clean | routing, DRC and LVS pass, 0 router markers | tile sign-off 10 (tile 11) |
 | tile IR drop at peak | at most 0.4% | 0.35% on each rail (2.44 mV VDD, 2.45 mV VSS) | tile sign-off 10 (tile 11) |
 | tile power at peak | | 21.2 mW at TT on the peak workload (SRAMs 12.0 mW) | tile sign-off 10 (tile 11) |
-| core clock at SS, top | 1.25 ns | setup +3.5 ps at SS (TT +29.3, FF +41.6), hold +6.3 ps (FF; SS +13.0); clocks pass (top 10: +5.1 / +12.7 ps) | top 11, its sign-off 11 |
-| slew and capacitance, top | Liberty limits, a buffer at each port | passes, 13 of 13 items (top 10: one net over, `wire5176`) | top 11, its sign-off 11 |
-| top routing, DRC, LVS | clean | no router marker; routing and LVS pass; DRC passes (3,979 s) | top 11, its sign-off 11 |
-| top power and IR | 2.0% IR at peak | not judged: sign-off (1.6d) stops on the locked SRAM power entries (`signoff/pending`) | top 11, its sign-off 11 |
+| core clock at SS, top | 1.25 ns | setup +54.3 ps at SS (TT +199.2, FF +261.1), hold +14.9 ps (FF; SS +33.6); clocks pass (top 11: +3.5 / +6.3 ps) | top 12, its sign-off 12 |
+| slew and capacitance, top | Liberty limits, a buffer at each port | passes, 13 of 13 items, with the tile views' 60 ps limit at every tile input | top 12, its sign-off 12 |
+| top routing, DRC, LVS | clean | no router marker; routing and LVS pass; DRC passes (3,511 s) | top 12, its sign-off 12 |
+| top power and IR | 2.0% IR at peak | not judged: sign-off (1.6d) stops on the locked SRAM power entries (`signoff/pending`) | top 12, its sign-off 12 |
 | throughput, 0.5%, four lanes | at most 600 cycles a round | 356.1 cycles (bench `round_cycles`) | bench workload |
 | throughput estimate, 0.5% / 1% | | 133 / 216 cycles a round (model) | `runs/model_estimate.rst` |
 | tile cells | about 25,000 | 52,439 synthesized, 58,371 placed (without fill) | tile sign-off 10, tile 11 |
@@ -46,15 +47,15 @@ stands in `signoff/pending`.
 | tile utilization at RTL freeze | 52% | 52.0% (tile 4); 51.6% with the state encodings kept (tiles 5 to 8) | `scripts/cell_mix.py`, `flow/tile/check_floorplan.py` |
 | tile outline | long and narrow, about 4:1 | die 73.008 x 293.760 um, core 71.928 x 291.600 um | tile 4 on |
 | top die | eight tiles in a row, channels at most 10 um | 663.984 x 349.920 um, channels 9.936 um | top 4 on |
-| SLVT share | at most 25% of cells | 20.0% (tile 11), 19.6% (top 11 with its tiles); utilization tile 51.6%, top 75.3% | `scripts/cell_mix.py` in `make signoff` (tile 11, top 11) |
-| scan chains | shift through every chain | 8 of 8 pass on the final netlists of tile 11 and top 11 | `scripts/scan_shift.sh` in `make signoff` |
+| SLVT share | at most 25% of cells | 20.0% (tile 11), 19.6% (top 12 with its tiles); utilization tile 51.6%, top 75.3% | `scripts/cell_mix.py` in `make signoff` (tile 11, top 12) |
+| scan chains | shift through every chain | 8 of 8 pass on the final netlists of tile 11 and top 12 | `scripts/scan_shift.sh` in `make signoff` |
 | bench on RTL and netlists | every run passes | 11 of 11 on RTL, synthesis and final netlists of both levels | sign-off bench, gatesim |
 | mutants | 26 of 30, 14 of 20 in control | pass at both levels | CI, tile and top sign-offs |
 | coverage | 90% of lines and branches | 98.45% of lines, 97.06% of branches | CI |
 | four-state reset check | no control output unknown | passes | `tests/xcheck` |
-| static IR drop, per placement at 1.25 x peak | within 3% per rail | PASS, worst 1.012% (placement 7, tile VSS); top rails up to 0.463% and 0.543%, with an estimated 13.5 mW for the top's own cells, since the top's power check stops | `scripts/ir_placements.py` on tile 11 (tile sign-off 10's power table) and top 11, run by hand beside `make signoff`; maps in `runs/ir/`. The run's own step, reading the table of the top's stopped power check (2.0 mW), had placements 0 to 6 at worst 0.858% (tile VSS), top rails up to 0.318% and 0.578%, when this was written |
-| power, sustained workload | | not finished in this pass (its step was still running at landing); last figure 171.6 mW at TT (cells 75.6 mW, SRAMs 96 mW) on tile 6 and top 8 | `scripts/power_sustained.sh` in `make signoff` |
-| flat timing across the hierarchy | setup and hold at SS and FF | tile 11 and top 11 with both SPEFs: setup -17.4 ps (func SS) from the top's link reset synchronizer of `u_tile7` through its `res_ready` input into a clock-gate enable; hold -2.5 ps (shift SS) on `syn_tdata[69]`; the reset bound passes (+22.4 ps; top 10: -14.3 ps), and so do `scan_en` in shift (top 10: -95.2 ps) and func FF hold (+6.3 ps; top 10: -0.8 ps) | `scripts/flat_timing.sh` in `make signoff` |
+| static IR drop, per placement at 1.25 x peak | within 3% per rail | PASS, worst 1.009% (placement 7, tile VSS), top rails up to 0.570% and 0.797%, on the table of the top's stopped power check (2.0 mW for the top's own cells); with an estimated 13.5 mW instead: worst 1.012%, top rails up to 0.463% and 0.543% | `scripts/ir_placements.py` on tile 11 and top 11 with the command of `make signoff` (its step finished by hand); the estimate by hand, maps in `runs/ir/` |
+| power, sustained workload | | PASS 172.9 mW at TT (cells 76.9 mW, SRAMs 96 mW from the specification's figures), activity on every pin | `scripts/power_sustained.sh` on tile 11 and top 12, by hand with the command of `make signoff` (top 11 read 172.9 mW too) |
+| flat timing across the hierarchy | setup and hold at SS and FF | FAIL: hold -2.4 ps at FF into `u_tile5/u_wm/events[25]` from `u_tile5/disp_data[25]` (TNS -10.6 ps), since the tile view's input constraints leave out the derates; setup +15.2 ps (top 11: -17.4), SS hold +28.4 ps (top 11: -2.5) | `scripts/flat_timing.sh` on tile 11 and top 12, by hand with the command of `make signoff` (the run's own step lost a session to the out-of-memory killer) |
 
 ## RTL freeze
 
@@ -79,30 +80,25 @@ Closed: the specification and review table, the reference model with its
 cases and estimate, the RTL of both levels at full size with `LANES` = 4, the
 bench (all eleven runs pass on the RTL and on both netlists of each level),
 mutants and coverage, the four-state reset check, both levels routed to GDS
-with their views, and `make signoff` with the project's own checks. The
-build machine was replaced between sessions, and `make signoff` was run
-whole from an empty build folder (started at 55ee797): both levels built to
-GDS, tile sign-off 10 PASS, top sign-off 11 OPEN, scan shift and cell mix
-pass, flat timing fails (its self-test passes); its sustained-power step
-(its log empty) and per-placement IR step (placement 7 of 0 to 7 left) were
-still running when this was written and did not finish. The tile
-is signed off: tile sign-off 10 says SIGNOFF PASS (27 checks pass), with
-every figure of tile sign-off 9.
+with their views, and `make signoff` with the project's own checks. `make
+signoff` was run whole from an empty build folder at 55ee797 (tile 11, top
+11, records in `runs/`), and again at f1cea35 on that folder once top 12 was
+built. The tile is signed off: tile sign-offs 10 and 11 say SIGNOFF PASS (27
+checks pass). Top sign-off 12 is OPEN: every check passes except `power` and
+`ir`, which stop on the locked limits.
 
-What changed in this pass (`runs/top_route.rst`):
+What changed in this pass (`runs/top_route.rst`, top 12):
 
-- The top's tree stage puts a buffer at the `scan_en` and `test_mode` pins,
-  which `buffer_ports` skips under case analysis. With `scan_en`'s SE loads
-  behind it, the hold repair can delay them: the tree stage's hold went from
-  -112.8 ps (top 10, RSZ-0064) to +14.7 ps, and flat timing's shift
-  sessions no longer miss on `scan_en`.
-- The top's ECO repairs slew and capacitance with 20% margins, and runs a
-  second round when the flow's extraction of its routed result still has a
-  violator (a trial found two on the load pin of top 10's sign-off miss,
-  made by the first round's own route, and the second round cleared them).
-  Top 11's sign-off passes `electrical`.
-- `make signoff` runs flat timing beside the top's sign-off and the
-  sustained-power bench after it.
+- Each tile view gives its signal inputs a `max_transition` of 60 ps. The
+  view's input constraints are scalars at the ideal input slew, and top 11
+  drove `u_tile7/res_ready` with a 298 ps edge: flat timing found that path
+  17.4 ps short. On top 12 flat setup is +15.2 ps.
+- `scan_out` sits at the chains' west end, beside the scan inputs, where it
+  was 455 um away (460.7 ps of wire, the top's worst func path at +3.5 ps).
+  Top sign-off setup went from +3.5 to +54.3 ps.
+- The top's flow repairs hold at its clocked inputs with 20 ps of
+  allowance, since the mean register arrival over both levels is 15.5 ps
+  earlier than over the top's own. Flat SS hold went from -2.5 to +28.4 ps.
 
 Open (each has its row in `signoff/pending`):
 
@@ -110,17 +106,13 @@ Open (each has its row in `signoff/pending`):
   give `[power.macro_mw]` for the three SRAMs at the top, where they are no
   macros of the layout (they sit inside `scd_tile`, whose own run counts
   them). signoff 1.6d stops the same way. `scripts/ir_placements.py` stands
-  in for the IR figure. By hand it ran with an estimate of 13.5 mW for the
-  top's own cells; in `make signoff` it reads the per-instance table that
-  the top's power step writes before it stops (2.0 mW in all), a table
-  from a check that did not pass.
-- Flat timing: setup -17.4 ps at SS from the top's link reset synchronizer
-  of `u_tile7` (clocked at 811.7 ps, late on the top's register tree)
-  through the tile's `res_ready` input into a clock-gate enable inside the
-  tile (clocked at 581.9 ps), which the top's sign-off, timing the tile by
-  its view, passes; and hold -2.5 ps in shift on `syn_tdata[69]`, where
-  flat timing takes the port's reference clock over the tiles' registers
-  too. The reset bound now passes (+22.4 ps).
+  in for the IR figure.
+- Flat timing: hold -2.4 ps at FF (TNS -10.6 ps) into `u_wm/events`
+  registers of tiles 4 and 5 from the top's dispatch registers. `write_timing_model`
+  leaves the SDC's derates out of the view's input constraints (hold at
+  `disp_data[25]`: 133.2 ps in the FF view, 151.8 ps in the tile's own
+  derated timing), so the top's sign-off, which times the tile by its view,
+  passes these paths.
 - The place stage's incremental global placement skips itself (every cell
   is already placed by the scan stage), so the tile keeps the scan stage's
   quick placement; a full timing-driven placement was tried and not taken.
