@@ -58,7 +58,10 @@ Assumptions of the timing views
   133.2 ps, where the tile's own derated timing asks 151.8 ps. A top timed
   by these views is optimistic at the tile inputs by 5% of the tile's
   internal clock and data delays; flat timing of top 12 found three tile
-  registers up to 2.4 ps short of hold at FF.
+  registers up to 2.4 ps short of hold at FF. ``flow/top/tile_views.tcl``
+  holds a correction for this (``correct_derates``), switched off until the
+  top's scan inputs fit the raised constraints (trial 13 in
+  ``runs/top_route.rst``).
 - The clock pins give the internal latency as ``min_clock_tree_path`` and
   ``max_clock_tree_path``. At SS on tile 11: ``clk`` 293.9 to 443.4 ps,
   ``ring_clk`` 232.3 to 268.6 ps. The top's register tree is balanced

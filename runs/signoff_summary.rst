@@ -849,3 +849,13 @@ same at FF: 116.5 ps in the view, 135.6 ps derated for hold; 111.3 ps and
 135.4 ps for setup. ``write_timing_model`` leaves the derates out, so the
 top's view-based timing is optimistic at every tile input by 5% of the
 tile's internal clock and data delays, where flat timing is not.
+
+The rest of the run (it ended at 07:12 with ``14 passed, 1 failed``, the
+failure being ``flat-timing``):
+
+- ``scripts/power_sustained.sh``: PASS 172.9 mW at TT in func, as by hand
+  (cells 76.9 mW, SRAMs 96 mW, activity on every pin); self-test passes.
+- ``scripts/ir_placements.py`` with the top's table from its stopped power
+  check: PASS, worst 1.009% (placement 7, tile VSS), top rails up to 0.570%
+  (VDD) and 0.797% (VSS) at placement 7, about 290 s a placement; the same
+  figures as on top 11. Self-test passes.

@@ -598,4 +598,54 @@ passed and only ``power`` and ``ir`` open; setup +54.3 ps at SS (top 11:
 the 60 ps limit at every tile input. Flat timing on top 12: setup
 +15.2 ps (top 11: -17.4 ps), SS hold +28.4 ps (top 11: -2.5 ps); hold
 -2.4 ps at FF into ``u_tile5/u_wm/events[25]`` from ``u_tile5/disp_data[25]``,
-where the tile's view leaves out the derates (next section).
+where the tile's view leaves out the derates (trial 13, next section).
+
+Trial 13: tile views with the derates in their input constraints
+----------------------------------------------------------------
+
+Flat timing of top 12 left hold -2.4 ps at FF (TNS -10.6 ps) on paths from
+the top's dispatch registers into ``u_tile5/u_wm/events[25]`` and two
+registers of ``u_tile4``, which top sign-off 12, timing the tile by its FF
+view, passes. In a session of the tile alone at FF (its SPEF and the
+views' SDC), the path from ``disp_data[25]`` to ``u_wm/events[25]`` asks
+151.8 ps of hold after the clock pin's edge for falling data, and 133.2 ps
+with the SDC's derates removed (``unset_timing_derate``), which is the FF
+view's value. ``write_timing_model`` leaves the derates out: the view is
+optimistic at each input by 5% of the tile's clock and data delays behind
+it, for setup as for hold (``res_ready`` at FF: setup 111.3 ps in the
+view, 135.4 ps derated).
+
+``flow/top/tile_views.tcl`` gained a correction, written in a worktree
+and run there as trial 13 (tile 11's databases copied in, top built with
+``make top-final`` in a build folder of its own): for each signal input and
+edge, the constraint is taken from the pin's arrival and slack at its input
+buffer with and without the derates, and the difference is added to the
+view's constraints (427 of them at each corner; at most 38.7 ps at SS,
+29.5 ps at TT, 24.1 ps at FF; at FF ``disp_data[25]`` hold 133.2 to
+151.8 ps). Trial 13 is top 12's flow on these views.
+
+Stage figures: views 173 s, tree 362 s (3,645 hold buffers; setup -88.5 ps
+at SS against the flow's reset target, hold +14.9 / +14.7 ps), route
+1,528 s, ECO 2,516 s (round 1 read setup -35.9 ps and hold -41.1 ps (SS)
+and -25.0 ps (FF); the ECO ended at setup -35.5 ps against the flow's
+targets, hold +31.8 / +15.0 ps, 0 slew and capacitance violators). The
+final stage's report, with the constraints alone: SS setup -24.6 ps on
+``scan_in[0]`` into ``u_tile0`` (and -14.9 ps on ``scan_in[2]``), SS hold
++31.8 ps, FF setup +265.0 ps, FF hold +15.0 ps. The hold repair had put
+216 ps of delay cells between ``input196`` and ``u_tile0/scan_in[0]``
+(HB4xp67 twice, BUFx4 twice), against the raised hold constraint of that
+pin (SS view: 166.2 to 202.5 ps for falling data), and its setup
+constraint rose as well (-114.0 to -78.1 ps), so the port's func window
+(0 to 625 ps of input delay) no longer fits.
+
+Flat timing of trial 13 (1,166 s): FF hold +6.3 ps in both modes (the
+tile's own worst, ``u_tile1/u_bsch.pop_pointer[4]``; top 12: -2.4 ps), SS
+hold +28.4 ps, and setup -39.4 ps at SS in func into
+``u_tile0/u_xbar/g_rdata[0].word_q[24]/SI``, the first flop of the chain
+behind ``scan_in[0]``.
+
+The correction does what it was written for, but with it the top misses
+setup on its scan inputs in func, so it is committed switched off
+(``correct_derates`` in ``flow/top/tile_views.tcl``) and top 12 stays the
+top of record. No sign-off was run on trial 13. The scan inputs' func
+budget and the hold allowance on them come next.

@@ -71,6 +71,113 @@ set_clock_latency -source 0 [all_clocks]
 # VIEWS
 write_timing_model -library_name scd_tile_$corner -cell_name scd_tile $views_dir/scd_tile_$corner.lib
 
+# ON-CHIP VARIATION IN THE INPUT CONSTRAINTS
+# write_timing_model leaves out the SDC's timing derates (5% early and late,
+# 10% on the SRAMs): on tile 11 at FF, the view's hold constraint at
+# disp_data[25] was 133.2 ps, the tile's own derated timing asked 151.8 ps,
+# and flat timing of top 12 found u_tile5/u_wm/events[25] 2.4 ps short of
+# hold where the top's view-based timing passed. For each signal input, the
+# constraint that the tile's timing sets is compared with and without the
+# derates, at the input buffer behind the pin and for each edge: a hold
+# constraint is the pin's earliest arrival less its hold slack, a setup
+# constraint the negative of its latest arrival less its setup slack. The
+# difference is added to the view's hold and removal (early) and setup and
+# recovery (late) constraints of that pin and edge. The input delays cancel
+# out, since the arrival and the slack move together with them.
+#
+# The correction is off. With it on (top trial 13, on tile 11), the views'
+# constraints rose by up to 38.7 ps at SS and 24.1 ps at FF, and the top's
+# hold repair then delayed scan_in[0] into u_tile0 by 216 ps, so that its
+# func setup at SS ended at -24.6 ps in the final stage's report. The
+# scan inputs' budgets and the hold allowance need a look before it is
+# turned on.
+set correct_derates 0
+proc finite {value} {
+  return [expr {[string is double -strict $value] && ![string match -nocase *inf* $value] && abs($value) < 1e20}]
+}
+proc input_constraints {} {
+  set result {}
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name in {clk ring_clk}} continue
+    set loads [get_pins -quiet -of_objects [get_nets -quiet $name] -filter "direction==input"]
+    foreach pin $loads {
+      foreach edge {rise fall} {
+        set early_arrival [get_property $pin arrival_min_$edge]
+        set early_slack [get_property $pin slack_min_$edge]
+        set late_arrival [get_property $pin arrival_max_$edge]
+        set late_slack [get_property $pin slack_max_$edge]
+        if {[finite $early_arrival] && [finite $early_slack]} {
+          set value [expr {$early_arrival - $early_slack}]
+          if {![dict exists $result $name early $edge] || $value > [dict get $result $name early $edge]} {
+            dict set result $name early $edge $value
+          }
+        }
+        if {[finite $late_arrival] && [finite $late_slack]} {
+          set value [expr {-$late_arrival - $late_slack}]
+          if {![dict exists $result $name late $edge] || $value > [dict get $result $name late $edge]} {
+            dict set result $name late $edge $value
+          }
+        }
+      }
+    }
+  }
+  return $result
+}
+if {$correct_derates} {
+  set derated [input_constraints]
+  unset_timing_derate
+  set plain [input_constraints]
+  if {[dict size $derated] == 0} {
+    error "no input constraint found for the derate correction"
+  }
+  set lib_file $views_dir/scd_tile_$corner.lib
+  set source [open $lib_file]
+  set lines [split [read $source] "\n"]
+  close $source
+  set output {}
+  set pin ""
+  set side ""
+  set edge ""
+  set corrected 0
+  set largest 0.0
+  foreach line $lines {
+    if {[regexp {^\s*pin\("([^"]+)"\)\s*\{\s*$} $line -> name]} {
+      set pin $name
+      set side ""
+    } elseif {[regexp {timing_type\s*:\s*(\w+)\s*;} $line -> type]} {
+      if {[regexp {^(hold|removal)_} $type]} {
+        set side early
+      } elseif {[regexp {^(setup|recovery)_} $type]} {
+        set side late
+      } else {
+        set side ""
+      }
+    } elseif {[regexp {^\s*(rise|fall)_constraint\((\w+)\)} $line -> edge template]} {
+      if {$template ne "scalar"} {
+        error "$lib_file: pin $pin has a $template constraint table, where the correction expects scalars"
+      }
+    } elseif {$side ne "" && [regexp {^(\s*)values\("([-0-9.eE+]+)"\);\s*$} $line -> indent value]} {
+      if {[dict exists $derated $pin $side $edge] && [dict exists $plain $pin $side $edge]} {
+        set delta [expr {[dict get $derated $pin $side $edge] - [dict get $plain $pin $side $edge]}]
+        if {$delta > 0} {
+          set line [format {%svalues("%.5f");} $indent [expr {$value + $delta}]]
+          incr corrected
+          if {$delta > $largest} { set largest $delta }
+        }
+      }
+    }
+    lappend output $line
+  }
+  if {$corrected == 0} {
+    error "$lib_file: no constraint was corrected for the derates"
+  }
+  set sink [open $lib_file w]
+  puts -nonewline $sink [join $output "\n"]
+  close $sink
+  puts [format "view %s: %d input constraints raised by the derates, at most %.1f ps" $corner $corrected $largest]
+}
+
 # INPUT SLEW LIMIT
 # The model's setup and hold constraints are scalars, taken at the ideal slew
 # that an input without a driving cell gets. At the top, a slow edge at a tile
