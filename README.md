@@ -22,7 +22,10 @@ from an empty build folder at 55ee797, and its tile sign-offs 10 and 11
 (SIGNOFF PASS, equal figures). The top's figures come from top 12, built by
 `make top-final` at f1cea35 on tile 11's views, and the run of `make signoff`
 at f1cea35 on that build folder: top sign-off 12, SIGNOFF OPEN (27 checks
-pass; power and ir open), and the own checks. Both sign-offs ran with
+pass; power and ir open), and the own checks. The later commits add a
+derate correction to the tile views, switched off (with it off, the FF view
+written from tile 11 is byte-identical to the one top 12 used), and
+records. Both sign-offs ran with
 `--record` (`runs/signoff.csv`). Runs are listed in `runs/runs.rst`, sign-off
 summaries in `runs/signoff_summary.rst`. The tile is signed off; the top is
 not, since its `power` and `ir` checks stop on the locked limits. Every miss
@@ -191,4 +194,4 @@ only when the content of its inputs changes.
 | `flow/tile/`, `flow/top/` | synthesis settings and own OpenROAD stages |
 | `signoff/` | sign-off configurations, locked limits and open items |
 | `runs/` | run table, run records and layout pictures |
-| `doc/` | specification, interface and design review |
+| `doc/` | specification, interface, design review and integration notes |
