@@ -859,3 +859,28 @@ failure being ``flat-timing``):
   check: PASS, worst 1.009% (placement 7, tile VSS), top rails up to 0.570%
   (VDD) and 0.797% (VSS) at placement 7, about 290 s a placement; the same
   figures as on top 11. Self-test passes.
+
+Surviving mutants of tile sign-off 11 and top sign-off 12
+---------------------------------------------------------
+
+Both ``mutants`` checks pass their bars (26 of 30 killed, 14 of 20 in
+control), but the bench leaves these mutants alive; each asks for a better
+test, which has not been written. The tool's notes, as printed:
+
+::
+
+    tile: survivor 4 (all): rtl/scd_wm.sv:163: bit 4 of 'sum + 7'(events[i])' stuck at 0, in the logic of u_wm.event_count (Yosys's $add, pin Y, bit 4 of 7)
+    tile: survivor 5 (all): rtl/scd_seam.sv:210: '~rst_n' inverted, in the logic of u_seam.g_tx[0].u_tx_cg.enable
+    tile: survivor 16 (all): rtl/scd_cg.sv:9: u_bsch.g_queue[0].u_queue.clk inverted at pin CLK of u_cres.u_recheck_cg.u_icg
+    tile: survivor 21 (all): rtl/scd_wm.sv:163: u_wm.events[75] inverted in 'sum + 7'(events[i])', in the logic of u_wm.event_count
+    tile: survivor 92 (control): rtl/scd_bsch.sv:70: 'next_count != 9'd256' stuck at 1, in the logic of u_bsch.push_write
+    tile: survivor 109 (control): rtl/scd_xbar.sv:189: g_lane[0].u_lane.rst_n inverted in '~rst_n', in the logic of u_xbar.g_rdata[1].u_rdata_cg.enable
+    top: survivor 17 (all): rtl/scd_cg.sv:9: u_tile0.u_ring.u_status.gen_dst_gated.u_dst_data.u_cg.test_enable stuck at 0 at pin SE of u_tile1.u_xbar.g_rdata[4].u_rdata_cg.u_icg
+    top: survivor 18 (all): rtl/scd_sram_bkt.sv:11: u_tile6.u_bsch.g_queue[0].u_queue.addr[7] stuck at 0 at pin addr_in of u_tile6.u_bsch.g_queue[0].u_queue.u_ram
+    top: survivor 19 (all): rtl/scd_handshake.sv:88: u_tile5.u_ring.u_config.acknowledge inverted in '~acknowledge', in the logic of u_tile5.u_ring.u_config.dst_update
+    top: survivor 28 (all): rtl/scd_pkg.sv:154: '~|v4[1:0]' inverted, in the logic of u_tile7.u_seam.send_index
+    top: survivor 98 (control): rtl/scd_lane.sv:323: bit 0 of a constant inverted in 'case (handle_kind)', in the logic of u_tile7.g_lane[1].u_lane.touch_kind (Yosys's $mux, pin A, bit 0 of 2)
+    top: survivor 99 (control): rtl/scd_wm.sv:549: '!scan_stall' stuck at 1 in 'state == W_SCAN && stage2_valid && !scan_stall', in the logic of u_tile4.u_wm.round_q_retire
+    top: survivor 100 (control): rtl/scd_lane.sv:407: 'state == L_WAIT && response_valid' stuck at 1 as the condition of 'if (state == L_WAIT && response_valid) begin', in the logic of u_tile5.g_lane[3].u_lane.bdy_row
+    top: survivor 107 (control): rtl/scd_pwb.sv:159: u_tile7.u_cres.pwb_read stuck at 0 as the condition of 'state <= P_P_WAIT;', in the logic of u_tile7.u_pwb.extra_qubit
+    top: survivor 109 (control): rtl/scd_seam.sv:366: u_tile7.u_seam.work_age[0] stuck at 1 in 'work_age <= work_age + 2'd1;', in the logic of u_tile7.u_seam.work_age (Yosys's $mux, pin B, bit 0 of 2)

@@ -121,6 +121,9 @@ Open (each has its row in `signoff/pending`):
   then delayed `scan_in[0]` by 216 ps into `u_tile0`, and func setup at SS
   missed by 39.4 ps flat (24.6 ps in the flow's final report). No sign-off
   ran on trial 13 (`runs/top_route.rst`).
+- The bench leaves six mutants alive in the tile's mutant run and nine in
+  the top's (both checks pass their bars); they are listed in
+  `runs/signoff_summary.rst` and have no better test yet.
 - The place stage's incremental global placement skips itself (every cell
   is already placed by the scan stage), so the tile keeps the scan stage's
   quick placement; a full timing-driven placement was tried and not taken.
