@@ -650,16 +650,17 @@ setup on its scan inputs in func, so it is committed switched off
 top of record. No sign-off was run on trial 13. The scan inputs' func
 budget and the hold allowance on them come next.
 
-Why ``scan_in[0]`` no longer fits, read from trial 13's views (not run
-further): at FF the corrected view asks 201.5 ps of hold at
-``u_tile0/scan_in[0]`` after the tile's clock pin (179.8 ps before the
-correction), since the pin feeds the first scan flop of a chain almost
-directly while the tile's clock tree is about 440 ps deep at SS. Against
-the minimum input delay of 0 (less the flow's 20 ps allowance) that needs
-some 40 ps of delay at FF, which the delay cells stretch to about 216 ps at
-SS. In func the port's budget is 625 ps of the 1,250 ps period (the
-``scan_*`` entry of ``signoff/scd_top.toml``, beyond the specification),
-and with the raised setup constraint (-78.1 ps at SS) only about 80 ps of
-path delay is left at SS. Both ends of that window are this project's
-choices: a narrower func budget for the idle scan inputs, or no hold
-allowance on them, would let the correction be switched on.
+Why ``scan_in[0]`` no longer fits, read from trial 13's views and its
+final report (not run further): at FF the corrected view asks 201.5 ps of
+hold at ``u_tile0/scan_in[0]`` after the tile's clock pin (179.8 ps before
+the correction), since the pin feeds the first scan flop of a chain almost
+directly while the tile's clock tree is about 440 ps deep (443.4 ps at SS).
+The hold repair, working against that constraint and the flow's 20 ps
+allowance below the minimum input delay of 0, inserted four cells that take
+216 ps at SS. In func the port's budget is 625 ps of the 1,250 ps period
+(the ``scan_*`` entry of ``signoff/scd_top.toml``, beyond the
+specification), which with the raised setup constraint (-78.1 ps at SS)
+leaves 226 ps from the port to the tile's pin at SS, of which the input
+buffer takes 34 ps. Both ends of that window are this project's choices: a
+narrower func budget for the idle scan inputs, or no hold allowance on
+them, would let the correction be switched on.
