@@ -103,7 +103,7 @@ What changed in this pass (`runs/top_route.rst`, top 12):
   allowance, since the mean register arrival over both levels is 15.5 ps
   earlier than over the top's own. Flat SS hold went from -2.5 to +28.4 ps.
 
-Open (each miss has its row in `signoff/pending`; the weaknesses after it have none):
+Open (the misses among these have their rows in `signoff/pending`):
 
 - The top's `power` and `ir` checks stop before solving: the locked limits
   give `[power.macro_mw]` for the three SRAMs at the top, where they are no
