@@ -108,12 +108,18 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -apply_ndr none
 
+# The builder splits clk into a tree for the clock gates, with leaves named
+# clkbuf_leaf_<n>_clk, and a tree for the registers, clkbuf_leaf_<n>_clk_regs.
+# Tile 12 matched only the first: bank 2 hung 88.8 um from a clock-gate leaf,
+# at 321 ps of slew and 77 ps after the registers' mean clock at FF, and the
+# global route's hold repair put up to six hold cells before its pins, which
+# cost 279.4 ps of setup. The SRAMs join the register tree's leaves.
 set leaves {}
 foreach inst [$block getInsts] {
-  if {[regexp {^clkbuf_leaf_\d+_clk$} [$inst getName]]} { lappend leaves $inst }
+  if {[regexp {^clkbuf_leaf_\d+_clk_regs$} [$inst getName]]} { lappend leaves $inst }
 }
-if {![llength $leaves]} { error "no leaf buffers of clk" }
-puts "[llength $leaves] leaf buffers of clk"
+if {![llength $leaves]} { error "no leaf buffers of the register tree of clk (clkbuf_leaf_*_clk_regs)" }
+puts "[llength $leaves] leaf buffers of the register tree of clk"
 set ram_leaves {}
 set db [ord::get_db]
 foreach ram $rams {
@@ -165,6 +171,43 @@ set pin_buf [[lindex $pin_iterms 0] getInst]
 if {[[$pin_buf getMaster] getName] ne "BUFx12_ASAP7_75t_L"} { error "the clk pin drives [$pin_buf getName], not its buffer" }
 puts [format "clk pin buffer %s at (%.2f, %.2f) um drives %s" [$pin_buf getName] [expr {double($px) / $dbu}] \
   [expr {double($py) / $dbu}] [[[$pin_buf findITerm Y] getNet] getName]]
+
+# CLOCK TRUNK REPEATER
+# The pin buffer drives both tree roots (the clock gates' and the registers')
+# over about 150 um. Global route put that trunk on M2 and M3, and in tile 12 it
+# grew from 44.5 to 275.3 ps of slew between the tree stage's estimate and the
+# global route. A repeater at the roots' centre splits the trunk: the pin buffer
+# drives one input over the long wire, and the repeater drives the roots close
+# by. It is made in the database (insert_buffer has no way to name the loads)
+# and legalized with the tree's buffers below.
+set trunk_net [[$pin_buf findITerm Y] getNet]
+set roots {}
+set sum_x 0
+set sum_y 0
+foreach iterm [$trunk_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  lassign [$iterm getAvgXY] ok x y
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
+  lappend roots $iterm
+}
+if {[llength $roots] < 2} { error "the clock trunk [$trunk_net getName] drives [llength $roots] roots, not the two trees" }
+set trunk_master [$db findMaster BUFx12_ASAP7_75t_L]
+set trunk_buf [odb::dbInst_create $block $trunk_master clk_trunk_buf]
+set tx [expr {int($sum_x / [llength $roots])}]
+set ty [expr {int($sum_y / [llength $roots])}]
+$trunk_buf setLocation $tx $ty
+$trunk_buf setPlacementStatus PLACED
+set trunk_out [odb::dbNet_create $block clk_trunk]
+$trunk_out setSigType CLOCK
+foreach iterm $roots {
+  $iterm disconnect
+  $iterm connect $trunk_out
+}
+[$trunk_buf findITerm A] connect $trunk_net
+[$trunk_buf findITerm Y] connect $trunk_out
+puts [format "clock trunk repeater clk_trunk_buf at (%.2f, %.2f) um drives %d roots: %s" [expr {double($tx) / $dbu}] \
+  [expr {double($ty) / $dbu}] [llength $roots] [join [lmap iterm $roots {[$iterm getInst] getName}]]]
 
 # Port budgets are set against the registers' mean clock arrival, so the
 # constraints are read again once the tree stands.
