@@ -15,6 +15,7 @@ import sys
 import time
 import tomllib
 import zlib
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -23,6 +24,9 @@ STRAPLESS = ROOT / "tests" / "own" / "ir" / "strapless.tcl"
 LIMIT_PCT = 3.0    # per rail, at 1.25 times peak power
 SCALE = 1.25
 THREADS = 2
+# Each solver session holds about 3.5 GB, so four side by side stay beside
+# the sustained-power bench within the memory of make signoff.
+WORKERS = 4
 TIMEOUT_S = 3600
 
 
@@ -354,14 +358,16 @@ def run(args, setup):
     for name in ("tile_power", "top_power"):
         if not Path(setup[name]).is_absolute():
             print(f"note: the {name.replace('_', ' ')} of {setup[name]} mW is spread over the logic cells by area, an estimate")
-    results = []
-    for placement in args.placements:
+    def placement_run(placement):
         result = solve(setup, placement, setup["out"] / f"placement_{placement}", SCALE)
         if "error" not in result:
             write_map_csv(result, setup["out"] / f"ir_placement_{placement}.csv")
             write_map_png(result, setup["out"] / f"ir_placement_{placement}.png")
         print(describe(result), flush=True)
-        results.append(result)
+        return result
+
+    with ThreadPoolExecutor(max_workers=min(args.workers, len(args.placements))) as pool:
+        results = list(pool.map(placement_run, args.placements))
 
     with open(setup["out"] / "summary.csv", "w", newline="") as stream:
         writer = csv.writer(stream)
@@ -386,13 +392,16 @@ def selftest(args, setup):
     folder = setup["out"]
     passed = True
 
-    tenfold = solve(setup, placement, folder / "tenfold", 10 * SCALE)
+    with ThreadPoolExecutor(max_workers=min(args.workers, 2)) as pool:
+        tenfold_run = pool.submit(solve, setup, placement, folder / "tenfold", 10 * SCALE)
+        strapless_run = pool.submit(solve, setup, placement, folder / "strapless", SCALE, hook=str(STRAPLESS))
+        tenfold, strapless = tenfold_run.result(), strapless_run.result()
+
     print("tenfold current: " + describe(tenfold))
     if "error" in tenfold or worst_of(tenfold) <= LIMIT_PCT:
         print(f"selftest: the tenfold current did not fail on a measured drop above {LIMIT_PCT}%")
         passed = False
 
-    strapless = solve(setup, placement, folder / "strapless", SCALE, hook=str(STRAPLESS))
     print("M7 straps removed: " + describe(strapless))
     refused = "error" in strapless and strapless.get("unconnected")
     if not (refused or ("error" not in strapless and worst_of(strapless) > LIMIT_PCT)):
@@ -421,6 +430,7 @@ def main():
     parser.add_argument("--top-odb", help="default: the odb of signoff/scd_top.toml")
     parser.add_argument("--placements", type=placements, default=list(range(8)), help="e.g. 0-7 or 3,5")
     parser.add_argument("--out", default=str(ROOT / "build" / "ir_placements"))
+    parser.add_argument("--workers", type=int, default=WORKERS, help="solver sessions side by side")
     parser.add_argument("--selftest", action="store_true", help="run the bad inputs on the first placement instead")
     args = parser.parse_args()
     if args.selftest:
