@@ -237,14 +237,14 @@ flat timing.
      - 8
      - at least 30.7
    * - 5
-     - ``power-sustained``, ``power-sustained-selftest`` |
+     - ``power-sustained`` |
        ``ir-placements``, ``ir-placements-selftest``, ``flat-timing-selftest``
-     - 4 + 2
-     - 26 at most (16 + 10)
+     - 4 + 8
+     - 30 at most (16 + 4 x 3.5)
    * - 6
-     - ``flat-timing``
-     - 2
-     - 19.4
+     - ``flat-timing`` | ``power-sustained-selftest``
+     - 2 + 1
+     - 29.4 (19.4 + 10)
 
 - Group 3 is unchanged. Its peaks have not been measured, and the first run
   with the sampler will give them.
@@ -261,6 +261,14 @@ self-test 9 min, beside the power bench) and flat timing another 23 min, so
 the run is about 24 minutes longer. With a fresh bench build (2,688 s) the
 power group sets the pace instead, and the run is about 23 minutes longer.
 These are estimates.
+
+From 6fc107f the IR script solves four placements side by side (two
+threads each) and the self-test's two bad inputs at once. A trial on tile 12
+and the top's placed database solved two placements side by side in 450 s
+each, where one alone took about 330 s, so the eight should take about
+15 minutes against 44. The power bench (about 55 minutes with its build) is
+then the longest step of group 5, and its self-test moves beside flat timing.
+These are estimates until make signoff runs with the new order.
 
 Verdicts and the tally
 ----------------------

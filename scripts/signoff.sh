@@ -101,15 +101,20 @@ wait "$tile_signoff"
 step scd_top signoff_level signoff/scd_top.toml "$level_mode" -j "${SIGNOFF_JOBS:-8}"
 
 # OWN CHECKS ON THE SIGN-OFF RESULTS
-# The sustained-power bench (16 GB) has only the IR solver (about 4 GB) or a
-# single STA session beside it. Flat timing (two sessions, 19 GB) runs alone.
-{ step power-sustained bash scripts/power_sustained.sh; step power-sustained-selftest bash scripts/power_sustained.sh --selftest; } &
+# The sustained-power bench (16 GB) has beside it the IR solver (four sessions
+# of about 3.5 GB) and then one STA session. Flat timing (two sessions, 19 GB)
+# waits for the bench and has only the power self-test's STA session
+# (about 10 GB) beside it.
+step power-sustained bash scripts/power_sustained.sh &
 power=$!
 step ir-placements python3 scripts/ir_placements.py --tile-power build/signoff/scd_tile/power/instances.tsv --top-power build/signoff/scd_top/power/instances.tsv
 step ir-placements-selftest python3 scripts/ir_placements.py --selftest --tile-power build/signoff/scd_tile/power/instances.tsv --top-power build/signoff/scd_top/power/instances.tsv
 step flat-timing-selftest bash scripts/flat_timing.sh --selftest
 wait "$power"
+step power-sustained-selftest bash scripts/power_sustained.sh --selftest &
+power_selftest=$!
 step flat-timing bash scripts/flat_timing.sh
+wait "$power_selftest"
 
 # TALLY
 echo
