@@ -207,9 +207,11 @@ for {set round 1} {$round <= 2} {incr round} {
   tee -quiet -variable report_text {report_check_types -max_slew -violators -digits 3}
   set drivers {}
   foreach {all pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $report_text] {
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL"} { set iterm [$block findITerm [string map {\\ {}} $pin]] }
-    if {$iterm eq "NULL"} { error "eco: no pin $pin in the database" }
+    # The report prints the brackets of generated names bare, and the database
+    # keeps them escaped (g_lane\[3\].u_lane/...), so the timer finds the pin.
+    set sta_pin [get_pins -quiet $pin]
+    if {[llength $sta_pin] != 1} { error "eco: no pin $pin in the database" }
+    set iterm [sta::sta_to_db_pin $sta_pin]
     foreach other [[$iterm getNet] getITerms] {
       if {[$other isOutputSignal]} { lappend drivers [$other getInst] }
     }
