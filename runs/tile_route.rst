@@ -752,3 +752,75 @@ So the flow's next change is in the tree stage: SRAM clock pins on
 ``clkbuf_leaf_*_clk_regs`` leaves and a repeater on the clock trunk. Not
 tried: rerunning the tree and repair stages with them, detailed route,
 extraction, shift mode and TT.
+
+Tile 13: SRAM clocks on the register tree, a repeater on the clock trunk
+------------------------------------------------------------------------
+
+Tile 13 is tile 12's RTL and flow with the two tree-stage changes of 52e804f,
+built by ``make signoff`` from an empty build folder (a worktree at 52e804f,
+started 20:35), with the stages up to global route also built in the main
+build folder at the same commit. Both gave the same figures at every stage
+up to global route.
+
+- ``cts.tcl`` hangs each SRAM's clock pin on the nearest
+  ``clkbuf_leaf_<n>_clk_regs`` leaf (449 of them), where its old pattern
+  matched only the clock-gate tree's five leaves. Every SRAM is now within
+  45.6 um of its leaf (bank 2: 3.7 um, was 88.0 um).
+- A BUFx12 repeater (``clk_trunk_buf``, at 36.29, 150.26 um) sits at the centre
+  of the two tree roots (``clkbuf_regs_0_clk`` and ``clkbuf_0_clk``), so the
+  pin buffer drives the long trunk into one input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - tile 12 setup / hold (ps)
+     - tile 13 setup / hold (ps)
+   * - tree (``6_tree``), before repair
+     - -465.9 / -69.2
+     - -465.9 / -36.9
+   * - repair (``6_cts``)
+     - -64.2 / +15.0 (2,763 hold buffers)
+     - -64.2 / +14.8 (2,755 hold buffers)
+   * - global route, before repair
+     - -193.7 / not kept
+     - -84.6 / -17.3
+   * - global route, after repair
+     - -279.4 / +8.2
+     - -31.4 / +14.8 (310 hold buffers)
+   * - ``clk`` group at global route, after repair
+     - -279.4
+     - -25.3
+
+Every stage figure is taken against the flow's 850 ps reset target, which is
+tighter than the constraints' 1000 ps, and every path that misses at global
+route after repair starts at ``rst_n`` except the ``clk`` group's worst
+(``u_cres/pwb_rdata[25]`` into ``u_cres/u_table/u_ram/addr_in[2]``, one
+HB4xp67 on it, the launch clock through the clock-gate tree 23 ps later than
+the SRAM's). On the trunk, ``clk_trunk_buf`` now takes 122 ps behind the pin
+buffer's 150 um wire at SS.
+
+Detailed route took 8,018 s (2 h 14 min beside the main build's global route
+at first): 39,262, 12,498, 11,842, 1,169, 264, 86, 33, 19, 19 and 0 markers
+in ten iterations, 489,190 um of wire and 773,027 vias.
+
+The ECO stage then stopped in its slew swaps:
+
+::
+
+    7_eco_before:
+    worst slack max -22.2
+    worst slack min 5.7
+    ...
+        final |       0 |      35 |        0 |      0 |     0 |    +0.0% |    9.104 | ...
+    hold cells removed: 0
+    Error: eco.tcl, 228 eco: no pin g_lane[3].u_lane/result_other[37]$_DFFE_PP_/SE in the database
+
+The slew report prints the brackets of generated names bare, and the
+database keeps them escaped (``g_lane\[3\].u_lane/...``); the old fallback
+only removed backslashes, which no earlier tile needed. From 50bd92a the
+stage finds the pin through the timer (``get_pins``, then
+``sta::sta_to_db_pin``), tried by hand on this database. ``make signoff`` at
+52e804f went on with views of the routed database, so it was stopped, and
+``make signoff`` was started again at 50bd92a on the same build folder at
+00:13, where every stage up to detailed route was up to date.
