@@ -353,6 +353,16 @@ taps; the eleven SRAMs of a tile add 4,261.3 um2.
      - 39,782, 13,575, 11,891 markers after the first three iterations
      - not measured
      - ``tile_route.rst``
+   * - tile 13
+     - 76dbc26 (flow of 50bd92a: SRAM clocks on the register tree, clock trunk repeater, ECO pin lookup)
+     - GDS; tile sign-off 13 FAIL on one slew pin (``make signoff`` at 50bd92a)
+     - +22.7 (sign-off, SS; -31.4 at global route against the flow's 850 ps reset target)
+     - 0
+     - +0.4 (sign-off, FF, ``scan_in[2]``); +30.0 at SS
+     - none reported
+     - 0 markers after route and ECO; DRC and LVS pass
+     - 7,157.7 (sign-off ``cell_area_um2``)
+     - ``tile_route.rst``, ``signoff_summary.rst``
 
 The tile's placed figure before repair is dominated by unbuffered nets (the
 reset tree and the ``phase_start`` fanout), so the figure after

@@ -1,20 +1,20 @@
 name,figure,value
-scd_tile,bench_burst_end_ns,25676.9
+scd_tile,bench_burst_end_ns,25053.1
 scd_tile,bench_burst_start_ns,1200.6
-scd_tile,bench_round_cycles,356.1
-scd_tile,cell_area_um2,7170.21
+scd_tile,bench_round_cycles,341
+scd_tile,cell_area_um2,7157.74
 scd_tile,core_area_um2,20974.2
 scd_tile,die_area_um2,21446.8
 scd_tile,excepted_endpoints,5856
 scd_tile,exceptions,15
-scd_tile,hold_slack_ns,0.006266
+scd_tile,hold_slack_ns,0.000449
 scd_tile,max_delays_ns,2.25
 scd_tile,period_ns,1.25
-scd_tile,power_mw,21.7813
-scd_tile,setup_slack_ns,0.022362
-scd_tile,synth_cells,52439
-scd_tile,timed_endpoints,23128
-scd_tile,wire_length_um,485997
+scd_tile,power_mw,21.9008
+scd_tile,setup_slack_ns,0.022651
+scd_tile,synth_cells,52501
+scd_tile,timed_endpoints,23130
+scd_tile,wire_length_um,489197
 scd_top,bench_round_cycles,356.1
 scd_top,cell_area_um2,3611.09
 scd_top,core_area_um2,231983

@@ -824,3 +824,23 @@ stage finds the pin through the timer (``get_pins``, then
 52e804f went on with views of the routed database, so it was stopped, and
 ``make signoff`` was started again at 50bd92a on the same build folder at
 00:13, where every stage up to detailed route was up to date.
+
+The ECO at 50bd92a ran in 2,682 s. Its Vt swaps (35) took the stage's setup
+from -22.2 to +9.1 ps against the 850 ps reset target, no hold cell was
+removed, and the slew swaps changed ten drivers (nine BUFx2 in ``u_seam``
+and ``wire935``) to SLVT. One pin stayed over the limit:
+
+::
+
+    _1909_/A                              320.000  343.976  -23.976 (VIOLATED)
+
+Its driver, ``g_lane[2].u_lane/_3991_`` (AO32x1 on ``push_entry[34]``), is
+SLVT already, so the stage had no swap for it and went on. The route session
+started at 1,296 markers and reached 0 in seven iterations (1,296, 80, 30, 9,
+8, 8, 0) in its first session, with no ``DRT-1231`` stop. The final
+database reads +13.3 ps of setup (flow reset target) and +5.7 ps of hold.
+
+Tile sign-off 13 (``runs/signoff_summary.rst``) fails only on that pin:
+setup +22.7 ps, hold +0.4 ps at FF (``scan_in[2]`` into
+``g_lane[2].u_lane/result_other[27]``'s SI), 21.90 mW, IR 0.117%.
+``tile_route.png`` is tile 13's final DEF (``flow/common/picture.py``).

@@ -18,32 +18,36 @@ hand-off views and their assumptions are in `doc/integration.rst`.
 
 The design is not signed off. The bucket scheduler was changed at 76dbc26
 (RTL freeze, below), after a new bench case showed it dropping events, and
-no full run of `make signoff` has finished on the changed RTL yet. One
-started from an empty build folder at d736f89 and was stopped in the tile's
-detailed route. Its tile (tile 12) read -279.4 ps of setup at global route,
-where tile 11 read -85.0 ps, on paths into the bank SRAMs' address pins that
-carry hold buffers (`runs/tile_route.rst`, Tile 12).
+no full run of `make signoff` has finished on the changed RTL yet. The tile
+on the changed RTL is tile 13 (`make signoff` from an empty build folder at
+52e804f, resumed at 50bd92a after its ECO stopped on a pin name). Tile
+sign-off 13 says SIGNOFF FAIL on a single check, `electrical`: one pin is at
+0.344 ns of slew at SS against 0.32 ns, and its driver has no faster twin
+for the ECO's swaps. Its other 26 checks pass. The top on tile 13's views
+(top 14) was still being built when this was written, and its clock-tree
+stage read -153.5 ps on the reset bound into `u_tile7`
+(`runs/signoff_summary.rst`).
 
-The layout figures below are those of the RTL before that change. The tile's
-come from tile 11 and tile sign-off 12 (SIGNOFF PASS, 28 checks, at
-335d797). The top's come from top 12 and top sign-off 12 (at f1cea35), except
+The tile's layout figures below are tile 13's and tile sign-off 13's (at
+50bd92a). The top's figures are those of the RTL before the change. They
+come from top 12 and top sign-off 12 (at f1cea35), except
 where top 13 is named: top 13 (flow of 335d797, derate correction on) was
 built, but its sign-off was cut off by a machine stop with 25 checks passed
 and `mutants` and `drc` still running, and its build folder was lost. Function
 figures are from a trial of `.ci/run` on the tree of 3be84c2, the changed RTL.
 Runs are listed in `runs/runs.rst`, sign-off summaries in
 `runs/signoff_summary.rst`, and `runs/signoff.csv` holds the figures of tile
-sign-off 12 and top sign-off 12. Every miss stands in `signoff/pending`.
+sign-off 13 and top sign-off 12. Every miss stands in `signoff/pending`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, tile routed | 1.25 ns, slack at least 0 | setup +22.4 ps at SS, hold +6.3 ps (FF); setup and hold pass in both modes at SS, TT and FF | tile sign-off 12 (tile 11) |
-| slew and capacitance, tile | Liberty limits, a buffer at each port | passes; every input has a buffer at its pin | tile sign-off 12 (tile 11) |
-| clocks, tile | clock slew 60 ps at TT, port skew 62.5 ps | passes, port skew 45.3 ps, clock slew 44.8 ps | tile sign-off 9 (tile 10); the same 16 items pass in tile sign-offs 10 to 12 |
-| tile routing, DRC, LVS | clean | routing, DRC and LVS pass, 0 router markers | tile sign-off 12 (tile 11) |
-| tile outline | die area 21,440 to 21,455 um2 (goal) | 21,447 um2 (die 73.008 x 293.760 um, core 71.928 x 291.600 um); goal passes | tile sign-off 12 |
-| tile IR drop at peak | at most 0.4% | 0.351% VDD, 0.349% VSS over the peak burst | tile sign-off 12 (tile 11) |
-| tile power at peak | | 21.78 mW at TT over the peak burst (cells 9.78 mW, SRAMs 12.0 mW) | tile sign-off 12 (tile 11) |
+| core clock, tile routed | 1.25 ns, slack at least 0 | setup +22.7 ps at SS, hold +0.4 ps (FF, `scan_in[2]`); setup and hold pass in both modes at SS, TT and FF | tile sign-off 13 (tile 13) |
+| slew and capacitance, tile | Liberty limits, a buffer at each port | FAIL: `_1909_/A` at 0.344 ns at SS (0.32 ns allowed), the only pin over; every input has a buffer at its pin | tile sign-off 13 (tile 13) |
+| clocks, tile | clock slew 60 ps at TT, port skew 62.5 ps | passes, port skew 34.3 ps, clock slew 32.5 ps | tile sign-off 13 (tile 13) |
+| tile routing, DRC, LVS | clean | routing, DRC and LVS pass, 0 router markers | tile sign-off 13 (tile 13) |
+| tile outline | die area 21,440 to 21,455 um2 (goal) | 21,447 um2 (die 73.008 x 293.760 um, core 71.928 x 291.600 um); goal passes | tile sign-off 13 |
+| tile IR drop at peak | at most 0.4% | 0.117% VDD, 0.109% VSS over the peak burst (tile sign-off 12: 0.351%, difference not looked into) | tile sign-off 13 (tile 13) |
+| tile power at peak | | 21.90 mW at TT over the peak burst | tile sign-off 13 (tile 13) |
 | core clock at SS, top | 1.25 ns | setup +28.1 ps at SS, hold +15.0 ps at FF (+31.9 ps at SS), shift setup +120 ps; top 12: +54.3 / +14.9 ps with the derate correction off | top 13, its cut-off sign-off 13 (slack check) |
 | slew and capacitance, top | Liberty limits, a buffer at each port | passes, with the tile views' 60 ps limit at every tile input | top sign-offs 12 and 13 |
 | top routing, DRC, LVS | clean | no router marker; routing and LVS pass; DRC passes on top 12 (3,511 s), not finished on top 13 | top sign-offs 12 and 13 |
@@ -56,8 +60,8 @@ sign-off 12 and top sign-off 12. Every miss stands in `signoff/pending`.
 | SLVT share | at most 25% of cells | 20.0% (tile 11), 19.6% (top 12 with its tiles); utilization tile 51.6%, top 75.3% | `scripts/cell_mix.py` in `make signoff` (tile 11, top 12) |
 | scan chains | shift through every chain | 8 of 8 pass on the final netlists of tile 11 and top 12 | `scripts/scan_shift.sh` in `make signoff` |
 | bench on RTL | every run passes | 12 of 12 on the changed RTL, with the `bucket` and `stale` cases | CI trial on 3be84c2 |
-| bench on netlists | every run passes | 11 of 11 on the synthesis and final netlists of both levels, before the bucket change | tile sign-off 12, top sign-off 13 (gatesim) |
-| mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 15 of 20 on the changed RTL; tile 28 of 30 and 18 of 20 before it | CI trial on 3be84c2; tile sign-off 12 |
+| bench on netlists | every run passes | tile: every run on the synthesis and final netlists of tile 13 (24 items); top: 11 of 11 before the bucket change | tile sign-off 13, top sign-off 13 (gatesim) |
+| mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 15 of 20, tile 28 of 30 and 18 of 20, both on the changed RTL | CI trial on 3be84c2; tile sign-off 13 |
 | coverage | 90% of lines and branches | 98.58% of lines, 97.21% of branches (top) | CI trial on 3be84c2 |
 | four-state reset check | no control output unknown | passes | `tests/xcheck`, CI trial on 3be84c2 |
 | static IR drop, per placement at 1.25 x peak | within 3% per rail | PASS on tile 11 and top 12, worst 1.009% (placement 7, tile VSS), top rails up to 0.570% and 0.797%, with the power of sign-offs 11 and 12 (whole peak run); on top 13 with the burst window only placement 0 finished (0.773%) | `scripts/ir_placements.py` in `make signoff` at f1cea35; maps in `runs/ir/` |
@@ -101,7 +105,9 @@ bars, the four-state reset check, both levels routed to GDS with their views,
 `make signoff` with the project's own checks and a schedule that keeps its
 steps within the machine's memory, `make handoff`, the grid description
 (`doc/power_grid.rst`) and the integration notes (`doc/integration.rst`).
-Tile sign-off 12 (tile 11) says SIGNOFF PASS with 28 checks. Top sign-off 12
+Tile sign-off 12 (tile 11, the RTL before the bucket change) said SIGNOFF
+PASS with 28 checks; tile sign-off 13 on the changed RTL fails on one slew
+pin (above). Top sign-off 12
 (top 12) passed every check but `power` and `ir`, which then stopped on the
 locked limits and have passed since (above).
 
@@ -111,10 +117,23 @@ Open (the misses among these have their rows in `signoff/pending`):
   mutants, the coverage, the model tests, the four-state reset check and the
   flow through global placement (CI trial on 3be84c2), but not synthesis to
   GDS or either sign-off. The layouts of record hold the old scheduler.
-- Tile 12, the first tile on the changed RTL, misses setup by 279.4 ps at
-  global route, behind hold buffers on the paths into the bank SRAMs'
-  address pins, and the flow's ECO repairs setup by threshold-voltage swaps
-  only. This is the next work before a full `make signoff` can close.
+- Tile 13 fails tile sign-off 13 on one slew pin (`_1909_/A`, 0.344 ns at
+  SS, driven by an AO32x1 that is SLVT already). The ECO changes cells only
+  by threshold-voltage swaps, so it needs a step for a driver without a
+  faster twin. Tile 12's setup miss at global route (-279.4 ps) is closed:
+  the tree stage hangs the SRAMs on the register tree's leaves and puts a
+  repeater on the clock trunk (52e804f), and tile 13 reads -31.4 ps there
+  against the flow's tighter reset target and +22.7 ps at sign-off.
+- Tile 13's FF hold margin is +0.4 ps, on `scan_in[2]` into a lane's scan
+  input (tile 11: +6.3 ps).
+- Top 14, on tile 13's views, was not finished when this was written. Its
+  clock-tree stage read -153.5 ps on the reset bound from `rst_n` into
+  `u_tile7`. The top's sign-off, flat timing and the own checks have not run
+  on the changed RTL.
+- `make signoff` takes longer than a working session on this machine: tile
+  13's detailed route alone took 8,018 s, and the tile build about 4 hours in
+  all. The IR placements now run four at a time (6fc107f), and the power
+  bench's self-test beside flat timing (d8a5553), both untried in a full run.
 - Flat timing has not passed on a current layout. On top 12 it found hold
   -2.4 ps at FF into `u_tile5/u_wm/events[25]`, because
   `write_timing_model` leaves the SDC's derates out of the view's input
