@@ -24,8 +24,9 @@ on the changed RTL is tile 13 (`make signoff` from an empty build folder at
 sign-off 13 says SIGNOFF FAIL on a single check, `electrical`: one pin is at
 0.344 ns of slew at SS against 0.32 ns, and its driver has no faster twin
 for the ECO's swaps. Its other 26 checks pass. The top on tile 13's views
-(top 14) was still being built when this was written, and its clock-tree
-stage read -153.5 ps on the reset bound into `u_tile7`
+(top 14) was still in its ECO when this was written. Its clock-tree stage
+read -153.5 ps on the reset bound into `u_tile7`, and its route stage
+-176.9 ps at SS
 (`runs/signoff_summary.rst`).
 
 The tile's layout figures below are tile 13's and tile sign-off 13's (at
@@ -128,7 +129,7 @@ Open (the misses among these have their rows in `signoff/pending`):
   input (tile 11: +6.3 ps).
 - Top 14, on tile 13's views, was not finished when this was written. Its
   clock-tree stage read -153.5 ps on the reset bound from `rst_n` into
-  `u_tile7`. The top's sign-off, flat timing and the own checks have not run
+  `u_tile7`, and its route stage -176.9 ps at SS (hold +15.0 ps). The top's sign-off, flat timing and the own checks have not run
   on the changed RTL.
 - `make signoff` takes longer than a working session on this machine: tile
   13's detailed route alone took 8,018 s, and the tile build about 4 hours in
