@@ -1,6 +1,7 @@
 # Repair on the routed tile with its extracted parasitics. Setup is repaired by
 # threshold-voltage swaps only, which keep every cell's outline, pins and wires,
-# so the routing stays as it is and the router only clears what is left.
+# so the routing stays as it is and the router only clears what is left. Only
+# a slew miss whose driver is SLVT already gets a larger cell.
 source [file dirname [info script]]/session.tcl
 
 # SS and FF as in every stage, and TT for the clock slew limit, which the
@@ -202,8 +203,8 @@ puts "hold cells removed: [llength $removed_holds]"
 # driver to its SLVT twin, which has the same outline, brought all four under
 # the limit on the extracted tile. Each driver of a pin over the slew limit is
 # swapped so, where it has an SLVT twin.
-set slew_swaps 0
-for {set round 1} {$round <= 2} {incr round} {
+proc slew_drivers {} {
+  global block
   tee -quiet -variable report_text {report_check_types -max_slew -violators -digits 3}
   set drivers {}
   foreach {all pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $report_text] {
@@ -216,7 +217,11 @@ for {set round 1} {$round <= 2} {incr round} {
       if {[$other isOutputSignal]} { lappend drivers [$other getInst] }
     }
   }
-  set drivers [lsort -unique $drivers]
+  return [lsort -unique $drivers]
+}
+set slew_swaps 0
+for {set round 1} {$round <= 2} {incr round} {
+  set drivers [slew_drivers]
   if {![llength $drivers]} break
   foreach inst $drivers {
     set master [[$inst getMaster] getName]
@@ -229,6 +234,71 @@ for {set round 1} {$round <= 2} {incr round} {
   }
 }
 puts "slew swaps: $slew_swaps"
+
+# SLEW UPSIZING
+# A driver that is SLVT already takes the next drive strength of its function.
+# Tile 13's sign-off read 0.344 ns on _1909_/A behind an SLVT AO32x1 at the end
+# of 87 um of wire; an AO32x2 read 0.227 ns on the same parasitics. The larger
+# cell is a site or more wider, so the fillers of its row within 5 um make
+# room, every other cell is locked while it is legalized, the gaps are filled
+# again, and its nets lose their wires so that the router connects the new pins.
+set upsized {}
+set fillers_removed 0
+foreach inst [slew_drivers] {
+  set master [[$inst getMaster] getName]
+  if {[string match HB* $master] || ![regexp {^(.+)x(\d+)(f?)_ASAP7_75t_SL$} $master -> function drive suffix]} continue
+  set larger NULL
+  for {set next [expr {$drive + 1}]} {$next <= $drive + 3 && $larger eq "NULL"} {incr next} {
+    set larger [[ord::get_db] findMaster ${function}x${next}${suffix}_ASAP7_75t_SL]
+  }
+  if {$larger eq "NULL"} {
+    puts "slew: no larger cell for [$inst getName] ($master)"
+    continue
+  }
+  set box [$inst getBBox]
+  set from [expr {[$box xMin] - 5000}]
+  set to [expr {[$box xMin] + [$larger getWidth] + 5000}]
+  foreach other [$block getInsts] {
+    if {![[$other getMaster] isFiller]} continue
+    set other_box [$other getBBox]
+    if {[$other_box yMin] == [$box yMin] && [$other_box xMax] > $from && [$other_box xMin] < $to} {
+      odb::dbInst_destroy $other
+      incr fillers_removed
+    }
+  }
+  if {![$inst swapMaster $larger]} { error "eco: [$inst getName] could not take [$larger getName]" }
+  puts "slew: [$inst getName] $master -> [$larger getName]"
+  lappend upsized $inst
+}
+if {[llength $upsized]} {
+  set held {}
+  foreach inst [$block getInsts] {
+    if {$inst in $upsized || ![$inst isPlaced] || [$inst isFixed]} continue
+    lappend held $inst [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach {inst status} $held {
+    $inst setPlacementStatus $status
+  }
+  set fill {}
+  foreach vt {L SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+      lappend fill ${cell}_ASAP7_75t_$vt
+    }
+  }
+  filler_placement $fill
+  global_connect
+  foreach inst $upsized {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    puts "slew: [$inst getName] at [$inst getLocation]"
+  }
+}
+puts "cells upsized for slew: [llength $upsized], fillers removed beside them: $fillers_removed"
 report_check_types -max_slew -violators -digits 3
 global_route -end_incremental
 
@@ -238,6 +308,7 @@ set slvt 0
 set cells 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  if {[[$inst getMaster] isFiller] || $inst in $upsized} continue
   if {![dict exists $before $name] || [dict get $before $name] ne [footprint $inst]} {
     puts "changed outline: $name ([dict get $before $name] to [footprint $inst])"
     incr moved

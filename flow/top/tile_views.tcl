@@ -71,6 +71,21 @@ set_clock_latency -source 0 [all_clocks]
 # VIEWS
 write_timing_model -library_name scd_tile_$corner -cell_name scd_tile $views_dir/scd_tile_$corner.lib
 
+# RESET PATH INSIDE THE TILE
+# The view turns the reset bound at rst_n into a setup constraint against the
+# clock of the register at its end, while the bound itself ignores clock
+# latency. The top's flow needs the path inside the tile instead, with the
+# derates, so its length goes into the view as a comment.
+set reset_bound ""
+regexp {set_max_delay\s+([0-9.]+)\s+-ignore_clock_latency\s+-from\s+\[get_ports\s+\{rst_n ring_rst_n\}\]} $text -> reset_bound
+if {$reset_bound eq ""} { error "no reset bound on rst_n in $::env(TILE_SDC)" }
+set reset_end [find_timing_paths -from [get_ports rst_n] -to [all_registers -data_pins] -path_delay max -group_path_count 1 -endpoint_path_count 1]
+if {[llength $reset_end] != 1} { error "no path from rst_n to a register" }
+set reset_path_ps [expr {$reset_bound - [sta::time_sta_ui [$reset_end slack]]}]
+set reset_comment [format "/* rst_n to the tile's registers at %s, with the derates and the setup time: %.1f ps (%s) */" \
+  $corner $reset_path_ps [get_full_name [[$reset_end path] pin]]]
+puts $reset_comment
+
 # ON-CHIP VARIATION IN THE INPUT CONSTRAINTS
 # write_timing_model leaves out the SDC's timing derates (5% early and late,
 # 10% on the SRAMs): on tile 11 at FF, the view's hold constraint at
@@ -211,6 +226,7 @@ foreach line $lines {
 if {$limited == 0} {
   error "no input pin found in $lib_file for the slew limit"
 }
+set output [linsert $output 1 $reset_comment]
 set sink [open $lib_file w]
 puts -nonewline $sink [join $output "\n"]
 close $sink
