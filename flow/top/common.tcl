@@ -149,20 +149,36 @@ proc tile_clock_tree_path {lib_file clock end} {
 # RESET TARGET OF THE FLOW
 # The reset bound of one core period runs from rst_n through the top into
 # each tile's registers. The tile's view turns its part into a setup check at
-# its rst_n pin, taken against the tile's internal clock latency, which the
-# bound's -ignore_clock_latency then drops: flat timing of tile 8 in top 9a
-# read the whole bound 229.4 ps short, where the top's own check passed with
-# 151 ps to spare. The flow's bound to the tiles' rst_n pins is therefore
-# shortened by the longest internal clock path of the view, so that the top's
-# repair sees what flat timing sees. Sign-off judges the constraints as they are.
+# its rst_n pin, taken against the clock of the register at the path's end,
+# which the bound's -ignore_clock_latency then drops: flat timing of tile 8
+# in top 9a read the whole bound 229.4 ps short, where the top's own check
+# passed with 151 ps to spare. The view also carries the path inside the tile
+# as a comment, so the flow's bound to the tiles' rst_n pins leaves the top
+# 1250 ps less that path, as flat timing does. The setup check at the pin is
+# added back, since the timer takes it off the bound. The bound used to take
+# off the view's longest clock path instead, which overstated tile 13's part
+# by 115 ps, since its reset path ends at a register clocked 115 ps before
+# the latest one. Sign-off judges the constraints as they are.
 proc set_flow_reset_target {} {
   global views
-  set latency [tile_clock_tree_path $views/scd_tile_SS.lib clk max]
+  set lib_file $views/scd_tile_SS.lib
+  set source [open $lib_file]
+  set text [read $source]
+  close $source
+  if {![regexp {rst_n to the tile's registers at SS, with the derates and the setup time: ([0-9.]+) ps} $text -> inside]} {
+    error "$lib_file gives no reset path inside the tile"
+  }
+  set start [string first {pin("rst_n")} $text]
+  set at [string first fall_constraint $text [string first setup_rising $text $start]]
+  if {$start < 0 || $at < 0 || ![regexp -start $at {values\("([0-9.eE+-]+)"\)} $text -> setup]} {
+    error "$lib_file gives no falling setup constraint at rst_n"
+  }
   set pins [get_pins -quiet u_tile*/rst_n]
   if {[llength $pins] != 8} { error "the reset target found [llength $pins] tile rst_n pins, not 8" }
-  set bound [expr {1250.0 - $latency}]
+  set bound [expr {1250.0 - $inside + $setup}]
   set_max_delay -ignore_clock_latency $bound -from [get_ports rst_n] -to $pins
-  puts [format "flow reset bound to the tiles' rst_n pins: %.1f ps (1250 ps less the view's %.1f ps of clock latency)" $bound $latency]
+  puts [format "flow reset bound to the tiles' rst_n pins: %.1f ps at the pins (1250 ps less the tile's %.1f ps), set as %.1f ps with the pin's %.1f ps setup" \
+    [expr {1250.0 - $inside}] $inside $bound $setup]
 }
 
 # HOLD ALLOWANCE AT THE INPUT PORTS

@@ -92,6 +92,79 @@ foreach tile [tile_instances] {
 # GLOBAL PLACEMENT
 global_placement -timing_driven -skip_io -density 0.6
 
+# RESET SPINE
+# repair_design buffered rst_n along its Steiner tree, which on top 14 ran
+# 105 um west from the pin before it turned east, so that the path to
+# u_tile7's rst_n took 460 ps at SS for 300 um of distance. The tiles' part
+# of the net is therefore split off by hand: a buffer below each tile's rst_n
+# pin drives that tile, its link synchronizer and the next buffer outward,
+# and a root at the port drives the first buffer on each side. The port
+# buffer keeps the top's own synchronizers, which lie nearer the port.
+proc build_reset_spine {} {
+  global block
+  set dbu [$block getDbUnitsPerMicron]
+  set port [$block findBTerm rst_n]
+  set port_net [$port getNet]
+  set port_loads [$port_net getITerms]
+  if {[llength $port_loads] != 1} { error "reset spine: rst_n drives [llength $port_loads] pins, where its port buffer was expected" }
+  set port_buffer [[lindex $port_loads 0] getInst]
+  set net [[$port_buffer findITerm Y] getNet]
+  set port_x [[$port getBBox] xMin]
+  set port_y [expr {[[$block getCoreArea] yMin] + $dbu}]
+  $port_buffer setLocation $port_x $port_y
+
+  # LOADS BY TILE
+  set tiles {}
+  foreach tile [tile_instances] {
+    set pin [[$tile findITerm rst_n] getBBox]
+    lappend tiles [list [$tile getName] [expr {([$pin xMin] + [$pin xMax]) / 2}] [$pin yMin]]
+  }
+  set tiles [lsort -integer -index 1 $tiles]
+  set groups [dict create]
+  foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+    set name [get_full_name $pin]
+    if {![string match u_tile*/rst_n $name] && ![string match *gen_link_reset*u_rst_sync/* $name]} continue
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+    set nearest ""
+    foreach tile $tiles {
+      if {$nearest eq "" || abs($x - [lindex $tile 1]) < abs($x - [lindex $nearest 1])} { set nearest $tile }
+    }
+    dict lappend groups [lindex $nearest 0] $pin
+  }
+  if {[dict size $groups] != 8} { error "reset spine: loads found for [dict size $groups] tiles, not 8" }
+
+  # CHAINS FROM THE ENDS INWARD
+  set row_y [expr {[lindex [lindex $tiles 0] 2] - 3 * $dbu}]
+  set west {}
+  set east {}
+  foreach tile $tiles {
+    if {[lindex $tile 1] < $port_x} { set west [linsert $west 0 $tile] } else { lappend east $tile }
+  }
+  set heads {}
+  foreach side {west east} {
+    set previous ""
+    foreach tile [lreverse [set $side]] {
+      set name [lindex $tile 0]
+      set loads [dict get $groups $name]
+      if {$previous ne ""} { lappend loads [get_pins [get_full_name $previous]/A] }
+      set previous [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net [get_nets [$net getName]] -load_pins $loads \
+        -location [list [expr {double([lindex $tile 1]) / $dbu}] [expr {double($row_y) / $dbu}]] \
+        -buffer_name rst_spine_$name -net_name rst_spine_${name}_net]
+    }
+    lappend heads [get_pins [get_full_name $previous]/A]
+  }
+
+  # ROOT ON THE PORT NET
+  set root [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -net [get_nets [$net getName]] -load_pins $heads \
+    -location [list [expr {double($port_x) / $dbu}] [expr {double($port_y) / $dbu}]] \
+    -buffer_name rst_spine_root -net_name rst_spine_root_net]
+  set root_input [[sta::sta_to_db_inst $root] findITerm A]
+  $root_input disconnect
+  $root_input connect $port_net
+  puts "reset spine: [llength $west] buffers west and [llength $east] east of the root, [expr {[llength [$net getITerms]] - 1}] loads left on the port buffer"
+}
+build_reset_spine
+
 # ELECTRICAL REPAIR
 # Resets, scan enable and the dispatch buses span the whole strip, so their
 # long nets are buffered before timing is read.
