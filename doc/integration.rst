@@ -319,9 +319,13 @@ Resets
 released through two-stage synchronizers in each tile and in the top's link
 gates. A reset must stay asserted for at least four cycles of its own clock:
 5 ns for ``rst_n`` and 80 ns for ``ring_rst_n``. The assertion must reach every
-synchronizer within one core period: the tile takes 1,000 ps of it from its
-pin and leaves 250 ps to the top's reset tree, and the top's SDC bounds both
-resets to 1,250 ps from its own pins. Every ready, valid and credit output of a
+synchronizer within one core period: the tile's SDC allows 1,000 ps of it from
+its pin, and the top's SDC bounds both resets to 1,250 ps from its own pins.
+Tile 13a takes 829.3 ps from ``rst_n`` to its registers at SS, and the top's
+flow holds its reset tree to the rest, 420.7 ps to every tile's ``rst_n``
+pin. ``rst_n`` fans out from the middle of the south edge along a spine of
+buffers under the tiles' pins (``flow/top/place.tcl``), one a tile, and each
+drives its tile, that tile's link synchronizer and the next buffer outward. Every ready, valid and credit output of a
 tile is gated low by its reset synchronizer, whose clear must reach those
 outputs within one core period of the assertion (1,250 ps in the tile's SDC), so
 that no neighbour transfers after it. ``test_mode`` bypasses the synchronizers
@@ -435,6 +439,13 @@ Assumptions of the timing views
   therefore adds to each input constraint the difference between the tile's
   timing with and without its derates (``correct_derates``), pin by pin and
   edge by edge.
+- The setup constraint of a view at ``rst_n`` (518.9 ps for the assertion
+  in tile 13a's SS view) is taken against the clock of the register at the
+  end of the reset path, which the reset bound's ``-ignore_clock_latency``
+  then drops at the top. Each view therefore also gives the reset path
+  inside the tile, with the derates and the setup time, as a comment in its
+  second line, and a top that bounds its reset tree must allow 1,250 ps less
+  that path, as flat timing does.
 - The SRAMs are modelled by run-time copies of the kit's views without
   their placeholder power (``build/scd_tile/ram_views/``).
 
