@@ -29,8 +29,9 @@ define_scene FF -liberty $fast_libraries
 # Rounds: the first repairs 7_route.odb with 7_route.spef. When its routed
 # result still has slew or capacitance violators on the flow's extraction
 # (top 10's sign-off found one net, 24.9 fF on a 23.04 fF pin after the
-# ECO's detailed route), a second round repairs 7_eco_round1.odb, which is the
-# first round's 7_eco.odb, with that round's SPEF.
+# ECO's detailed route) or a hold miss (top 15: -0.4 ps at FF on a scan
+# path), a second round repairs 7_eco_round1.odb, which is the first round's
+# 7_eco.odb, with that round's SPEF.
 set step repair
 if {[info exists ::env(ECO_STEP)]} { set step $::env(ECO_STEP) }
 set round 1
@@ -180,8 +181,12 @@ if {$step eq "route"} {
   set cap_violators [sta::max_capacitance_violation_count]
   puts "after repair: $slew_violators slew and $cap_violators capacitance violators"
   report_check_types -max_slew -max_capacitance -violators
+  set hold_ps 1e9
+  foreach scene {SS FF} {
+    set hold_ps [expr {min($hold_ps, [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] min]])}]
+  }
   set sink [open $build/7_eco_check.txt w]
-  puts $sink "$slew_violators $cap_violators"
+  puts $sink "$slew_violators $cap_violators $hold_ps"
   close $sink
   exit 0
 }
@@ -385,13 +390,14 @@ if {![file exists $build/7_eco_check.txt]} { error "eco: the route session wrote
 
 # SECOND ROUND
 set source [open $build/7_eco_check.txt]
-lassign [string trim [read $source]] slew_violators cap_violators
+lassign [string trim [read $source]] slew_violators cap_violators hold_ps
 close $source
-if {$slew_violators + $cap_violators > 0} {
+if {![string is double -strict $hold_ps]} { error "eco: 7_eco_check.txt gives no hold slack" }
+if {$slew_violators + $cap_violators > 0 || $hold_ps < 0} {
   if {$round >= 2} {
-    puts "eco: $slew_violators slew and $cap_violators capacitance violators remain after round $round"
+    puts [format "eco: %d slew and %d capacitance violators and %.1f ps of hold remain after round %d" $slew_violators $cap_violators $hold_ps $round]
   } else {
-    puts "eco: $slew_violators slew and $cap_violators capacitance violators after round 1; round 2"
+    puts [format "eco: %d slew and %d capacitance violators and %.1f ps of hold after round 1; round 2" $slew_violators $cap_violators $hold_ps]
     file rename -force $build/7_eco.odb $build/7_eco_round1.odb
     file rename -force $build/7_eco.spef $build/7_eco_round1.spef
     exec env ECO_ROUND=2 openroad -exit -no_init -threads 4 $script >@ stdout 2>@ stderr
