@@ -363,6 +363,36 @@ taps; the eleven SRAMs of a tile add 4,261.3 um2.
      - 0 markers after route and ECO; DRC and LVS pass
      - 7,157.7 (sign-off ``cell_area_um2``)
      - ``tile_route.rst``, ``signoff_summary.rst``
+   * - top 14
+     - 76dbc26 (flow of 50bd92a, on tile 13's views, in ``make signoff``)
+     - detailed route; its ECO stopped with the session
+     - -176.9 (route stage, SS; -153.5 at the tree stage, the flow's reset bound into ``u_tile7``)
+     - -635.1 (route stage)
+     - +15.0 (route stage, FF)
+     - none reported
+     - 0 markers after route (10,521, 1,988, 1,565, 77, 7, 7, 0)
+     - not measured
+     - ``top_route.rst``
+   * - tile 13a
+     - 76dbc26 (tile 13's route with the ECO of a30cec8: a larger driver for the last slew pin)
+     - GDS and views; tile sign-off 13a FAIL on ``rtl`` only, which passed alone on the same files
+     - +22.7 (sign-off, SS); +12.2 flow extraction against the 850 ps reset target
+     - 0
+     - +0.5 (sign-off, FF, ``scan_in[2]``); +30.0 at SS
+     - none reported
+     - 0 markers after the ECO's route (1,347 to 0 in seven iterations); DRC and LVS pass
+     - 7,157.8 (sign-off ``cell_area_um2``)
+     - ``tile_route.rst``, ``signoff_summary.rst``
+   * - top 15
+     - 76dbc26 (flow of 46ce1f8: reset spine, the tile's own reset path in the flow's bound; on tile 13a's views, ``make signoff`` at 5af7369)
+     - GDS; top sign-off 15 FAIL on ``slack`` (one hold path) and ``levels``
+     - +28.3 (sign-off, func SS, ``rst_n`` to ``syn_tready``); flat timing +22.7
+     - 0
+     - -0.4 (sign-off and flat timing, FF, one scan path); +4.3 at SS
+     - none reported
+     - 0 markers after route (10,653 to 0) and the ECO's route (3,684 to 0); DRC and LVS pass
+     - 3,601.7 (sign-off ``cell_area_um2``), 282,415 um of wire
+     - ``top_route.rst``, ``signoff_summary.rst``
 
 The tile's placed figure before repair is dominated by unbuffered nets (the
 reset tree and the ``phase_start`` fanout), so the figure after

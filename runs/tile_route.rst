@@ -844,3 +844,52 @@ Tile sign-off 13 (``runs/signoff_summary.rst``) fails only on that pin:
 setup +22.7 ps, hold +0.4 ps at FF (``scan_in[2]`` into
 ``g_lane[2].u_lane/result_other[27]``'s SI), 21.90 mW, IR 0.117%.
 ``tile_route.png`` is tile 13's final DEF (``flow/common/picture.py``).
+
+Tile 13a: a larger driver for the last slew pin
+-----------------------------------------------
+
+Tile 13a is tile 13's routed database (``7_route.odb``) with the ECO stage of
+a30cec8, run by ``make tile-final`` on tile 13's build folder. The stage
+now ends its slew work with one more step: a driver of a pin over the limit
+that is SLVT already takes the next drive strength of its function. The
+larger cell is a site or more wider, so the fillers of its row within 5 um
+of it are removed, every other cell is locked while ``detailed_placement``
+legalizes it, the gaps are filled again, and the wires of its nets are
+removed so that the router connects the new pins. The outline check skips
+the fillers and the upsized cells; every other cell must keep its master's
+outline and place.
+
+A scratch session on tile 13's final database with its SPEF put an AO32x2
+in place of the AO32x1 on ``push_entry[34]`` and read 0.227 ns at
+``_1909_/A`` where the AO32x1 gave 0.344 ns (0.32 ns allowed). The net runs
+87 um, from (23.8, 45.4) to (23.4, 132.6) um.
+
+The stage ran in 2,449 s (tile 13: 2,682 s):
+
+::
+
+    slew swaps: 10
+    slew: g_lane\[2\].u_lane/_3991_ AO32x1_ASAP7_75t_SL -> AO32x2_ASAP7_75t_SL
+    cells upsized for slew: 1, fillers removed beside them: 19
+    SLVT share after the swaps: 19.0% of 61671 cells
+    markers left by the first route: 0, cells swapped: 47
+    ...
+    7_eco_after:
+    worst slack max 12.2
+    tns max 0.0
+    worst slack min 5.7
+
+The detailed placer moved no cell (maximum displacement 0.0 um) and put 18
+fillers back. The route session went 1,347, 80, 30, 9, 8, 8, 0 markers in
+its first session, with no ``DRT-1231`` stop, and the ECO's extraction
+reported no pin over the slew limit. The Vt swaps were the same 35 as tile
+13's, from -22.2 to +9.1 ps. The final stage reads +12.2 ps of setup
+against the flow's 850 ps reset target and +5.7 ps of hold.
+
+The views of tile 13a (``make tile-views``, 268 s) carry the reset path
+inside the tile as a comment, from a30cec8 on:
+
+::
+
+    /* rst_n to the tile's registers at SS, with the derates and the setup time: 829.3 ps (u_seam/remote[189]$_SDFF_PP0_/D) */
+    /* rst_n to the tile's registers at FF, with the derates and the setup time: 586.9 ps (u_wm/next_slot[3]$_SDFFE_PN0P_/D) */
