@@ -702,3 +702,155 @@ hour in (``signoff_summary.rst``), and the build folder went with the
 machine, so no record of its power, IR or DRC figures was kept. Flat timing
 and the per-placement IR script were not run to the end on top 13 either
 (the IR script had finished placement 0 at 0.773%).
+
+Top 14: the reset bound into the tiles on tile 13's views
+---------------------------------------------------------
+
+Top 14 was built by ``make signoff`` at 50bd92a on tile 13's views. Its
+tree stage read -153.5 ps at SS, every miss on the flow's reset bound to the
+tiles' ``rst_n`` pins, and its route stage -176.9 ps; its ECO was stopped
+with the session. Top 13 had met the same bound on tile 11's views with
++28.1 ps. The tree stage's report:
+
+::
+
+    flow reset bound to the tiles' rst_n pins: 824.4 ps (1250 ps less the view's 425.6 ps of clock latency)
+         1   13.84   41.52   30.25   30.25 v rst_n (in)
+         1   24.16   19.17   33.68   63.93 v wire1192/Y (BUFx16f_ASAP7_75t_SL)
+         2   20.48   23.23   83.55  147.48 v wire1191/Y (BUFx16f_ASAP7_75t_SL)
+         3   26.68   21.96   68.10  215.58 v wire1001/Y (BUFx16f_ASAP7_75t_SL)
+         2   24.01   25.25   90.18  305.76 v load_slew998/Y (BUFx16f_ASAP7_75t_SL)
+         3   25.22   21.29   72.69  378.45 v wire996/Y (BUFx16f_ASAP7_75t_SL)
+         2    5.37   18.46   79.78  458.23 v wire994/Y (BUFx12f_ASAP7_75t_SL)
+                     18.89    1.85  460.09 v u_tile7/rst_n (scd_tile)
+                            824.40  824.40   max_delay
+                           -517.79  306.61   library setup time
+                                    -153.48   slack (VIOLATED)
+
+Two causes, read from this report and the database:
+
+- The bound was too tight. The view's setup constraint at ``rst_n``
+  (517.8 ps) is the path inside the tile less the clock arrival at the
+  register where it ends. The flow added back the view's longest clock path
+  (425.6 ps), which on tile 13 is 115 ps later than the clock of that
+  register, since its SRAMs and the trunk repeater moved the latest clock
+  pins. The path inside the tile, computed in the view session with the
+  derates and the setup time, is 828.2 ps, so flat timing allows the top
+  421.8 ps to the pins where the flow asked for 306.6 ps.
+- The path took 460 ps for 300 um. The buffers that ``repair_design`` put
+  on ``rst_n`` follow its Steiner tree: from the port at x 325 um the path
+  runs to ``wire1192`` at x 270 um, ``wire1191`` at x 165 um, and back east
+  through x 245, 377, 489 and 615 um to ``u_tile7``'s pin at x 626 um,
+  about 650 um of wire.
+
+The fixes (46ce1f8):
+
+- Each tile view carries the reset path inside the tile as a comment
+  (``flow/top/tile_views.tcl``), and ``set_flow_reset_target`` bounds the
+  top's path to 1,250 ps less that path, with the pin's setup constraint
+  added back since the timer takes it off the bound.
+- ``build_reset_spine`` in ``flow/top/place.tcl`` splits the tiles' part of
+  the net off before ``repair_design``: a BUFx12f below each tile's
+  ``rst_n`` pin drives that tile, its link synchronizer and the next buffer
+  outward, and a BUFx16f root beside the port, on the port's net, drives the
+  first buffer on each side. The port buffer keeps the top's own
+  synchronizers. The first trial put the root on the port buffer's net,
+  which global placement had pulled away from the port, and read -262.7 ps
+  (206 ps on each of two wires to the root); the port buffer is now placed
+  at the port and the root takes the port's net.
+
+Trial on tile 13's views (scratch folder, place and tree stages of
+46ce1f8 on top 14's scan database): placement met every path, the reset
+into the tiles with +142.2 ps and ``syn_tready`` (``rst_n`` through the
+ingress synchronizer) with +21.2 ps. The tree stage read SS setup
++21.9 ps, SS hold +14.9 ps and FF hold +14.7 ps (top 14: -153.5, +14.9 and
++14.7 ps).
+
+Top 15: the reset spine and the tile's own reset path, on tile 13a's views
+--------------------------------------------------------------------------
+
+Top 15 was built by ``make signoff`` at 5af7369 (flow of 46ce1f8) on tile
+13a's views, from synthesis, beside the tile's sign-off, in 6,691 s (peak
+11.3 GB): synthesis 48 s, floorplan 9 s, grid 28 s, scan 80 s, placement
+166 s, tree 694 s, route 3,588 s, ECO 1,967 s, final 78 s, GDS 26 s. The
+stages ran beside a CI trial until 04:30, which slowed the route (top 14:
+2,884 s).
+
+::
+
+    flow reset bound to the tiles' rst_n pins: 420.7 ps at the pins (1250 ps less the tile's 829.3 ps), set as 939.6 ps with the pin's 518.9 ps setup
+    reset spine: 4 buffers west and 4 east of the root, 9 loads left on the port buffer
+
+.. list-table:: Top 15's stages at SS and FF (flow constraints, 4 threads)
+   :header-rows: 1
+
+   * - stage
+     - SS setup (ps)
+     - SS hold (ps)
+     - FF hold (ps)
+     - top 14 SS setup (ps)
+   * - placement
+     - +0.0 (WNS at the flow's target, no miss)
+     - +35.4 (worst min)
+     -
+     - -159.6
+   * - tree (3,643 hold buffers)
+     - +21.9
+     - +14.9
+     - +14.7
+     - -153.5
+   * - global route, after repair (216 hold buffers)
+     - +7.2
+     - -17.4
+     - -10.6
+     - not read
+   * - ECO, after round 1 (26 slew nets, 135 hold buffers)
+     - +28.3
+     - +4.3
+     - -0.4
+     - not reached
+   * - final
+     - +28.3
+     - +4.3
+     - -0.4
+     - not reached
+
+The route went 10,653, 1,985, 1,457, 38, 7, 7, 0 markers and the ECO's
+route 3,684, 533, 335, 1, 0, in its first session. The one FF hold miss the
+flow leaves is a scan path between two of the top's own scan flops:
+
+::
+
+    Startpoint: u_cmg.gen_link[1].u_slice.out_data[56]$_SDFF_PN0_
+    Endpoint: u_tctl.u_status.hold[12]$_DFF_P_
+                 42.92    1.85  444.88 v u_tctl.u_status.hold[12]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)
+                         10.00  476.54   clock uncertainty
+                        -35.42  441.12   clock reconvergence pessimism
+                          4.17  445.29   library hold time
+                                 -0.41   slack (VIOLATED)
+
+The ECO ran one round only, since its second round runs for slew and
+capacitance violators and there were none; a hold miss alone does not start
+one. The sign-off judges this path in the shift mode.
+
+Top sign-off 15 (``signoff_summary.rst``) fails ``slack`` on exactly that
+path, -0.4 ps at FF in both modes, and flat timing of tile 13a and top 15
+finds the same path and nothing else short. Flat timing reads the reset
+bound through the hierarchy with +126.4 ps at SS (into
+``u_tile0/u_seam/remote[189]``; top 10 on tile 10: -14.3 ps).
+
+A scratch trial of the top ECO at 1ecb51f, from top 15's routed database in
+a folder of its own on cores 11 to 14, repeated round 1 to the same figures
+and then started round 2 on the hold miss:
+
+::
+
+    eco: 0 slew and 0 capacitance violators and -0.4 ps of hold after round 1; round 2
+    eco round 2 on 7_eco_round1
+    [INFO RSZ-0046] Found 8 endpoints with hold violations.
+            0 |       0 |       0 |            0 |    +0.0% |  -0.412 |  -0.412 | u_tctl.u_status.hold[12]$_DFF_P_/SI
+    [INFO RSZ-0032] Inserted 8 hold buffers.
+
+We stopped it in round 2's route step at 06:53, when flat timing and the IR
+placements had started beside the top's sign-off and the machine had 7 GB
+of memory left, so round 2's routed result was not seen.
