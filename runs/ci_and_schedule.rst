@@ -410,3 +410,89 @@ Not run
 
 ``make signoff`` has not been run whole with the new script, so the peaks
 that the sampler records are still to be measured.
+
+CI trial at 5af7369 on four cores
+---------------------------------
+
+A trial of ``.ci/run`` in a fresh clone of 5af7369 (the reset path in the
+tile views, the top's reset spine, the tile ECO's upsizing), with an empty
+``HOME`` and ``CHECK_CORES=4`` on cores 11 to 14, beside the tile's
+sign-off and the top's build of ``make signoff``: ``11 passed, 0 failed``,
+wall time 3,339 s. Below ten cores the two groups run one after the other.
+
+.. list-table:: Steps of the trial (s)
+   :header-rows: 1
+
+   * - step
+     - time
+   * - model
+     - 11
+   * - tile-function
+     - 90
+   * - tile-place
+     - 513
+   * - tile-floorplan-check, selftest
+     - 2, 3
+   * - tile-early
+     - 121
+   * - top-synth
+     - 190
+   * - top-early
+     - 63
+   * - xcheck, selftest
+     - 61, 54
+   * - top-function (bench 315, coverage 317, mutants 2,227 at ``-j 4``)
+     - 2,231
+
+``lock`` was not applicable in the clone, which lies outside the folder in
+which ``signoff`` looks for the locked limits; CI runs in the project's own
+folder. The bench's runs took 65 s in all, over the 40 s aim
+(``bench_time`` in ``signoff/pending``).
+
+make signoff at 5af7369
+-----------------------
+
+The run started at 03:28 on a build folder in which the tile was up to date
+(tile 13a). Steps until the top's sign-off, with the sampler's peaks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+     - time (s)
+     - peak (MB)
+   * - tile-build, tile-views
+     - up to date
+     - 4, 2
+     - 23, 19
+   * - scd_tile (``-j 6``)
+     - SIGNOFF FAIL (``rtl``)
+     - 3,548
+     - 18,166
+   * - top-build
+     - passed
+     - 6,691
+     - 11,334
+   * - scan-shift, selftest
+     - passed
+     - 377, 82
+     - 5,630, 1,572
+   * - cell-mix, selftest
+     - passed
+     - 7, 2
+     - 542, 94
+   * - scd_top (``-j 8``)
+     - SIGNOFF FAIL (``slack``, ``levels``)
+     - 6,555
+     - 35,916
+
+The top's sign-off ran with a scratch ECO trial beside it (4 cores, up to
+about 10 GB) until 06:53 and with flat timing and the IR placements from
+06:43, so its peak of 35.9 GB is above the 30.7 GB seen before and its DRC
+took 6,546 s (top sign-off 12: 3,511 s). ``make signoff`` was stopped at
+07:16, when the sign-off ended. Flat timing (started by hand at 06:43 with
+the script's command on cores 0 to 3) ended in 2,646 s, and the IR
+placements (cores 4 to 7) in about 1,250 s; their peaks were not sampled,
+and the machine's free memory fell to 7 GB while both ran beside the DRC
+and the ECO trial.

@@ -2,29 +2,32 @@ name,figure,value
 scd_tile,bench_burst_end_ns,25053.1
 scd_tile,bench_burst_start_ns,1200.6
 scd_tile,bench_round_cycles,341
-scd_tile,cell_area_um2,7157.74
+scd_tile,cell_area_um2,7157.76
 scd_tile,core_area_um2,20974.2
 scd_tile,die_area_um2,21446.8
 scd_tile,excepted_endpoints,5856
 scd_tile,exceptions,15
-scd_tile,hold_slack_ns,0.000449
+scd_tile,hold_slack_ns,0.000451
 scd_tile,max_delays_ns,2.25
 scd_tile,period_ns,1.25
-scd_tile,power_mw,21.9008
+scd_tile,power_mw,21.901
 scd_tile,setup_slack_ns,0.022651
 scd_tile,synth_cells,52501
 scd_tile,timed_endpoints,23130
-scd_tile,wire_length_um,489197
-scd_top,bench_round_cycles,356.1
-scd_top,cell_area_um2,3611.09
+scd_tile,wire_length_um,489205
+scd_top,bench_burst_end_ns,25053.1
+scd_top,bench_burst_start_ns,1200.6
+scd_top,bench_round_cycles,341
+scd_top,cell_area_um2,3601.74
 scd_top,core_area_um2,231983
 scd_top,die_area_um2,232341
 scd_top,excepted_endpoints,19348
 scd_top,exceptions,21
-scd_top,hold_slack_ns,0.014917
+scd_top,hold_slack_ns,-0.000412
 scd_top,max_delays_ns,1.25
 scd_top,period_ns,1.25
-scd_top,setup_slack_ns,0.054341
+scd_top,power_mw,176.653
+scd_top,setup_slack_ns,0.02828
 scd_top,synth_cells,16420
 scd_top,timed_endpoints,20417
-scd_top,wire_length_um,282869
+scd_top,wire_length_um,282415
