@@ -8,7 +8,7 @@ seam links between adjacent tiles, merges the corrections and closes an 8-bit
 register ring. Each tile holds eleven SRAM macros (eight vertex banks, a region
 table and two bucket queues), 88 in the decoder.
 
-![scd_top routed, with its eight tiles (top 12, final DEF, flow/common/picture.py)](runs/top_final.png)
+![scd_top routed, with its eight tiles (top 15, final DEF, flow/common/picture.py)](runs/top_final.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the design review is `doc/design_review.rst`, and the
@@ -17,57 +17,64 @@ hand-off views and their assumptions are in `doc/integration.rst`.
 ## Targets and results
 
 The design is not signed off. The bucket scheduler was changed at 76dbc26
-(RTL freeze, below), after a new bench case showed it dropping events, and
-no full run of `make signoff` has finished on the changed RTL yet. The tile
-on the changed RTL is tile 13 (`make signoff` from an empty build folder at
-52e804f, resumed at 50bd92a after its ECO stopped on a pin name). Tile
-sign-off 13 says SIGNOFF FAIL on a single check, `electrical`: one pin is at
-0.344 ns of slew at SS against 0.32 ns, and its driver has no faster twin
-for the ECO's swaps. Its other 26 checks pass. The top on tile 13's views
-(top 14) was still in its ECO when this was written. Its clock-tree stage
-read -153.5 ps on the reset bound into `u_tile7`, and its route stage
--176.9 ps at SS
-(`runs/signoff_summary.rst`).
+(RTL freeze, below), after a new bench case showed it dropping events. The
+layouts on the changed RTL are tile 13a and top 15, from `make signoff` at
+5af7369 (started 03:28 on tile 13's build folder, in which tile 13a's ECO,
+views and GDS were already built). Tile 13a is tile 13's route with an ECO
+that gives the last slew pin a larger driver (a30cec8); top 15 was built
+from synthesis on tile 13a's views with a reset spine and a corrected reset
+target (46ce1f8), which closed top 14's -153.5 ps on the reset bound.
 
-The tile's layout figures below are tile 13's and tile sign-off 13's (at
-50bd92a). The top's figures are those of the RTL before the change. They
-come from top 12 and top sign-off 12 (at f1cea35), except
-where top 13 is named: top 13 (flow of 335d797, derate correction on) was
-built, but its sign-off was cut off by a machine stop with 25 checks passed
-and `mutants` and `drc` still running, and its build folder was lost. Function
-figures are from a trial of `.ci/run` on the tree of 3be84c2, the changed RTL.
-Runs are listed in `runs/runs.rst`, sign-off summaries in
-`runs/signoff_summary.rst`, and `runs/signoff.csv` holds the figures of tile
-sign-off 13 and top sign-off 12. Every miss stands in `signoff/pending`.
+- Tile sign-off 13a: SIGNOFF FAIL on `rtl` alone, 27 checks passed
+  (`electrical` included). The same `rtl` check on the same files passed
+  when run alone (7 of 7, 601 s). The failing run had the top's build and a
+  CI trial beside it (`signoff/pending`, `scd_tile:rtl:*`).
+- Top sign-off 15: SIGNOFF FAIL on `slack` and `levels`, 27 checks passed.
+  One scan path between two of the top's own flops is 0.4 ps short of hold
+  at FF, since the top's ECO ran one round; a hold miss now starts its
+  second round (1ecb51f, not yet run to the end). `levels` fails because
+  the tile's report says FAIL.
+- Flat timing, the IR placements, scan shift and cell mix ran on tile 13a
+  and top 15 (below). Sustained power and the self-tests of flat timing, IR
+  and power were not run on this pair: `make signoff` was stopped after the
+  top's sign-off, and flat timing and the IR placements were run by hand
+  with its commands, so that they finished within the session.
+
+Layout and sign-off figures below are from tile sign-off 13a and top
+sign-off 15 (`runs/signoff_summary.rst`), except where an older run is
+named. Function figures are from the sign-off runs and from a trial of
+`.ci/run` at 5af7369. Runs are listed in `runs/runs.rst`, and
+`runs/signoff.csv` holds the figures of tile sign-off 13a and top sign-off
+15. Every miss stands in `signoff/pending`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, tile routed | 1.25 ns, slack at least 0 | setup +22.7 ps at SS, hold +0.4 ps (FF, `scan_in[2]`); setup and hold pass in both modes at SS, TT and FF | tile sign-off 13 (tile 13) |
-| slew and capacitance, tile | Liberty limits, a buffer at each port | FAIL: `_1909_/A` at 0.344 ns at SS (0.32 ns allowed), the only pin over; every input has a buffer at its pin | tile sign-off 13 (tile 13) |
-| clocks, tile | clock slew 60 ps at TT, port skew 62.5 ps | passes, port skew 34.3 ps, clock slew 32.5 ps | tile sign-off 13 (tile 13) |
-| tile routing, DRC, LVS | clean | routing, DRC and LVS pass, 0 router markers | tile sign-off 13 (tile 13) |
-| tile outline | die area 21,440 to 21,455 um2 (goal) | 21,447 um2 (die 73.008 x 293.760 um, core 71.928 x 291.600 um); goal passes | tile sign-off 13 |
-| tile IR drop at peak | at most 0.4% | 0.117% VDD, 0.109% VSS over the peak burst (tile sign-off 12: 0.351%, difference not looked into) | tile sign-off 13 (tile 13) |
-| tile power at peak | | 21.90 mW at TT over the peak burst | tile sign-off 13 (tile 13) |
-| core clock at SS, top | 1.25 ns | setup +28.1 ps at SS, hold +15.0 ps at FF (+31.9 ps at SS), shift setup +120 ps; top 12: +54.3 / +14.9 ps with the derate correction off | top 13, its cut-off sign-off 13 (slack check) |
-| slew and capacitance, top | Liberty limits, a buffer at each port | passes, with the tile views' 60 ps limit at every tile input | top sign-offs 12 and 13 |
-| top routing, DRC, LVS | clean | no router marker; routing and LVS pass; DRC passes on top 12 (3,511 s), not finished on top 13 | top sign-offs 12 and 13 |
-| top power and IR at peak | 2.0% IR | power and IR pass on top 12 (171.8 mW, 0.504%, in a run of the two checks before f05a9a3) and in top sign-off 13, whose figures were not kept | `runs/signoff_summary.rst` |
-| throughput, 0.5%, four lanes | at most 600 cycles a round | 341.0 cycles (356.1 before the bucket change) | bench `round_cycles`, CI trial on 3be84c2 |
+| core clock, tile routed | 1.25 ns, slack at least 0 | setup +22.7 ps at SS, hold +0.5 ps (FF, `scan_in[2]`); setup and hold pass in both modes at SS, TT and FF | tile sign-off 13a (tile 13a) |
+| slew and capacitance, tile | Liberty limits, a buffer at each port | passes, worst 0.3185 ns at SS (`u_wm/_4622_/A1`, 0.32 ns allowed); tile 13's one pin over (0.344 ns) has a larger driver from the ECO; every input has a buffer at its pin | tile sign-off 13a (tile 13a) |
+| clocks, tile | clock slew 60 ps at TT, port skew 62.5 ps | passes, port skew 34.3 ps, clock slew 32.5 ps | tile sign-off 13a (tile 13a) |
+| tile routing, DRC, LVS | clean | routing, DRC and LVS pass, 0 router markers | tile sign-off 13a (tile 13a) |
+| tile outline | die area 21,440 to 21,455 um2 (goal) | 21,447 um2 (die 73.008 x 293.760 um, core 71.928 x 291.600 um); goal passes | tile sign-off 13a |
+| tile IR drop at peak | at most 0.4% | 0.117% VDD, 0.109% VSS over the peak burst (tile sign-off 12: 0.351%, difference not looked into) | tile sign-off 13a (tile 13a) |
+| tile power at peak | | 21.90 mW at TT over the peak burst | tile sign-off 13a (tile 13a) |
+| core clock at SS, top | 1.25 ns | FAIL: hold -0.4 ps at FF in both modes on one scan path (`u_cmg.gen_link[1].u_slice.out_data[56]` into `u_tctl.u_status.hold[12]`'s scan input); setup +28.3 ps at SS (`rst_n` to `syn_tready`), hold +4.3 ps at SS, shift setup +223.0 ps | top sign-off 15 (top 15) |
+| slew and capacitance, top | Liberty limits, a buffer at each port | passes, worst 50.7 ps at `u_tile2/res_ready` against the tile views' 60 ps | top sign-off 15 |
+| top routing, DRC, LVS | clean | no router marker; routing, DRC and LVS pass | top sign-off 15 |
+| top power and IR at peak | 2.0% IR | power and IR pass, 176.7 mW at TT over the peak burst, IR 0.331% VDD and 0.520% VSS | top sign-off 15 |
+| throughput, 0.5%, four lanes | at most 600 cycles a round | 341.0 cycles (356.1 before the bucket change) | bench `round_cycles`, top sign-off 15 |
 | throughput estimate, 0.5% / 1% | | 133 / 216 cycles a round (model) | `runs/model_estimate.rst` |
 | tile cells | about 52,000 (`doc/spec.rst`, Size) | 52,439 synthesized, 58,371 placed (without taps and fill); 48,223 at `LANES` = 3 and 56,742 at 5 (synthesis only) | tile 11; `runs/tile_lanes.rst` |
-| top cells, own logic | about 16,000 | 16,420 synthesized, 30,744 placed with taps, repair and hold buffers | top 12 |
+| top cells, own logic | about 16,000 | 16,420 synthesized, 23,134 placed (sign-off `placed_cells`) | top 15 |
 | top die | eight tiles in a row, channels at most 10 um | 663.984 x 349.920 um, channels 9.936 um | top 4 on |
-| SLVT share | at most 25% of cells | 20.0% (tile 11), 19.6% (top 12 with its tiles); utilization tile 51.6%, top 75.3% | `scripts/cell_mix.py` in `make signoff` (tile 11, top 12) |
-| scan chains | shift through every chain | 8 of 8 pass on the final netlists of tile 11 and top 12 | `scripts/scan_shift.sh` in `make signoff` |
-| bench on RTL | every run passes | 12 of 12 on the changed RTL, with the `bucket` and `stale` cases | CI trial on 3be84c2 |
-| bench on netlists | every run passes | tile: every run on the synthesis and final netlists of tile 13 (24 items); top: 11 of 11 before the bucket change | tile sign-off 13, top sign-off 13 (gatesim) |
-| mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 15 of 20, tile 28 of 30 and 18 of 20, both on the changed RTL | CI trial on 3be84c2; tile sign-off 13 |
-| coverage | 90% of lines and branches | 98.58% of lines, 97.21% of branches (top) | CI trial on 3be84c2 |
-| four-state reset check | no control output unknown | passes | `tests/xcheck`, CI trial on 3be84c2 |
-| static IR drop, per placement at 1.25 x peak | within 3% per rail | PASS on tile 11 and top 12, worst 1.009% (placement 7, tile VSS), top rails up to 0.570% and 0.797%, with the power of sign-offs 11 and 12 (whole peak run); on top 13 with the burst window only placement 0 finished (0.773%) | `scripts/ir_placements.py` in `make signoff` at f1cea35; maps in `runs/ir/` |
-| power, sustained workload | | PASS 172.9 mW at TT (cells 76.9 mW, SRAMs 96 mW from the specification's figures), activity on every pin | `scripts/power_sustained.sh` in `make signoff` (tile 11, top 12) |
-| flat timing across the hierarchy | setup and hold at SS and FF | FAIL on top 12: hold -2.4 ps at FF into `u_tile5/u_wm/events[25]` (TNS -10.6 ps), setup +15.2 ps, SS hold +28.4 ps; top 13 carries the fix (derate correction in the views) but was not timed flat to the end | `scripts/flat_timing.sh` on tile 11 and top 12 |
+| SLVT share | at most 25% of cells | 20.1% (tile 13a), 19.7% (top 15 with its tiles); utilization tile 51.6%, top 75.3% | `scripts/cell_mix.py` in `make signoff` at 5af7369 |
+| scan chains | shift through every chain | 8 of 8 pass on the final netlists of tile 13a and top 15 | `scripts/scan_shift.sh` in `make signoff` at 5af7369 |
+| bench on RTL | every run passes | 12 of 12 on the changed RTL, with the `bucket` and `stale` cases | tile sign-off 13a, top sign-off 15 |
+| bench on netlists | every run passes | every run on the synthesis and final netlists (24 items at each level) | tile sign-off 13a, top sign-off 15 (gatesim) |
+| mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 15 of 20, tile 28 of 30 and 18 of 20 | top sign-off 15, tile sign-off 13a |
+| coverage | 90% of lines and branches | 98.58% of lines, 97.21% of branches (top); tile 98.48% and 96.95% | top sign-off 15, tile sign-off 13a |
+| four-state reset check | no control output unknown | passes | `tests/xcheck`, CI trial at 5af7369 |
+| static IR drop, per placement at 1.25 x peak | within 3% per rail | PASS, worst 0.908% (placement 7, tile VSS), top rails up to 0.590% (VDD) and 0.775% (VSS), with the power of tile sign-off 13a and top sign-off 15 over the peak burst | `scripts/ir_placements.py` on tile 13a and top 15, by hand with the command of `make signoff`; maps and table in `runs/ir/` |
+| power, sustained workload | | not run on the changed RTL; PASS 172.9 mW at TT on tile 11 and top 12 (cells 76.9 mW, SRAMs 96 mW from the specification's figures) | `scripts/power_sustained.sh` in `make signoff` (tile 11, top 12) |
+| flat timing across the hierarchy | setup and hold at SS and FF | FAIL: hold -0.4 ps at FF in both modes on the top's one scan path above; setup +22.7 ps at SS (a tile's SRAM address), the reset bound through the hierarchy +126.4 ps, hold +4.3 ps at SS; no tile input misses hold (top 12: -2.4 ps into `u_tile5/u_wm/events[25]`) | `scripts/flat_timing.sh` on tile 13a and top 15 (2,646 s), by hand with the command of `make signoff` |
 
 ## RTL freeze
 
@@ -107,55 +114,44 @@ bars, the four-state reset check, both levels routed to GDS with their views,
 steps within the machine's memory, `make handoff`, the grid description
 (`doc/power_grid.rst`) and the integration notes (`doc/integration.rst`).
 Tile sign-off 12 (tile 11, the RTL before the bucket change) said SIGNOFF
-PASS with 28 checks; tile sign-off 13 on the changed RTL fails on one slew
-pin (above). Top sign-off 12
-(top 12) passed every check but `power` and `ir`, which then stopped on the
-locked limits and have passed since (above).
+PASS with 28 checks. On the changed RTL, tile sign-off 13a passes 27 checks
+and fails `rtl`, which passed alone on the same files, and top sign-off 15
+passes 27 and fails `slack` (0.4 ps of hold) and `levels` (the tile's FAIL).
 
 Open (the misses among these have their rows in `signoff/pending`):
 
-- The bucket scheduler's change at 76dbc26 has passed the bench, the
-  mutants, the coverage, the model tests, the four-state reset check and the
-  flow through global placement (CI trial on 3be84c2), but not synthesis to
-  GDS or either sign-off. The layouts of record hold the old scheduler.
-- Tile 13 fails tile sign-off 13 on one slew pin (`_1909_/A`, 0.344 ns at
-  SS, driven by an AO32x1 that is SLVT already). The ECO changes cells only
-  by threshold-voltage swaps, so it needs a step for a driver without a
-  faster twin. Tile 12's setup miss at global route (-279.4 ps) is closed:
-  the tree stage hangs the SRAMs on the register tree's leaves and puts a
-  repeater on the clock trunk (52e804f), and tile 13 reads -31.4 ps there
-  against the flow's tighter reset target and +22.7 ps at sign-off.
-- Tile 13's FF hold margin is +0.4 ps, on `scan_in[2]` into a lane's scan
-  input (tile 11: +6.3 ps).
-- Top 14, on tile 13's views, was not finished when this was written. Its
-  clock-tree stage read -153.5 ps on the reset bound from `rst_n` into
-  `u_tile7`, and its route stage -176.9 ps at SS (hold +15.0 ps). The top's sign-off, flat timing and the own checks have not run
-  on the changed RTL.
+- Neither level is signed off on the changed RTL (above). The next run is
+  the top's ECO with its second round (1ecb51f, which a scratch trial on
+  top 15 started with 8 hold buffers and did not finish), then both
+  sign-offs without other load beside them.
+- Tile sign-off 13a's `rtl` failure in the full run, against a pass alone
+  on the same files; we read it as a dependence on machine load and have
+  not found its cause (`runs/signoff_summary.rst`).
+- Tile 13a's FF hold margin is +0.5 ps, on `scan_in[2]` into a lane's scan
+  input (tile 11: +6.3 ps). Its worst slew is 0.3185 ns against 0.32 ns.
+- Flat timing fails only on the top's scan path that top sign-off 15 also
+  finds (-0.4 ps at FF). The views' derate correction closed the tile-input
+  hold miss of top 12, and the reset bound through the hierarchy has
+  +126.4 ps.
+- The sustained-power bench and the self-tests of flat timing, IR and power
+  did not run on tile 13a and top 15.
 - `make signoff` takes longer than a working session on this machine: tile
   13's detailed route alone took 8,018 s, and the tile build about 4 hours in
-  all. The IR placements now run four at a time (6fc107f), and the power
-  bench's self-test beside flat timing (d8a5553), both untried in a full run.
-- Flat timing has not passed on a current layout. On top 12 it found hold
-  -2.4 ps at FF into `u_tile5/u_wm/events[25]`, because
-  `write_timing_model` leaves the SDC's derates out of the view's input
-  constraints. The views now carry a correction (427 constraints raised at
-  each corner), and the scan inputs' func budget is a tenth of the period so
-  that the hold repair it causes on `scan_in[0]` fits. Top 13 has both, but
-  its flat timing did not run to the end.
+  all; top 15's build took 6,691 s and its sign-off 6,555 s.
 - Four mutants survive with no test (tile 5, 92; top 19, 109), listed with
   their reasons in `runs/bench_closure.rst`. No run reaches the
   bucket-overflow rule (more than 256 claims in a phase); the `bucket` case
   reaches 209.
-- The tile's ECO route step stops on `DRT-1231` at a scan flop's SE pin in
-  its first session and routes clean in a second session within the stage,
-  with that net's wires removed. Routing every scan enable net afresh, as the
-  top does, left one M3 marker at a VDD via stack (`runs/tile_route.rst`).
+- The tile's ECO route step stopped on `DRT-1231` at a scan flop's SE pin
+  in its first session on tile 11 and routed clean in a second session
+  within the stage, with that net's wires removed. Tiles 13 and 13a routed
+  in their first session. The retry stays in the stage
+  (`runs/tile_route.rst`).
 - The tile keeps the scan stage's wirelength-driven placement. The place
   stage checks and reports it, without a timing-driven pass
   (`runs/tile_route.rst`, Placement).
-- The top's SS setup margin fell from +54.3 ps (top 12) to +28.1 ps (top 13)
-  on the reset bound into `u_cmg.grant[1]`, where the derate-corrected views
-  ask more of the paths into the tiles.
+- The top's SS setup margin is +28.3 ps on top 15 (`rst_n` through the
+  ingress synchronizer to `syn_tready`; top 12: +54.3 ps).
 - The seam pins are mirrored pin for pin across each channel, but not in bit
   order along the edge, because the floorplan script's `lsearch` reads the
   bit-indexed names as patterns (`doc/integration.rst`).
@@ -165,9 +161,11 @@ Open (the misses among these have their rows in `signoff/pending`):
   error into a nearby data-error pair, and a region tries only the lowest-ID
   region it touched in a phase (`doc/spec.rst`, Decoding quality). The RTL
   follows the model, and nothing was changed for it.
-- Release 1.0 (`make release`) has not been run. It needs `runs/signoff.csv`
-  from a recording run of the same design, which the changed RTL does not
-  have yet.
+- Release 1.0 (`make release`) has not been run. It needs both levels
+  signed off and `runs/signoff.csv` from a recording run of the same design.
+  `doc/power_grid.rst` and `doc/integration.rst` still give the figures of
+  tile 11 and top 12 in places; `runs/ir/` holds the maps of tile 13a and
+  top 15.
 
 ## Tools
 
@@ -201,8 +199,9 @@ to its own log under `build/ci/`.
     make signoff        # both levels from a clean build, signoff run on each, own checks
 
 `make signoff` takes hours and runs outside CI (about 4.5 hours on 15 cores
-from an empty build folder at 55ee797, before its schedule was changed; no
-run with the new schedule has finished yet). The
+from an empty build folder at 55ee797, before its schedule was changed; the
+run at 5af7369, with the tile already built, was stopped after the top's
+sign-off, at 3 h 48 min). The
 tile's sign-off runs beside the top's build; the top's sign-off runs alone;
 sustained power runs beside the per-placement IR step, and flat timing runs
 last, on the sign-off runs' own extraction, so that no two steps together
