@@ -101,8 +101,7 @@ Changes since the freeze:
   events past entry 256. `test=stale` is now a run of the bench, and all
   twelve pass on the RTL. The workload's `round_cycles` fell from 356.1 to
   341.0 and the peak burst now ends at 25,053.1 ns instead of 25,676.9 ns
-  (`runs/bench_closure.rst`). The layouts of record were built before this
-  change.
+  (`runs/bench_closure.rst`). Tile 13a and top 15 hold this change.
 
 ## Status
 
@@ -138,6 +137,8 @@ Open (the misses among these have their rows in `signoff/pending`):
 - `make signoff` takes longer than a working session on this machine: tile
   13's detailed route alone took 8,018 s, and the tile build about 4 hours in
   all; top 15's build took 6,691 s and its sign-off 6,555 s.
+- The bench's twelve runs take 49.9 s of RTL simulation at the top (top
+  sign-off 15), over the 40 s aim.
 - Four mutants survive with no test (tile 5, 92; top 19, 109), listed with
   their reasons in `runs/bench_closure.rst`. No run reaches the
   bucket-overflow rule (more than 256 claims in a phase); the `bucket` case
