@@ -853,4 +853,16 @@ and then started round 2 on the hold miss:
 
 We stopped it in round 2's route step at 06:53, when flat timing and the IR
 placements had started beside the top's sign-off and the machine had 7 GB
-of memory left, so round 2's routed result was not seen.
+of memory left. Round 2's route step was then run alone from its repaired
+database (``ECO_STEP=route ECO_ROUND=2``, 07:29 to 07:58): 3,174, 441, 238,
+0 markers, and on the flow's extraction
+
+::
+
+    SS max: worst slack 28.2 ps, total negative slack 0.0 ps
+    SS min: worst slack 21.6 ps, total negative slack 0.0 ps
+    FF max: worst slack 236.7 ps, total negative slack 0.0 ps
+    FF min: worst slack 15.0 ps, total negative slack 0.0 ps
+    after repair: 0 slew and 0 capacitance violators
+
+This scratch database was not taken through the final stage or a sign-off.

@@ -120,9 +120,10 @@ passes 27 and fails `slack` (0.4 ps of hold) and `levels` (the tile's FAIL).
 Open (the misses among these have their rows in `signoff/pending`):
 
 - Neither level is signed off on the changed RTL (above). The next run is
-  the top's ECO with its second round (1ecb51f, which a scratch trial on
-  top 15 started with 8 hold buffers and did not finish), then both
-  sign-offs without other load beside them.
+  the top's ECO with its second round (1ecb51f), then both sign-offs
+  without other load beside them. A scratch trial of that round on top 15
+  (8 hold buffers) read FF hold +15.0 ps and SS setup +28.2 ps on the
+  flow's extraction, with 0 router markers; it was not signed off.
 - Tile sign-off 13a's `rtl` failure in the full run, against a pass alone
   on the same files; we read it as a dependence on machine load and have
   not found its cause (`runs/signoff_summary.rst`).
