@@ -1,5 +1,8 @@
 include = "signoff/scd_tile.limits.toml"
 design = "designs/scd_tile.json"
+# The rtl check ran out of time beside the top build (24 registers undecided)
+# and passed alone on the same files.
+patience = 2
 
 [files]
 synth = "build/scd_tile/1_synth.v"
