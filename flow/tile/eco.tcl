@@ -111,13 +111,20 @@ if {$step in {route after}} {
   # AFTER
   extract_parasitics -ext_model_file $kit/rcx_patterns.rules
   write_spef $build/7_eco.spef
-  read_spef $build/7_eco.spef
+  foreach corner {SS FF TT} {
+    read_spef -corner $corner $build/7_eco.spef
+  }
   report_stage 7_eco_after
   report_check_types -max_slew -max_capacitance -violators
   exit 0
 }
 
-read_spef $build/7_route.spef
+# One read for each corner, as at the top. Read once, the fast corner can keep
+# the slow corner's reduced parasitics: tile 13a's flow read FF hold +5.7 ps
+# where its sign-off read +0.5 ps.
+foreach corner {SS FF TT} {
+  read_spef -corner $corner $build/7_route.spef
+}
 report_stage 7_eco_before
 
 # SWAPS

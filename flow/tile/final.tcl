@@ -12,6 +12,8 @@ write_verilog $build/8_final.v
 # EXTRACTION
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
 write_spef $build/8_final.spef
-read_spef $build/8_final.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $build/8_final.spef
+}
 report_stage 8_final
 report_check_types -max_slew -max_capacitance -max_fanout -violators
