@@ -893,3 +893,71 @@ inside the tile as a comment, from a30cec8 on:
 
     /* rst_n to the tile's registers at SS, with the derates and the setup time: 829.3 ps (u_seam/remote[189]$_SDFF_PP0_/D) */
     /* rst_n to the tile's registers at FF, with the derates and the setup time: 586.9 ps (u_wm/next_slot[3]$_SDFFE_PN0P_/D) */
+
+Tile 13b: tile 13a rebuilt from an empty build folder
+-----------------------------------------------------
+
+The build machine was replaced, so ``make signoff`` at 71d3729 started from
+an empty build folder at 08:12. The flow is tile 13a's with one change in the
+ECO and final stages: the SPEF is read once for each corner
+(``read_spef -corner``), as the top's stages do. Read once, the fast corner
+keeps reduced parasitics that differ from its own. On tile 13b's routed
+database with the functional constraints (a scratch session, both ways):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - hold, read once (ps)
+     - hold, read for each corner (ps)
+   * - SS
+     - +37.7
+     - +37.7
+   * - FF
+     - +5.7
+     - +7.3
+   * - TT
+     - +20.5
+     - +20.9
+
+So the change moves the flow's FF hold by 1.6 ps and does not explain why
+tile sign-off 13a read +0.5 ps where the flow read +5.7 ps. The two look at
+different paths: the flow's worst FF hold is an SRAM address input
+(``u_xbar/g_rdata[4].word_q[31]`` into bank 4), sign-off's is ``scan_in[2]``
+into a lane's scan input in the shift mode, whose case analysis (clock gates
+held open by ``test_mode``) the flow's functional session does not apply.
+The comment in ``flow/tile/eco.tcl`` gives the two figures side by side and
+should not be read as the cause of that gap.
+
+Every stage up to detailed route gave tile 13's figures (tree -465.9 /
+-36.9 ps, repair -64.2 / +14.8 ps, global route -31.4 / +14.8 ps), and the
+ECO made the same 35 Vt swaps, 10 slew swaps and one upsizing, with the same
+route sequence (1,347, 80, 30, 9, 8, 8, 0 markers, first session). The stage
+times, on a machine with nothing else of the flow beside it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time (s)
+   * - synthesis, floorplan, grid, scan, placement
+     - 134, 5, 29, 23, 50
+   * - tree, repair
+     - 125, 617
+   * - global route
+     - 884
+   * - detailed route
+     - 3,965
+   * - ECO
+     - 1,440
+   * - final, GDS
+     - 131, 10
+   * - ``make tile-final`` in all
+     - 7,416 (peak 15.3 GB)
+
+::
+
+    7_eco_after:
+    worst slack max 12.2
+    tns max 0.0
+    worst slack min 7.2
