@@ -897,9 +897,9 @@ inside the tile as a comment, from a30cec8 on:
 Tile 13b: tile 13a rebuilt from an empty build folder
 -----------------------------------------------------
 
-The build machine was replaced, so ``make signoff`` at 71d3729 started from
-an empty build folder at 08:12. The flow is tile 13a's with one change in the
-ECO and final stages: the SPEF is read once for each corner
+The build machine was replaced, so ``make signoff`` started from an empty
+build folder at 08:12, on 69daeda. The flow is tile 13a's with one change in
+the ECO and final stages (71d3729, committed before the ECO began): the SPEF is read once for each corner
 (``read_spef -corner``), as the top's stages do. Read once, the fast corner
 keeps reduced parasitics that differ from its own. On tile 13b's routed
 database with the functional constraints (a scratch session, both ways):
