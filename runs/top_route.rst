@@ -866,3 +866,55 @@ database (``ECO_STEP=route ECO_ROUND=2``, 07:29 to 07:58): 3,174, 441, 238,
     after repair: 0 slew and 0 capacitance violators
 
 This scratch database was not taken through the final stage or a sign-off.
+
+Top 16: top 15's flow with the ECO's second round
+-------------------------------------------------
+
+Top 16 was built by ``make signoff`` (started at 08:12 on 69daeda, from an
+empty build folder) on tile 13b's views, which equal tile 13a's (the reset
+path comments read 829.3, 669.4 and 586.9 ps at SS, TT and FF). Its flow is
+top 15's with the ECO of 1ecb51f, where a hold miss on the flow's extraction
+after round 1 starts round 2. It ran beside the tile's sign-off until 10:52
+and alone after that.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time (s)
+     - top 15 (s, beside other runs)
+   * - synthesis to placement
+     - 182
+     - 166 (placement alone)
+   * - tree
+     - 412
+     - 694
+   * - route
+     - 1,713
+     - 3,588
+   * - ECO
+     - 1,838 (two rounds)
+     - 1,967 (one round)
+   * - final, GDS
+     - 52, 19
+     - not kept
+   * - ``make top-final`` in all
+     - 4,217 (peak 11.3 GB)
+     - 6,691
+
+Every stage gave top 15's figures up to the end of the ECO's round 1
+(-0.4 ps at FF on ``u_tctl.u_status.hold[12]``'s scan input). Round 2 then
+did what the scratch trial had done:
+
+::
+
+    eco: 0 slew and 0 capacitance violators and -0.4 ps of hold after round 1; round 2
+    [INFO RSZ-0046] Found 8 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 8 hold buffers.
+    (route: 3,174, 441, 238, 0 markers)
+    after repair:
+      SS max: worst slack 28.2 ps, total negative slack 0.0 ps
+      SS min: worst slack 21.6 ps, total negative slack 0.0 ps
+      FF max: worst slack 236.7 ps, total negative slack 0.0 ps
+      FF min: worst slack 15.0 ps, total negative slack 0.0 ps
+    after repair: 0 slew and 0 capacitance violators
