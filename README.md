@@ -8,7 +8,7 @@ seam links between adjacent tiles, merges the corrections and closes an 8-bit
 register ring. Each tile holds eleven SRAM macros (eight vertex banks, a region
 table and two bucket queues), 88 in the decoder.
 
-![scd_top routed, with its eight tiles (top 15, final DEF, flow/common/picture.py)](runs/top_final.png)
+![scd_top routed, with its eight tiles (top 15, final DEF, flow/common/picture.py; top 16 differs by the ECO's eight hold buffers)](runs/top_final.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the design review is `doc/design_review.rst`, and the
@@ -16,65 +16,62 @@ hand-off views and their assumptions are in `doc/integration.rst`.
 
 ## Targets and results
 
-The design is not signed off. The bucket scheduler was changed at 76dbc26
-(RTL freeze, below), after a new bench case showed it dropping events. The
-layouts on the changed RTL are tile 13a and top 15, from `make signoff` at
-5af7369 (started 03:28 on tile 13's build folder, in which tile 13a's ECO,
-views and GDS were already built). Tile 13a is tile 13's route with an ECO
-that gives the last slew pin a larger driver (a30cec8); top 15 was built
-from synthesis on tile 13a's views with a reset spine and a corrected reset
-target (46ce1f8), which closed top 14's -153.5 ps on the reset bound.
+Both levels are signed off on the RTL as changed at 76dbc26 (RTL freeze,
+below): tile sign-off 14 and top sign-off 16 each say SIGNOFF PASS (28 and
+29 checks), with flat timing, the per-placement IR check, scan shift and
+cell mix passing on the same layouts. The layouts are tile 13b and top 16,
+built by `make signoff` from an empty build folder (started at 08:12 on
+69daeda; the tile's ECO, final stage and sign-off read the files of
+71d3729 and cd7bbb4, committed before those steps began). Tile 13b is tile
+13a's flow with the SPEF read for each corner in its ECO, and gives tile
+13a's figures; top 16 is top 15's flow with the ECO's second round
+(1ecb51f), which closed top 15's 0.4 ps hold miss.
 
-- Tile sign-off 13a: SIGNOFF FAIL on `rtl` alone, 27 checks passed
-  (`electrical` included). The same `rtl` check on the same files passed
-  when run alone (7 of 7, 601 s). The failing run had the top's build and a
-  CI trial beside it (`signoff/pending`, `scd_tile:rtl:*`).
-- Top sign-off 15: SIGNOFF FAIL on `slack` and `levels`, 27 checks passed.
-  One scan path between two of the top's own flops is 0.4 ps short of hold
-  at FF, since the top's ECO ran one round; a hold miss now starts its
-  second round (1ecb51f, not yet run to the end). `levels` fails because
-  the tile's report says FAIL.
-- Flat timing, the IR placements, scan shift and cell mix ran on tile 13a
-  and top 15 (below). Sustained power and the self-tests of flat timing, IR
-  and power were not run on this pair: `make signoff` was stopped after the
-  top's sign-off, and flat timing and the IR placements were run by hand
-  with its commands, so that they finished within the session.
+- The top's sign-off was started by hand, with the schedule's command,
+  after the run inside `make signoff` failed `slack` on the stale pending
+  row of that hold miss (`runs/signoff_summary.rst`). Flat timing and the
+  IR placements were run by hand with the schedule's commands beside its
+  last checks. So no single `make signoff` has yet run from an empty folder
+  to its closing line with every step passing.
+- Sustained power was running at the time of writing (below), and the
+  self-tests of flat timing, IR and sustained power were not run on this
+  pair.
+- Release 1.0 is not made: `signoff run --release` was started on the tile
+  only, and the top's release run is still to come.
 
-Layout and sign-off figures below are from tile sign-off 13a and top
-sign-off 15 (`runs/signoff_summary.rst`), except where an older run is
-named. Function figures are from the sign-off runs and from a trial of
-`.ci/run` at 5af7369. Runs are listed in `runs/runs.rst`, and
-`runs/signoff.csv` holds the figures of tile sign-off 13a and top sign-off
-15. Every miss stands in `signoff/pending`.
+Layout and sign-off figures below are from tile sign-off 14 and top
+sign-off 16 (`runs/signoff_summary.rst`), except where an older run is
+named. Runs are listed in `runs/runs.rst`, and `runs/signoff.csv` holds the
+figures of both sign-off runs. Every miss stands in `signoff/pending`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, tile routed | 1.25 ns, slack at least 0 | setup +22.7 ps at SS, hold +0.5 ps (FF, `scan_in[2]`); setup and hold pass in both modes at SS, TT and FF | tile sign-off 13a (tile 13a) |
-| slew and capacitance, tile | Liberty limits, a buffer at each port | passes, worst 0.3185 ns at SS (`u_wm/_4622_/A1`, 0.32 ns allowed); tile 13's one pin over (0.344 ns) has a larger driver from the ECO; every input has a buffer at its pin | tile sign-off 13a (tile 13a) |
-| clocks, tile | clock slew 60 ps at TT, port skew 62.5 ps | passes, port skew 34.3 ps, clock slew 32.5 ps | tile sign-off 13a (tile 13a) |
-| tile routing, DRC, LVS | clean | routing, DRC and LVS pass, 0 router markers | tile sign-off 13a (tile 13a) |
-| tile outline | die area 21,440 to 21,455 um2 (goal) | 21,447 um2 (die 73.008 x 293.760 um, core 71.928 x 291.600 um); goal passes | tile sign-off 13a |
-| tile IR drop at peak | at most 0.4% | 0.117% VDD, 0.109% VSS over the peak burst (tile sign-off 12: 0.351%, difference not looked into) | tile sign-off 13a (tile 13a) |
-| tile power at peak | | 21.90 mW at TT over the peak burst | tile sign-off 13a (tile 13a) |
-| core clock at SS, top | 1.25 ns | FAIL: hold -0.4 ps at FF in both modes on one scan path (`u_cmg.gen_link[1].u_slice.out_data[56]` into `u_tctl.u_status.hold[12]`'s scan input); setup +28.3 ps at SS (`rst_n` to `syn_tready`), hold +4.3 ps at SS, shift setup +223.0 ps | top sign-off 15 (top 15) |
-| slew and capacitance, top | Liberty limits, a buffer at each port | passes, worst 50.7 ps at `u_tile2/res_ready` against the tile views' 60 ps | top sign-off 15 |
-| top routing, DRC, LVS | clean | no router marker; routing, DRC and LVS pass | top sign-off 15 |
-| top power and IR at peak | 2.0% IR | power and IR pass, 176.7 mW at TT over the peak burst, IR 0.331% VDD and 0.520% VSS | top sign-off 15 |
-| throughput, 0.5%, four lanes | at most 600 cycles a round | 341.0 cycles (356.1 before the bucket change) | bench `round_cycles`, top sign-off 15 |
+| core clock, tile routed | 1.25 ns, slack at least 0 | setup +22.7 ps at SS, hold +0.45 ps (FF, `scan_in[2]` into a lane's scan input); setup and hold pass in both modes at SS, TT and FF | tile sign-off 14 (tile 13b) |
+| slew and capacitance, tile | Liberty limits, a buffer at each port | passes, worst 0.3185 ns at SS (`u_wm/_4622_/A1`, 0.32 ns allowed); every input has a buffer at its pin | tile sign-off 14 (tile 13b; the worst pin as read in tile sign-off 13a on the same layout) |
+| clocks, tile | clock slew 60 ps at TT, port skew 62.5 ps | passes, port skew 34.3 ps, clock slew 32.5 ps | tile sign-off 13a; tile sign-off 14 passes `clocks` on the same layout |
+| tile routing, DRC, LVS | clean | routing, DRC and LVS pass, 0 router markers | tile sign-off 14 (tile 13b) |
+| tile outline | die area 21,440 to 21,455 um2 (goal) | 21,447 um2 (die 73.008 x 293.760 um, core 71.928 x 291.600 um); goal passes | tile sign-off 14 |
+| tile IR drop at peak | at most 0.4% | 0.117% VDD, 0.109% VSS over the peak burst (tile sign-off 12: 0.351%, difference not looked into) | tile sign-off 13a; tile sign-off 14 passes `ir` on the same layout and power |
+| tile power at peak | | 21.90 mW at TT over the peak burst | tile sign-off 14 (tile 13b) |
+| core clock at SS, top | 1.25 ns | passes: setup +28.2 ps at SS (`rst_n` to `syn_tready`), +38.1 ps on registers; hold +15.0 ps at FF in both modes, +21.6 ps at SS; shift setup +223.1 ps | top sign-off 16 (top 16) |
+| slew and capacitance, top | Liberty limits, a buffer at each port | passes, worst 50.7 ps at `u_tile2/res_ready` against the tile views' 60 ps | top sign-off 16 |
+| top routing, DRC, LVS | clean | no router marker; routing, DRC and LVS pass | top sign-off 16 |
+| top power and IR at peak | 2.0% IR | power and IR pass, 176.65 mW at TT over the peak burst, IR 0.331% VDD and 0.520% VSS | top sign-off 16 |
+| throughput, 0.5%, four lanes | at most 600 cycles a round | 341.0 cycles (356.1 before the bucket change) | bench `round_cycles`, top sign-off 16 |
 | throughput estimate, 0.5% / 1% | | 133 / 216 cycles a round (model) | `runs/model_estimate.rst` |
 | tile cells | about 52,000 (`doc/spec.rst`, Size) | 52,439 synthesized, 58,371 placed (without taps and fill); 48,223 at `LANES` = 3 and 56,742 at 5 (synthesis only) | tile 11; `runs/tile_lanes.rst` |
 | top cells, own logic | about 16,000 | 16,420 synthesized, 23,134 placed (sign-off `placed_cells`) | top 15 |
 | top die | eight tiles in a row, channels at most 10 um | 663.984 x 349.920 um, channels 9.936 um | top 4 on |
-| SLVT share | at most 25% of cells | 20.1% (tile 13a), 19.7% (top 15 with its tiles); utilization tile 51.6%, top 75.3% | `scripts/cell_mix.py` in `make signoff` at 5af7369 |
-| scan chains | shift through every chain | 8 of 8 pass on the final netlists of tile 13a and top 15 | `scripts/scan_shift.sh` in `make signoff` at 5af7369 |
-| bench on RTL | every run passes | 12 of 12 on the changed RTL, with the `bucket` and `stale` cases | tile sign-off 13a, top sign-off 15 |
-| bench on netlists | every run passes | every run on the synthesis and final netlists (24 items at each level) | tile sign-off 13a, top sign-off 15 (gatesim) |
-| mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 15 of 20, tile 28 of 30 and 18 of 20 | top sign-off 15, tile sign-off 13a |
-| coverage | 90% of lines and branches | 98.58% of lines, 97.21% of branches (top); tile 98.48% and 96.95% | top sign-off 15, tile sign-off 13a |
+| SLVT share | at most 25% of cells | 20.1% (tile 13b), 19.7% (top 16 with its tiles); utilization tile 51.6%, top 75.3% | `scripts/cell_mix.py` in `make signoff` (started on 69daeda) |
+| scan chains | shift through every chain | 8 of 8 pass on the final netlists of tile 13b and top 16 | `scripts/scan_shift.sh` in `make signoff` (started on 69daeda) |
+| bench on RTL | every run passes | 12 of 12 on the changed RTL, with the `bucket` and `stale` cases; 28.9 s of RTL simulation at the top, 26.9 s at the tile (aim 40 s) | top sign-off 16, tile sign-off 14 |
+| bench on netlists | every run passes | every run on the synthesis and final netlists (24 items at each level) | tile sign-off 14, top sign-off 16 (gatesim) |
+| mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 15 of 20, tile 28 of 30 and 18 of 20 | top sign-off 16, tile sign-off 14 |
+| coverage | 90% of lines and branches | 98.58% of lines, 97.21% of branches (top); tile 98.48% and 96.95% | top sign-off 16, tile sign-off 14 |
 | four-state reset check | no control output unknown | passes | `tests/xcheck`, CI trial at 5af7369 |
-| static IR drop, per placement at 1.25 x peak | within 3% per rail | PASS, worst 0.908% (placement 7, tile VSS), top rails up to 0.590% (VDD) and 0.775% (VSS), with the power of tile sign-off 13a and top sign-off 15 over the peak burst | `scripts/ir_placements.py` on tile 13a and top 15, by hand with the command of `make signoff`; maps and table in `runs/ir/` |
+| static IR drop, per placement at 1.25 x peak | within 3% per rail | PASS, worst 0.908% (placement 7, tile VSS), top rails up to 0.590% (VDD) and 0.775% (VSS), with the power of tile sign-off 14 and top sign-off 16 over the peak burst; every figure equals that of tile 13a and top 15 | `scripts/ir_placements.py` on tile 13b and top 16, by hand with the command of `make signoff`; maps and table in `runs/ir/` (drawn on tile 13a and top 15) |
 | power, sustained workload | | not run on the changed RTL; PASS 172.9 mW at TT on tile 11 and top 12 (cells 76.9 mW, SRAMs 96 mW from the specification's figures) | `scripts/power_sustained.sh` in `make signoff` (tile 11, top 12) |
-| flat timing across the hierarchy | setup and hold at SS and FF | FAIL: hold -0.4 ps at FF in both modes on the top's one scan path above; setup +22.7 ps at SS (a tile's SRAM address), the reset bound through the hierarchy +126.4 ps, hold +4.3 ps at SS; no tile input misses hold (top 12: -2.4 ps into `u_tile5/u_wm/events[25]`) | `scripts/flat_timing.sh` on tile 13a and top 15 (2,646 s), by hand with the command of `make signoff` |
+| flat timing across the hierarchy | setup and hold at SS and FF | PASS: setup +22.7 ps at SS (a tile's SRAM address), hold +7.2 ps at FF (a tile's SRAM write data), +21.6 ps at SS, in both modes | `scripts/flat_timing.sh` on tile 13b and top 16 (1,229 s), by hand with the command of `make signoff` |
 
 ## RTL freeze
 
@@ -109,50 +106,39 @@ Closed: the specification and review table, the reference model with its
 cases and estimate, the RTL of both levels at full size with `LANES` = 4, the
 bench (twelve runs, all passing on the RTL), mutants and coverage above their
 bars, the four-state reset check, both levels routed to GDS with their views,
-`make signoff` with the project's own checks and a schedule that keeps its
-steps within the machine's memory, `make handoff`, the grid description
-(`doc/power_grid.rst`) and the integration notes (`doc/integration.rst`).
-Tile sign-off 12 (tile 11, the RTL before the bucket change) said SIGNOFF
-PASS with 28 checks. On the changed RTL, tile sign-off 13a passes 27 checks
-and fails `rtl`, which passed alone on the same files, and top sign-off 15
-passes 27 and fails `slack` (0.4 ps of hold) and `levels` (the tile's FAIL).
+and SIGNOFF PASS at both levels on the changed RTL (tile sign-off 14, top
+sign-off 16), with flat timing, the IR placements, scan shift and cell mix
+passing on the same layouts. `make handoff` collected the 18 views of that
+build. The grid description (`doc/power_grid.rst`) and the integration notes
+(`doc/integration.rst`) are written.
 
 Open (the misses among these have their rows in `signoff/pending`):
 
-- Neither level is signed off on the changed RTL (above). The next run is
-  the top's ECO with its second round (1ecb51f), then both sign-offs
-  without other load beside them. A scratch trial of that round on top 15
-  (8 hold buffers) read FF hold +15.0 ps and SS setup +28.2 ps on the
-  flow's extraction, with 0 router markers; it was not signed off.
-- Tile sign-off 13a's `rtl` failure in the full run, against a pass alone
-  on the same files; we read it as a dependence on machine load and have
-  not found its cause (`runs/signoff_summary.rst`).
-- Tile 13a's FF hold margin is +0.5 ps, on `scan_in[2]` into a lane's scan
-  input (tile 11: +6.3 ps). Its worst slew is 0.3185 ns against 0.32 ns.
-- Flat timing fails only on the top's scan path that top sign-off 15 also
-  finds (-0.4 ps at FF). The views' derate correction closed the tile-input
-  hold miss of top 12, and the reset bound through the hierarchy has
-  +126.4 ps.
-- The sustained-power bench and the self-tests of flat timing, IR and power
-  did not run on tile 13a and top 15.
-- `make signoff` takes longer than a working session on this machine: tile
-  13's detailed route alone took 8,018 s, and the tile build about 4 hours in
-  all; top 15's build took 6,691 s and its sign-off 6,555 s.
-- The bench's twelve runs take 49.9 s of RTL simulation at the top (top
-  sign-off 15), over the 40 s aim.
+- Release 1.0 is not made. It needs `signoff run --release` at both levels
+  on this design; the top's has not been run.
+- One `make signoff` from an empty folder has not yet run through to its
+  closing line with every step passing: this build's top sign-off, flat
+  timing and IR placements were run by hand with the schedule's commands
+  (above), and sustained power and the self-tests of flat timing, IR and
+  power did not finish in it.
+- Tile 13b's FF hold margin is +0.45 ps, on `scan_in[2]` into a lane's scan
+  input in the shift mode (tile 11: +6.3 ps). The flow's ECO reads +7.2 ps
+  on its functional timing, which does not apply the shift mode's case
+  analysis (`runs/tile_route.rst`, Tile 13b). Its worst slew is 0.3185 ns
+  against 0.32 ns.
 - Four mutants survive with no test (tile 5, 92; top 19, 109), listed with
   their reasons in `runs/bench_closure.rst`. No run reaches the
   bucket-overflow rule (more than 256 claims in a phase); the `bucket` case
   reaches 209.
 - The tile's ECO route step stopped on `DRT-1231` at a scan flop's SE pin
   in its first session on tile 11 and routed clean in a second session
-  within the stage, with that net's wires removed. Tiles 13 and 13a routed
-  in their first session. The retry stays in the stage
+  within the stage, with that net's wires removed. Tiles 13, 13a and 13b
+  routed in their first session. The retry stays in the stage
   (`runs/tile_route.rst`).
 - The tile keeps the scan stage's wirelength-driven placement. The place
   stage checks and reports it, without a timing-driven pass
   (`runs/tile_route.rst`, Placement).
-- The top's SS setup margin is +28.3 ps on top 15 (`rst_n` through the
+- The top's SS setup margin is +28.2 ps on top 16 (`rst_n` through the
   ingress synchronizer to `syn_tready`; top 12: +54.3 ps).
 - The seam pins are mirrored pin for pin across each channel, but not in bit
   order along the edge, because the floorplan script's `lsearch` reads the
@@ -163,11 +149,9 @@ Open (the misses among these have their rows in `signoff/pending`):
   error into a nearby data-error pair, and a region tries only the lowest-ID
   region it touched in a phase (`doc/spec.rst`, Decoding quality). The RTL
   follows the model, and nothing was changed for it.
-- Release 1.0 (`make release`) has not been run. It needs both levels
-  signed off and `runs/signoff.csv` from a recording run of the same design.
-  `doc/power_grid.rst` and `doc/integration.rst` still give the figures of
+- `doc/power_grid.rst` and `doc/integration.rst` still give the figures of
   tile 11 and top 12 in places; `runs/ir/` holds the maps of tile 13a and
-  top 15.
+  top 15, whose IR figures equal those of tile 13b and top 16.
 
 ## Tools
 
@@ -200,10 +184,12 @@ to its own log under `build/ci/`.
     make top-final      # scd_top: clock tree, routing, fill, GDS with the tiles
     make signoff        # both levels from a clean build, signoff run on each, own checks
 
-`make signoff` takes hours and runs outside CI (about 4.5 hours on 15 cores
-from an empty build folder at 55ee797, before its schedule was changed; the
-run at 5af7369, with the tile already built, was stopped after the top's
-sign-off, at 3 h 48 min). The
+`make signoff` takes hours and runs outside CI. From an empty build folder
+on this machine (started on 69daeda), the tile build took 7,416 s, the
+tile's views 183 s, the top's build 4,217 s beside the tile's sign-off
+(1,946 s), scan shift and cell mix 6 min, and the top's sign-off 3,103 s,
+run by hand; flat timing took 1,229 s and the IR placements about 7 min a
+batch of four. The
 tile's sign-off runs beside the top's build; the top's sign-off runs alone;
 sustained power runs beside the per-placement IR step, and flat timing runs
 last, on the sign-off runs' own extraction, so that no two steps together
