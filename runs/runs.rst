@@ -393,6 +393,26 @@ taps; the eleven SRAMs of a tile add 4,261.3 um2.
      - 0 markers after route (10,653 to 0) and the ECO's route (3,684 to 0); DRC and LVS pass
      - 3,601.7 (sign-off ``cell_area_um2``), 282,415 um of wire
      - ``top_route.rst``, ``signoff_summary.rst``
+   * - tile 13b
+     - 76dbc26 (flow of 71d3729: tile 13a's, with the SPEF read for each corner in the ECO; ``make signoff`` from an empty build folder)
+     - GDS and views; tile sign-off 14 SIGNOFF PASS (28 checks)
+     - +22.7 (sign-off, SS); +12.2 flow extraction against the 850 ps reset target
+     - 0
+     - +0.45 (sign-off, FF, ``scan_in[2]``); +7.2 flow extraction
+     - none reported
+     - 0 markers after the ECO's route (1,347 to 0 in seven iterations); DRC and LVS pass
+     - 7,157.8 (sign-off ``cell_area_um2``)
+     - ``tile_route.rst``, ``signoff_summary.rst``
+   * - top 16
+     - 76dbc26 (flow of 1ecb51f: the ECO's second round on a hold miss; on tile 13b's views)
+     - GDS; top sign-off 16 SIGNOFF PASS (29 checks)
+     - +28.2 (sign-off, func SS, ``rst_n`` to ``syn_tready``); flat timing +22.7
+     - 0
+     - +15.0 (sign-off, FF); flat timing +7.2
+     - none reported
+     - 0 markers after route and both ECO rounds' routes (3,174 to 0 in round 2); DRC and LVS pass
+     - 3,602.6 (sign-off ``cell_area_um2``), 282,455 um of wire
+     - ``top_route.rst``, ``signoff_summary.rst``
 
 The tile's placed figure before repair is dominated by unbuffered nets (the
 reset tree and the ``phase_start`` fanout), so the figure after
