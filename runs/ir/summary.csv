@@ -5,11 +5,11 @@ placement,tile,region,rail,drop_pct,instance,x_um,y_um
 0,u_tile0,top,VSS,0.5766,FILLER_1293_46,2.754,349.65
 1,u_tile1,tile,VDD,0.5134,u_tile1/FILLER_529_1124,149.418,201.15
 1,u_tile1,tile,VSS,0.6470,u_tile1/u_cres/u_table/u_ram,124.622,327.888
-1,u_tile1,top,VDD,0.3251,clkbuf_tiles_clk,335.394,53.73
+1,u_tile1,top,VDD,0.3253,clkbuf_tiles_clk,335.394,53.73
 1,u_tile1,top,VSS,0.4841,FILLER_1293_12284,663.606,349.65
 2,u_tile2,tile,VDD,0.4419,u_tile2/clkbuf_leaf_290_clk_regs,232.308,186.03
 2,u_tile2,tile,VSS,0.5193,u_tile2/FILLER_255_1118,232.362,127.17
-2,u_tile2,top,VDD,0.3256,clkbuf_tiles_clk,335.394,53.73
+2,u_tile2,top,VDD,0.3257,clkbuf_tiles_clk,335.394,53.73
 2,u_tile2,top,VSS,0.4841,FILLER_1293_12284,663.606,349.65
 3,u_tile3,tile,VDD,0.4893,u_tile3/clkbuf_leaf_113_clk_regs,269.136,319.41
 3,u_tile3,tile,VSS,0.4963,u_tile3/clkbuf_leaf_18_clk_regs,266.004,202.23

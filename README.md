@@ -69,7 +69,7 @@ figures of both sign-off runs. Every miss stands in `signoff/pending`.
 | mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 15 of 20, tile 28 of 30 and 18 of 20 | top sign-off 16, tile sign-off 14 |
 | coverage | 90% of lines and branches | 98.58% of lines, 97.21% of branches (top); tile 98.48% and 96.95% | top sign-off 16, tile sign-off 14 |
 | four-state reset check | no control output unknown | passes | `tests/xcheck`, CI trial at 5af7369 |
-| static IR drop, per placement at 1.25 x peak | within 3% per rail | PASS, worst 0.908% (placement 7, tile VSS), top rails up to 0.590% (VDD) and 0.775% (VSS), with the power of tile sign-off 14 and top sign-off 16 over the peak burst; every figure equals that of tile 13a and top 15 | `scripts/ir_placements.py` on tile 13b and top 16, by hand with the command of `make signoff`; maps and table in `runs/ir/` (drawn on tile 13a and top 15) |
+| static IR drop, per placement at 1.25 x peak | within 3% per rail | PASS, worst 0.908% (placement 7, tile VSS), top rails up to 0.590% (VDD) and 0.775% (VSS), with the power of tile sign-off 14 and top sign-off 16 over the peak burst; every figure equals that of tile 13a and top 15 to the digits printed | `scripts/ir_placements.py` on tile 13b and top 16, by hand with the command of `make signoff`; maps and table in `runs/ir/` |
 | power, sustained workload | | not run on the changed RTL; PASS 172.9 mW at TT on tile 11 and top 12 (cells 76.9 mW, SRAMs 96 mW from the specification's figures) | `scripts/power_sustained.sh` in `make signoff` (tile 11, top 12) |
 | flat timing across the hierarchy | setup and hold at SS and FF | PASS: setup +22.7 ps at SS (a tile's SRAM address), hold +7.2 ps at FF (a tile's SRAM write data), +21.6 ps at SS, in both modes | `scripts/flat_timing.sh` on tile 13b and top 16 (1,229 s), by hand with the command of `make signoff` |
 
@@ -149,9 +149,9 @@ Open (the misses among these have their rows in `signoff/pending`):
   error into a nearby data-error pair, and a region tries only the lowest-ID
   region it touched in a phase (`doc/spec.rst`, Decoding quality). The RTL
   follows the model, and nothing was changed for it.
-- `doc/power_grid.rst` and `doc/integration.rst` still give the figures of
-  tile 11 and top 12 in places; `runs/ir/` holds the maps of tile 13a and
-  top 15, whose IR figures equal those of tile 13b and top 16.
+- `doc/integration.rst` still gives the clock and pin figures of tile 11
+  and top 12 in places; they were not measured again on tile 13b and top
+  16.
 
 ## Tools
 
