@@ -298,31 +298,33 @@ peak is 1.25 times the drop at peak.
      - VSS
      - run
    * - tile alone at peak, fed at its M6 pins (limit 0.4%)
-     - 0.349% (2.45 mV)
-     - 0.348% (2.44 mV)
-     - tile sign-off 11, on tile 11 at 21.23 mW (TT, peak workload)
-   * - top alone at peak (limit 2.0%)
-     - not solved
-     - not solved
-     - top sign-off 12 stops before solving (``signoff/pending``)
+     - 0.117%
+     - 0.109%
+     - tile sign-off 13a, on tile 13a at 21.90 mW (TT, peak burst); tile 13b is the same layout and power, and tile sign-off 14 passes ``ir`` on it
+   * - top alone at peak, each tile drawing its sign-off power (limit 2.0%)
+     - 0.331% (2.32 mV, at ``u_tile7``)
+     - 0.520% (3.64 mV, at ``u_tile7``)
+     - top sign-off 16, on top 16 at 176.65 mW (TT, peak burst)
    * - both grids at 1.25 times peak, worst tile cell over the eight placements (limit 3%)
-     - 0.843% (placement 7)
-     - 1.009% (placement 7)
-     - ``scripts/ir_placements.py`` in ``make signoff`` at f1cea35, tile 11 and top 12
+     - 0.716% (placement 7)
+     - 0.908% (placement 7)
+     - ``scripts/ir_placements.py`` on tile 13b and top 16, by hand with the command of ``make signoff``
    * - both grids at 1.25 times peak, worst cell of the top's own logic
-     - 0.570% (placement 7)
-     - 0.797% (placement 7)
+     - 0.590% (placement 7)
+     - 0.775% (placement 7)
      - the same
 
-At peak the worst tile cell sees 1.009 / 1.25 = 0.81% on ``VSS``. Of this, the
-tile's own grid accounts for about 0.35% (its sign-off), so the top's grid
-brings about 0.46% to the tile's pins against its 2.0% share. The two worst
-points are not the same cell, so this split is an estimate. The top's own cells
-see at most 0.797 / 1.25 = 0.64% at peak. The peak power in
-these solves is the sign-off power of each level on the peak workload: 21.223 mW
-a tile and 2.019 mW for the top's own cells (the table that top sign-off 12
-wrote before its power check stopped). Each tile includes 12.0 mW of SRAM power
-taken from the specification's figures, so every IR figure here is an estimate.
+At peak the worst tile cell sees 0.908 / 1.25 = 0.73% on ``VSS``. The top's
+own sign-off reads 0.520% on ``VSS`` with every tile drawing its power at
+its pins, and the tile alone 0.109%, so the two levels stay within their
+0.4% and 2.0% shares. The two worst points are not the same cell, so the
+split between the levels is an estimate. The top's own cells see at most
+0.775 / 1.25 = 0.62% at peak. The peak power in these solves is the
+sign-off power of each level over the peak burst: 21.893 mW a tile and
+1.446 mW for the top's own cells. Each tile includes 12.0 mW of SRAM power
+taken from the specification's figures, so every IR figure here is an
+estimate. Tile sign-off 12 read 0.351% for the tile alone on tile 11; we
+have not looked into the difference from tile 13a's 0.117%.
 The maps of both rails in all eight placements and the table of worst drops by
 placement, rail and level are in ``runs/ir/`` (``worst_drop.rst``), drawn from
 the solver's results by ``python3 scripts/ir_maps.py --run LABEL``, where the
