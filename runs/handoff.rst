@@ -50,3 +50,21 @@ Each bad input was made in a copy of the sign-off folder under ``build/h3/``
 In each failure the output folder was left as it was. Not tried: a missing or
 FAIL sign-off report, and a top GDS older than the tile's GDS, which take the
 same paths through the target as the cases above.
+
+Hand-off of tile 13b and top 16
+-------------------------------
+
+``make handoff`` ran at 12:48 on the build of ``make signoff`` (started on
+69daeda), after tile sign-off 14 and top sign-off 16 had both said SIGNOFF
+PASS, and before the release-bar runs emptied the sign-off folders. It took
+2 s:
+
+::
+
+    scd_tile: sign-off verdict PASS
+    scd_top: sign-off verdict PASS
+    handoff: 18 views in build/handoff
+
+The views are links to the files listed above, and ``SHA256SUMS`` holds
+their hashes. The SPEF views are the recording runs' own extraction; the
+release-bar runs that followed extracted the same databases again.
