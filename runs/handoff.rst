@@ -65,6 +65,8 @@ PASS, and before the release-bar runs emptied the sign-off folders. It took
     scd_top: sign-off verdict PASS
     handoff: 18 views in build/handoff
 
-The views are links to the files listed above, and ``SHA256SUMS`` holds
-their hashes. The SPEF views are the recording runs' own extraction; the
-release-bar runs that followed extracted the same databases again.
+The views are copies of the files that ``sources.txt`` lists, and
+``SHA256SUMS`` holds their hashes. The SPEF views are the recording runs'
+own extraction. The release-bar runs that followed emptied and rewrote the
+sign-off folders, so those SPEF files were written again; the copies in
+``build/handoff`` were not compared with them.
