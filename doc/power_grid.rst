@@ -338,7 +338,7 @@ ASAP7's technology LEF (``asap7_tech_1x_201209.lef``) gives no
 layer or cut, and nothing else in the kit's platform folder names a current
 limit, so no density can be judged against the kit. We record the peak densities so that they can be checked
 once a limit is known. They come from ``scripts/ir_maps.py --currents 7``, which
-solves placement 7 again with the solver's current output (tile 11 and top 12,
+solves placement 7 again with the solver's current output (tile 13b and top 16,
 both grids at 1.25 times peak, the sign-off power tables as above):
 
 .. list-table::
@@ -352,58 +352,58 @@ both grids at 1.25 times peak, the sign-off power tables as above):
      - density (mA/um)
    * - VDD
      - tile
-     - M2 (M1 beside it: 1.317)
+     - M2 (M1 beside it: 0.699)
      - 0.018
-     - 0.033
-     - 1.831
+     - 0.017
+     - 0.947
    * - VDD
      - tile
      - M5
      - 0.120
      - 0.072
-     - 0.603
+     - 0.601
    * - VDD
      - tile
      - M6
      - 0.288
-     - 0.192
-     - 0.667
+     - 0.198
+     - 0.687
    * - VDD
      - top
      - M7
      - 0.544
-     - 1.241
-     - 2.281
+     - 1.279
+     - 2.351
    * - VSS
      - tile
-     - M2 (M1 beside it: 1.322)
+     - M2 (M1 beside it: 0.697)
      - 0.018
-     - 0.031
-     - 1.734
+     - 0.018
+     - 1.003
    * - VSS
      - tile
      - M5
      - 0.120
-     - 0.129
-     - 1.073
+     - 0.127
+     - 1.056
    * - VSS
      - tile
      - M6
      - 0.288
-     - 0.277
-     - 0.961
+     - 0.282
+     - 0.980
    * - VSS
      - top
      - M7
      - 0.544
-     - 0.754
-     - 1.385
+     - 0.776
+     - 1.426
 
 The narrowest wires of each rail are the 0.018 um cell rails on M1 and M2,
-whose peak is in ``u_tile7`` at about (646, 134) um, under the tile's worst IR
-spot: 1.83 mA/um on ``VDD`` and 1.73 mA/um on ``VSS``. The narrowest straps are
-the tile's 0.12 um M5 straps, at 0.60 and 1.07 mA/um. The top's M7 peak (2.28
-mA/um on ``VDD``) is on the strap over the east edge of ``u_tile3``, which in this
+whose peak is in ``u_tile7`` at about (598, 202) um: 0.947 mA/um on
+``VDD`` and 1.003 mA/um on ``VSS``. The narrowest straps are the tile's
+0.12 um M5 straps, at 0.601 and 1.056 mA/um. The top's M7 peak
+(2.351 mA/um on ``VDD``) is on the strap over ``u_tile3``, which in this
 solve draws its whole power at its M6 pins, so that figure is shaped by the
 lumped load. The full table, with the top's M1 to M9 and the place of each
 peak, is ``runs/ir/current_density.rst``. Only placement 7 was solved for
