@@ -36,8 +36,10 @@ built by `make signoff` from an empty build folder (started at 08:12 on
 - Sustained power was running at the time of writing (below), and the
   self-tests of flat timing, IR and sustained power were not run on this
   pair.
-- Release 1.0 is not made: `signoff run --release` was started on the tile
-  only, and the top's release run is still to come.
+- Release 1.0 is not made. `make handoff` collected the 18 views of this
+  build, and `signoff run --release` passed on the tile (SIGNOFF PASS, 29
+  checks, every recorded figure equal). The top's release-bar run was
+  started at 13:07 and had not ended at the time of writing.
 
 Layout and sign-off figures below are from tile sign-off 14 and top
 sign-off 16 (`runs/signoff_summary.rst`), except where an older run is
@@ -114,8 +116,10 @@ build. The grid description (`doc/power_grid.rst`) and the integration notes
 
 Open (the misses among these have their rows in `signoff/pending`):
 
-- Release 1.0 is not made. It needs `signoff run --release` at both levels
-  on this design; the top's has not been run.
+- Release 1.0 is not made. The tile passes the release bars on this design
+  (`signoff run --release`); the top's release-bar run had not ended at the
+  time of writing, and `make release`, which runs the whole schedule under
+  those bars, has not been run.
 - One `make signoff` from an empty folder has not yet run through to its
   closing line with every step passing: this build's top sign-off, flat
   timing and IR placements were run by hand with the schedule's commands
