@@ -297,6 +297,10 @@ def meta_words(case, decoder):
     for name in TILE_COUNTERS_IN_META:
         words += [decoder.tiles[t].counters[name] for t in range(TILES)]
     words += [decoder.ingress.counters[name] for name in TOP_COUNTERS_IN_META]
+
+    # Once a tile has sent more packets than this, its last round with events has stopped
+    # growing, so every counter but ROUNDS_RETIRED is final.
+    words += [len(decoder.packets[t]) if decoder.settled[t] is None else decoder.settled[t] for t in range(TILES)]
     return words
 
 

@@ -22,13 +22,14 @@ def test_meta_layout(tmp_path):
     for case in all_cases():
         decoder = write_case(case, tmp_path)
         words = [int(line, 16) for line in open(os.path.join(tmp_path, case.name, "meta.hex"))]
-        assert len(words) == 53
+        assert len(words) == 61
         assert words[0] == len(case.beats)
         beats = open(os.path.join(tmp_path, case.name, "exp.hex")).read().split()
         assert len(beats) == 4 * sum(words[1:9])
         assert len(open(os.path.join(tmp_path, case.name, "syn.hex")).read().split()) == words[0]
         assert words[9:17] == list(case.ctrl)
         assert words[49:53] == [decoder.ingress.counters[n] for n in ("ING_STALE", "ING_RANGE", "ING_MISSING", "FIRST_ROUND")]
+        assert all(words[53 + t] <= words[1 + t] for t in range(TILES))
 
 
 def test_seam_case_pairs_at_seams():

@@ -59,6 +59,7 @@ class Decoder:
         self.sides = [merged_sides(self.ctrl, index) for index in range(TILES)]
         self.ingress = Ingress()
         self.packets = [[] for _ in range(TILES)]
+        self.settled = [None] * TILES              # packets out before the intake after the last events
 
     def run(self, beats):
         for tdata, last in beats:
@@ -70,12 +71,15 @@ class Decoder:
             if len(lengths) > 1:
                 raise ValueError(f"merged tiles {group} were given different numbers of rounds")
 
+        last_events = [max((n for n, (_, events) in enumerate(r) if events), default=-1) for r in rounds]
         for n in range(max(len(r) for r in rounds)):
             for group in self.groups:
                 if n >= len(rounds[group[0]]):
                     continue
                 tiles = [self.tiles[index] for index in group]
                 for tile in tiles:
+                    if n == last_events[tile.index] + 1:
+                        self.settled[tile.index] = len(self.packets[tile.index])
                     round_number, events = rounds[tile.index][n]
                     for packet in tile.intake(round_number, events, self.sides[tile.index]):
                         self.packets[tile.index].append(packet)
