@@ -141,6 +141,7 @@ module scd_top_tb;
   int exp_count [TILES];
   int exp_base  [TILES];
   int flush_rounds [TILES];
+  int settled [TILES];                        // packets out before the intake after the last events
   int flush_first = 0;                        // first beat of the trailing empty rounds
 
   task automatic load_case(string name);
@@ -160,6 +161,7 @@ module scd_top_tb;
     for (int t = 0; t < TILES; t++) begin
       exp_base[t] = base;
       exp_count[t] = int'(meta_mem[1 + t]);
+      settled[t] = int'(meta_mem[53 + t]);
       if (exp_count[t] > PACKET_MAX) begin
         fatal($sformatf("case %s: %0d packets for tile %0d", name, exp_count[t], t));
       end
@@ -669,22 +671,28 @@ module scd_top_tb;
     ring_busy = 1'b0;
   endtask
 
-  // Tile counters at 0x01 to 0x05, top counters at 0x00 to 0x03
-  task automatic check_counters();
-    string tile_names [5] = '{"ROUNDS_RETIRED", "EARLY_RETIRE", "STALL_PAIRS", "BUCKET_OVERFLOW", "SEARCH_FAIL"};
-    string top_names [4] = '{"ING_STALE", "ING_RANGE", "ING_MISSING", "FIRST_ROUND"};
-    int tile_lines [5] = '{1, 17, 25, 33, 41};
+  // Tile registers 0x00 to 0x05, top counters 0x00 to 0x03. CTRL and every tile counter
+  // but ROUNDS_RETIRED are final once the tile has taken a round after its last events.
+  function automatic void add_settled_reads();
+    string tile_names [4] = '{"EARLY_RETIRE", "STALL_PAIRS", "BUCKET_OVERFLOW", "SEARCH_FAIL"};
+    int tile_lines [4] = '{17, 25, 33, 41};
     for (int t = 0; t < TILES; t++) begin
       batch_add(t + 1, 0, int'(ctrl_ring[t]), "CTRL");
-      for (int r = 0; r < 5; r++) begin
-        batch_add(t + 1, r + 1, meta_counter(tile_lines[r], t), tile_names[r]);
+      for (int r = 0; r < 4; r++) begin
+        batch_add(t + 1, r + 2, meta_counter(tile_lines[r], t), tile_names[r]);
       end
+    end
+  endfunction
+
+  function automatic void add_final_reads();
+    string top_names [4] = '{"ING_STALE", "ING_RANGE", "ING_MISSING", "FIRST_ROUND"};
+    for (int t = 0; t < TILES; t++) begin
+      batch_add(t + 1, 1, meta_counter(1, t), "ROUNDS_RETIRED");
     end
     for (int r = 0; r < 4; r++) begin
       batch_add(0, r, meta_counter(49, r), top_names[r]);
     end
-    batch_check();
-  endtask
+  endfunction
 
   // Counters after a short feed, from the bench's own ingress rule
   task automatic check_ingress_counters();
@@ -733,20 +741,47 @@ module scd_top_tb;
   endtask
 
   // WAITING
+  // The status copy in the ring domain is at most this old
+  localparam real STATUS_AGE_NS = 200.0;
+  bit settled_started = 1'b0;
+  bit settled_done = 1'b0;
+
   // Returns when every beat is taken and every packet is out, fails on a hang.
+  // The settled registers are read meanwhile, while the flush rounds retire.
   task automatic wait_case_done();
     longint progress_cycle;
     int progress_beats;
     int progress_packets;
+    bit early;
     progress_cycle = cycle;
     progress_beats = accepted;
     progress_packets = total_packets;
+    settled_started = 1'b0;
+    settled_done = 1'b0;
+    early = 1'b1;
+    for (int t = 0; t < TILES; t++) begin
+      early &= settled[t] < exp_count[t];
+    end
     forever begin
       bit packets_done;
+      bit tiles_settled;
       @(negedge clk);
       packets_done = 1'b1;
+      tiles_settled = early;
       for (int t = 0; t < TILES; t++) begin
         packets_done &= got[t] >= exp_count[t];
+        tiles_settled &= got[t] > settled[t];
+      end
+      if (tiles_settled && !settled_started) begin
+        settled_started = 1'b1;
+        fork
+          begin
+            #(STATUS_AGE_NS);
+            add_settled_reads();
+            batch_check();
+            settled_done = 1'b1;
+          end
+        join_none
       end
       if (feed_next >= feed_stop && packets_done) begin
         break;
@@ -786,7 +821,13 @@ module scd_top_tb;
     int packets_before;
     packets_before = total_packets;
     repeat (QUIET_CYCLES) @(negedge clk);
-    check_counters();
+    if (settled_started) begin
+      wait (settled_done);
+    end else begin
+      add_settled_reads();
+    end
+    add_final_reads();
+    batch_check();
     if (total_packets != packets_before) begin
       fail($sformatf("case %s: %0d packets after the last expected one", case_name, total_packets - packets_before));
     end
