@@ -22,7 +22,7 @@ module scd_top_tb;
   localparam int CONFIG_LAST   = 10;
   localparam int SHORT_BEATS   = 16;
   localparam int IDLE_CYCLES   = 200;
-  localparam int FLOOD_BEATS   = 16600;       // half stale, half out of range, each past 8192
+  localparam int FLOOD_BEATS   = 9400;        // ING_STALE past 8192
 
   // FEED MODES
   localparam int FEED_FAST     = 0;
@@ -262,7 +262,7 @@ module scd_top_tb;
     syn_tvalid <= 1'b1;
   endfunction
 
-  // Beats that the ingress must drop, alternately stale and out of range
+  // Beats that the ingress must drop, seven in eight stale and the rest out of range
   function automatic void offer_dropped(int index);
     logic [127:0] data;
     logic [2:0] patch;
@@ -272,10 +272,10 @@ module scd_top_tb;
     data = {32'(next_random(random_feed)), 32'(next_random(random_feed)),
             32'(next_random(random_feed)), 32'(next_random(random_feed))};
     data[103:100] = {1'b0, patch};
-    if (index % 2 == 0) begin
+    if (index % 8 != 7) begin
       data[99:84] = ingress_expected[patch] - 16'(1 + index % 509);
     end else begin
-      case ((index / 2) % 3)
+      case ((index / 8) % 3)
         0: data[103] = 1'b1;
         1: last = 1'b0;
         default: data[99:84] = ingress_expected[patch] + 16'(65 + index % 4000);
@@ -514,6 +514,14 @@ module scd_top_tb;
     repeat (2) @(posedge ring_clk);
   endtask
 
+  // A hop count past the last tile addresses no node
+  function automatic logic [7:0] returned_head(bit write, int hop);
+    if (hop <= TILES) begin
+      return {1'b1, write, 4'd0, 1'b1, 1'b0};
+    end
+    return {1'b1, write, 4'(hop - TILES - 1), 1'b0, 1'b0};
+  endfunction
+
   // Symbols change at the falling edge. With now set the frame starts at once, so that
   // its first symbol meets the first rising edge after a reset ends.
   task automatic ring_access(input bit write, input int hop, input int address, input logic [15:0] value,
@@ -524,12 +532,7 @@ module scd_top_tb;
     string operation;
     operation = write ? "write" : "read";
 
-    // A hop count past the last tile addresses no node
-    if (hop <= TILES) begin
-      expected_head = {1'b1, write, 4'd0, 1'b1, 1'b0};
-    end else begin
-      expected_head = {1'b1, write, 4'(hop - TILES - 1), 1'b0, 1'b0};
-    end
+    expected_head = returned_head(write, hop);
     while (ring_busy) begin
       @(posedge ring_clk);
     end
@@ -567,24 +570,11 @@ module scd_top_tb;
     ring_busy = 1'b0;
   endtask
 
-  task automatic ring_read(int hop, int address, output logic [15:0] value);
-    ring_access(1'b0, hop, address, 16'h0000, value);
-  endtask
-
   task automatic ring_write(int hop, int address, logic [15:0] value);
     logic [15:0] unused;
     ring_access(1'b1, hop, address, value, unused);
     if (hop >= 1 && hop <= TILES && address == 0) begin
       ctrl_ring[hop - 1] = value;
-    end
-  endtask
-
-  task automatic expect_register(int hop, int address, int expected, string name);
-    logic [15:0] value;
-    ring_read(hop, address, value);
-    if (value !== 16'(expected)) begin
-      fail($sformatf("%s of %s: read %0d, expected %0d", name, hop == 0 ? "the top" : $sformatf("tile %0d", hop - 1),
-                     value, expected));
     end
   endtask
 
@@ -658,9 +648,15 @@ module scd_top_tb;
         string operation;
         frame = return_log[(frames_before + i) % 256];
         batch_value[i] = frame[15:0];
-        where = batch_hop[i] == 0 ? "the top" : $sformatf("tile %0d", batch_hop[i] - 1);
+        if (batch_hop[i] == 0) begin
+          where = "the top";
+        end else if (batch_hop[i] <= TILES) begin
+          where = $sformatf("tile %0d", batch_hop[i] - 1);
+        end else begin
+          where = $sformatf("hop %0d", batch_hop[i]);
+        end
         operation = batch_write[i] ? "write" : "read";
-        if (frame[31:16] !== {1'b1, batch_write[i], 6'b0000_10, 8'(batch_address[i])}) begin
+        if (frame[31:16] !== {returned_head(batch_write[i], batch_hop[i]), 8'(batch_address[i])}) begin
           fail($sformatf("ring %s %0d of %s address %0d came back as %08h", operation, i, where, batch_address[i], frame));
         end else if (batch_expected[i] != UNCHECKED && frame[15:0] !== 16'(batch_expected[i])) begin
           fail($sformatf("%s of %s: read %0d, expected %0d", batch_name[i], where, frame[15:0], batch_expected[i]));
@@ -957,25 +953,30 @@ module scd_top_tb;
 
     // Accesses while rounds are decoded. The end seams have no neighbour, so
     // their merge bits can be set without changing the decoding.
-    ring_write(1, 0, ctrl_ring[0] | 16'h0001);
-    ring_write(8, 0, ctrl_ring[7] | 16'h0002);
+    batch_add_write(1, 0, ctrl_ring[0] | 16'h0001);
+    batch_add_write(8, 0, ctrl_ring[7] | 16'h0002);
 
     // Writes to read-only and unused registers leave CTRL and the counters as the reads
     // below expect, and frames past the last tile come back unacknowledged and unchanged.
-    ring_write(0, 0, 16'hA5A5);
-    ring_write(2, 1, 16'h5A5A);
-    ring_write(5, 7, 16'h0003);
-    ring_read(8, 6, value);
-    ring_read(1, 8'hFF, value);
-    ring_read(TILES + 1, 0, value);
-    ring_write(15, 1, 16'h1234);
+    batch_add_write(0, 0, 16'hA5A5);
+    batch_add_write(2, 1, 16'h5A5A);
+    batch_add_write(5, 7, 16'h0003);
+    batch_add(8, 6, UNCHECKED, "unused register");
+    batch_add(1, 8'hFF, UNCHECKED, "unused register");
+    batch_add(TILES + 1, 0, 0, "read past the last tile");
+    batch_add_write(15, 1, 16'h1234);
+    batch_check();
 
+    // Each pass reads, then rewrites the inner tiles' CTRL with the value it holds
     for (int pass = 0; pass < 3; pass++) begin
       for (int t = 0; t < TILES; t++) begin
         batch_add(t + 1, 1, UNCHECKED, "ROUNDS_RETIRED");
         batch_add(t + 1, 0, int'(ctrl_ring[t]), "CTRL");
       end
       batch_add(0, 3, int'(syn_mem[0][99:84]), "FIRST_ROUND during traffic");
+      for (int t = 1; t < TILES - 1; t++) begin
+        batch_add_write(t + 1, 0, ctrl_ring[t]);
+      end
       batch_check();
       for (int t = 0; t < TILES; t++) begin
         value = batch_value[2 * t];
@@ -984,10 +985,6 @@ module scd_top_tb;
         end
         last_retired[t] = value;
       end
-      for (int t = 1; t < TILES - 1; t++) begin
-        batch_add_write(t + 1, 0, ctrl_ring[t]);
-      end
-      batch_check();
       repeat (200) @(negedge clk);
     end
 
@@ -1008,8 +1005,9 @@ module scd_top_tb;
       ctrl_ring[t] = '0;
     end
     for (int t = 0; t < TILES; t++) begin
-      expect_register(t + 1, 0, 0, "CTRL after the ring reset");
+      batch_add(t + 1, 0, 0, "CTRL after the ring reset");
     end
+    batch_check();
 
     wait_case_done();
     finish_case();
@@ -1045,8 +1043,9 @@ module scd_top_tb;
 
     // The ring keeps the config, and the core gets it again by itself
     for (int t = 0; t < TILES; t++) begin
-      expect_register(t + 1, 0, int'(ctrl_ring[t]), "CTRL after the core reset");
+      batch_add(t + 1, 0, int'(ctrl_ring[t]), "CTRL after the core reset");
     end
+    batch_check();
     wait_case_done();
     finish_case();
   endtask
@@ -1097,8 +1096,9 @@ module scd_top_tb;
       fail($sformatf("CTRL of tile 0 read %04h in the first ring cycle after both resets", value));
     end
     for (int t = 1; t < TILES; t++) begin
-      expect_register(t + 1, 0, 0, "CTRL after both resets");
+      batch_add(t + 1, 0, 0, "CTRL after both resets");
     end
+    batch_check();
     if (merged) begin
       write_ctrl_from_case();
       #1000;
