@@ -14,6 +14,7 @@ TOP_COUNTERS_IN_META = ("ING_STALE", "ING_RANGE", "ING_MISSING", "FIRST_ROUND")
 SEAM_CTRL = (2, 3, 3, 3, 3, 3, 3, 1)
 WINDOW_CTRL = (0, 0, 2, 3, 3, 3, 3, 1)
 RETIRED_CTRL = (2, 3, 1, 0, 0, 0, 0, 0)
+DENSE_FIRST = 2
 DENSE_ROUNDS = 3
 DENSE_EVENTS = (0, 0, 7, 6, 7, 8, 6, 9)
 
@@ -162,13 +163,13 @@ def window_case():
         patch1[r] = noise.measure()
 
     # patches 2 to 7: three dense rounds each, on a merged row so that odd regions
-    # grow long, stall and search several hops
+    # grow long, stall and search several hops. The merged tiles run their phases in
+    # step, so all six take their dense rounds together.
     dense = numpy.random.default_rng(7008)
     patches = [patch0, patch1]
     for patch in range(2, TILES):
         events = [0] * rounds
-        start = 2 + 4 * (patch - 2)
-        for r in range(start, start + DENSE_ROUNDS):
+        for r in range(DENSE_FIRST, DENSE_FIRST + DENSE_ROUNDS):
             slots = dense.choice(84, size=DENSE_EVENTS[patch], replace=False)
             events[r] = sum(1 << int(s) for s in slots)
         patches.append(events)
