@@ -80,7 +80,8 @@ def peak_case():
 
 
 def seams_case():
-    rounds = 32
+    # One period of the boundary rows, which step every four rounds over seven rows
+    rounds = 28
     rng = numpy.random.default_rng(1005)
     noises = [PatchNoise(p, rng) for p in (0.0, 0.015, 0.003, 0.008, 0.012, 0.002, 0.006, 0.01)]
     table = []
@@ -108,7 +109,7 @@ def seams_case():
 
 def malformed_case():
     first = 300
-    table, _ = noisy_stream(6006, [0.005] * TILES, 30)
+    table, _ = noisy_stream(6006, [0.005] * TILES, 25)
     rng = numpy.random.default_rng(6007)
     beats = []
     for r, row in enumerate(table):

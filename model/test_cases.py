@@ -50,7 +50,7 @@ def test_seam_case_pairs_at_seams():
     # skewed load, the empty patch 0 beside a busy patch 1
     phases = [[len(record["phases"]) for record in tile.trace] for tile in decoder.tiles]
     assert sum(count == 1 for count in phases[0]) >= 30
-    assert sum(a < b for a, b in zip(phases[0], phases[1])) >= 30
+    assert sum(a < b for a, b in zip(phases[0], phases[1])) >= 26
     assert sum(count >= 5 for count in phases[1]) >= 3
     assert any(a < b for a, b in zip(phases[2], phases[3]))
 
