@@ -935,7 +935,7 @@ module scd_top_tb;
 
   task automatic run_backpressure();
     cor_random = 1'b1;
-    run_case("stream", FEED_GAPS);
+    run_case("stream2", FEED_GAPS);
     cor_random = 1'b0;
     cor_tready = 1'b1;
   endtask
