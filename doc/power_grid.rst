@@ -298,31 +298,33 @@ peak is 1.25 times the drop at peak.
      - VSS
      - run
    * - tile alone at peak, fed at its M6 pins (limit 0.4%)
-     - 0.349% (2.45 mV)
-     - 0.348% (2.44 mV)
-     - tile sign-off 11, on tile 11 at 21.23 mW (TT, peak workload)
-   * - top alone at peak (limit 2.0%)
-     - not solved
-     - not solved
-     - top sign-off 12 stops before solving (``signoff/pending``)
+     - 0.117%
+     - 0.109%
+     - tile sign-off 13a, on tile 13a at 21.90 mW (TT, peak burst); tile 13b is the same layout and power, and tile sign-off 14 passes ``ir`` on it
+   * - top alone at peak, each tile drawing its sign-off power (limit 2.0%)
+     - 0.331% (2.32 mV, at ``u_tile7``)
+     - 0.520% (3.64 mV, at ``u_tile7``)
+     - top sign-off 16, on top 16 at 176.65 mW (TT, peak burst)
    * - both grids at 1.25 times peak, worst tile cell over the eight placements (limit 3%)
-     - 0.843% (placement 7)
-     - 1.009% (placement 7)
-     - ``scripts/ir_placements.py`` in ``make signoff`` at f1cea35, tile 11 and top 12
+     - 0.716% (placement 7)
+     - 0.908% (placement 7)
+     - ``scripts/ir_placements.py`` on tile 13b and top 16, by hand with the command of ``make signoff``
    * - both grids at 1.25 times peak, worst cell of the top's own logic
-     - 0.570% (placement 7)
-     - 0.797% (placement 7)
+     - 0.590% (placement 7)
+     - 0.775% (placement 7)
      - the same
 
-At peak the worst tile cell sees 1.009 / 1.25 = 0.81% on ``VSS``. Of this, the
-tile's own grid accounts for about 0.35% (its sign-off), so the top's grid
-brings about 0.46% to the tile's pins against its 2.0% share. The two worst
-points are not the same cell, so this split is an estimate. The top's own cells
-see at most 0.797 / 1.25 = 0.64% at peak. The peak power in
-these solves is the sign-off power of each level on the peak workload: 21.223 mW
-a tile and 2.019 mW for the top's own cells (the table that top sign-off 12
-wrote before its power check stopped). Each tile includes 12.0 mW of SRAM power
-taken from the specification's figures, so every IR figure here is an estimate.
+At peak the worst tile cell sees 0.908 / 1.25 = 0.73% on ``VSS``. The top's
+own sign-off reads 0.520% on ``VSS`` with every tile drawing its power at
+its pins, and the tile alone 0.109%, so the two levels stay within their
+0.4% and 2.0% shares. The two worst points are not the same cell, so the
+split between the levels is an estimate. The top's own cells see at most
+0.775 / 1.25 = 0.62% at peak. The peak power in these solves is the
+sign-off power of each level over the peak burst: 21.893 mW a tile and
+1.446 mW for the top's own cells. Each tile includes 12.0 mW of SRAM power
+taken from the specification's figures, so every IR figure here is an
+estimate. Tile sign-off 12 read 0.351% for the tile alone on tile 11; we
+have not looked into the difference from tile 13a's 0.117%.
 The maps of both rails in all eight placements and the table of worst drops by
 placement, rail and level are in ``runs/ir/`` (``worst_drop.rst``), drawn from
 the solver's results by ``python3 scripts/ir_maps.py --run LABEL``, where the
@@ -336,7 +338,7 @@ ASAP7's technology LEF (``asap7_tech_1x_201209.lef``) gives no
 layer or cut, and nothing else in the kit's platform folder names a current
 limit, so no density can be judged against the kit. We record the peak densities so that they can be checked
 once a limit is known. They come from ``scripts/ir_maps.py --currents 7``, which
-solves placement 7 again with the solver's current output (tile 11 and top 12,
+solves placement 7 again with the solver's current output (tile 13b and top 16,
 both grids at 1.25 times peak, the sign-off power tables as above):
 
 .. list-table::
@@ -350,58 +352,58 @@ both grids at 1.25 times peak, the sign-off power tables as above):
      - density (mA/um)
    * - VDD
      - tile
-     - M2 (M1 beside it: 1.317)
+     - M2 (M1 beside it: 0.699)
      - 0.018
-     - 0.033
-     - 1.831
+     - 0.017
+     - 0.947
    * - VDD
      - tile
      - M5
      - 0.120
      - 0.072
-     - 0.603
+     - 0.601
    * - VDD
      - tile
      - M6
      - 0.288
-     - 0.192
-     - 0.667
+     - 0.198
+     - 0.687
    * - VDD
      - top
      - M7
      - 0.544
-     - 1.241
-     - 2.281
+     - 1.279
+     - 2.351
    * - VSS
      - tile
-     - M2 (M1 beside it: 1.322)
+     - M2 (M1 beside it: 0.697)
      - 0.018
-     - 0.031
-     - 1.734
+     - 0.018
+     - 1.003
    * - VSS
      - tile
      - M5
      - 0.120
-     - 0.129
-     - 1.073
+     - 0.127
+     - 1.056
    * - VSS
      - tile
      - M6
      - 0.288
-     - 0.277
-     - 0.961
+     - 0.282
+     - 0.980
    * - VSS
      - top
      - M7
      - 0.544
-     - 0.754
-     - 1.385
+     - 0.776
+     - 1.426
 
 The narrowest wires of each rail are the 0.018 um cell rails on M1 and M2,
-whose peak is in ``u_tile7`` at about (646, 134) um, under the tile's worst IR
-spot: 1.83 mA/um on ``VDD`` and 1.73 mA/um on ``VSS``. The narrowest straps are
-the tile's 0.12 um M5 straps, at 0.60 and 1.07 mA/um. The top's M7 peak (2.28
-mA/um on ``VDD``) is on the strap over the east edge of ``u_tile3``, which in this
+whose peak is in ``u_tile7`` at about (598, 202) um: 0.947 mA/um on
+``VDD`` and 1.003 mA/um on ``VSS``. The narrowest straps are the tile's
+0.12 um M5 straps, at 0.601 and 1.056 mA/um. The top's M7 peak
+(2.351 mA/um on ``VDD``) is on the strap over ``u_tile3``, which in this
 solve draws its whole power at its M6 pins, so that figure is shaped by the
 lumped load. The full table, with the top's M1 to M9 and the place of each
 peak, is ``runs/ir/current_density.rst``. Only placement 7 was solved for
