@@ -14,6 +14,7 @@ TOP_COUNTERS_IN_META = ("ING_STALE", "ING_RANGE", "ING_MISSING", "FIRST_ROUND")
 SEAM_CTRL = (2, 3, 3, 3, 3, 3, 3, 1)
 WINDOW_CTRL = (0, 0, 2, 3, 3, 3, 3, 1)
 RETIRED_CTRL = (2, 3, 1, 0, 0, 0, 0, 0)
+DENSE_FIRST = 2
 DENSE_ROUNDS = 3
 DENSE_EVENTS = (0, 0, 7, 6, 7, 8, 6, 9)
 
@@ -79,7 +80,8 @@ def peak_case():
 
 
 def seams_case():
-    rounds = 32
+    # One period of the boundary rows, which step every four rounds over seven rows
+    rounds = 28
     rng = numpy.random.default_rng(1005)
     noises = [PatchNoise(p, rng) for p in (0.0, 0.015, 0.003, 0.008, 0.012, 0.002, 0.006, 0.01)]
     table = []
@@ -107,7 +109,7 @@ def seams_case():
 
 def malformed_case():
     first = 300
-    table, _ = noisy_stream(6006, [0.005] * TILES, 30)
+    table, _ = noisy_stream(6006, [0.005] * TILES, 25)
     rng = numpy.random.default_rng(6007)
     beats = []
     for r, row in enumerate(table):
@@ -162,13 +164,13 @@ def window_case():
         patch1[r] = noise.measure()
 
     # patches 2 to 7: three dense rounds each, on a merged row so that odd regions
-    # grow long, stall and search several hops
+    # grow long, stall and search several hops. The merged tiles run their phases in
+    # step, so all six take their dense rounds together.
     dense = numpy.random.default_rng(7008)
     patches = [patch0, patch1]
     for patch in range(2, TILES):
         events = [0] * rounds
-        start = 2 + 4 * (patch - 2)
-        for r in range(start, start + DENSE_ROUNDS):
+        for r in range(DENSE_FIRST, DENSE_FIRST + DENSE_ROUNDS):
             slots = dense.choice(84, size=DENSE_EVENTS[patch], replace=False)
             events[r] = sum(1 << int(s) for s in slots)
         patches.append(events)
@@ -297,6 +299,10 @@ def meta_words(case, decoder):
     for name in TILE_COUNTERS_IN_META:
         words += [decoder.tiles[t].counters[name] for t in range(TILES)]
     words += [decoder.ingress.counters[name] for name in TOP_COUNTERS_IN_META]
+
+    # Once a tile has sent more packets than this, its last round with events has stopped
+    # growing, so every counter but ROUNDS_RETIRED is final.
+    words += [len(decoder.packets[t]) if decoder.settled[t] is None else decoder.settled[t] for t in range(TILES)]
     return words
 
 

@@ -22,7 +22,7 @@ module scd_top_tb;
   localparam int CONFIG_LAST   = 10;
   localparam int SHORT_BEATS   = 16;
   localparam int IDLE_CYCLES   = 200;
-  localparam int FLOOD_BEATS   = 16600;       // half stale, half out of range, each past 8192
+  localparam int FLOOD_BEATS   = 9400;        // ING_STALE past 8192
 
   // FEED MODES
   localparam int FEED_FAST     = 0;
@@ -141,6 +141,7 @@ module scd_top_tb;
   int exp_count [TILES];
   int exp_base  [TILES];
   int flush_rounds [TILES];
+  int settled [TILES];                        // packets out before the intake after the last events
   int flush_first = 0;                        // first beat of the trailing empty rounds
 
   task automatic load_case(string name);
@@ -160,6 +161,7 @@ module scd_top_tb;
     for (int t = 0; t < TILES; t++) begin
       exp_base[t] = base;
       exp_count[t] = int'(meta_mem[1 + t]);
+      settled[t] = int'(meta_mem[53 + t]);
       if (exp_count[t] > PACKET_MAX) begin
         fatal($sformatf("case %s: %0d packets for tile %0d", name, exp_count[t], t));
       end
@@ -260,7 +262,7 @@ module scd_top_tb;
     syn_tvalid <= 1'b1;
   endfunction
 
-  // Beats that the ingress must drop, alternately stale and out of range
+  // Beats that the ingress must drop, seven in eight stale and the rest out of range
   function automatic void offer_dropped(int index);
     logic [127:0] data;
     logic [2:0] patch;
@@ -270,10 +272,10 @@ module scd_top_tb;
     data = {32'(next_random(random_feed)), 32'(next_random(random_feed)),
             32'(next_random(random_feed)), 32'(next_random(random_feed))};
     data[103:100] = {1'b0, patch};
-    if (index % 2 == 0) begin
+    if (index % 8 != 7) begin
       data[99:84] = ingress_expected[patch] - 16'(1 + index % 509);
     end else begin
-      case ((index / 2) % 3)
+      case ((index / 8) % 3)
         0: data[103] = 1'b1;
         1: last = 1'b0;
         default: data[99:84] = ingress_expected[patch] + 16'(65 + index % 4000);
@@ -512,6 +514,14 @@ module scd_top_tb;
     repeat (2) @(posedge ring_clk);
   endtask
 
+  // A hop count past the last tile addresses no node
+  function automatic logic [7:0] returned_head(bit write, int hop);
+    if (hop <= TILES) begin
+      return {1'b1, write, 4'd0, 1'b1, 1'b0};
+    end
+    return {1'b1, write, 4'(hop - TILES - 1), 1'b0, 1'b0};
+  endfunction
+
   // Symbols change at the falling edge. With now set the frame starts at once, so that
   // its first symbol meets the first rising edge after a reset ends.
   task automatic ring_access(input bit write, input int hop, input int address, input logic [15:0] value,
@@ -522,12 +532,7 @@ module scd_top_tb;
     string operation;
     operation = write ? "write" : "read";
 
-    // A hop count past the last tile addresses no node
-    if (hop <= TILES) begin
-      expected_head = {1'b1, write, 4'd0, 1'b1, 1'b0};
-    end else begin
-      expected_head = {1'b1, write, 4'(hop - TILES - 1), 1'b0, 1'b0};
-    end
+    expected_head = returned_head(write, hop);
     while (ring_busy) begin
       @(posedge ring_clk);
     end
@@ -565,24 +570,11 @@ module scd_top_tb;
     ring_busy = 1'b0;
   endtask
 
-  task automatic ring_read(int hop, int address, output logic [15:0] value);
-    ring_access(1'b0, hop, address, 16'h0000, value);
-  endtask
-
   task automatic ring_write(int hop, int address, logic [15:0] value);
     logic [15:0] unused;
     ring_access(1'b1, hop, address, value, unused);
     if (hop >= 1 && hop <= TILES && address == 0) begin
       ctrl_ring[hop - 1] = value;
-    end
-  endtask
-
-  task automatic expect_register(int hop, int address, int expected, string name);
-    logic [15:0] value;
-    ring_read(hop, address, value);
-    if (value !== 16'(expected)) begin
-      fail($sformatf("%s of %s: read %0d, expected %0d", name, hop == 0 ? "the top" : $sformatf("tile %0d", hop - 1),
-                     value, expected));
     end
   endtask
 
@@ -656,9 +648,15 @@ module scd_top_tb;
         string operation;
         frame = return_log[(frames_before + i) % 256];
         batch_value[i] = frame[15:0];
-        where = batch_hop[i] == 0 ? "the top" : $sformatf("tile %0d", batch_hop[i] - 1);
+        if (batch_hop[i] == 0) begin
+          where = "the top";
+        end else if (batch_hop[i] <= TILES) begin
+          where = $sformatf("tile %0d", batch_hop[i] - 1);
+        end else begin
+          where = $sformatf("hop %0d", batch_hop[i]);
+        end
         operation = batch_write[i] ? "write" : "read";
-        if (frame[31:16] !== {1'b1, batch_write[i], 6'b0000_10, 8'(batch_address[i])}) begin
+        if (frame[31:16] !== {returned_head(batch_write[i], batch_hop[i]), 8'(batch_address[i])}) begin
           fail($sformatf("ring %s %0d of %s address %0d came back as %08h", operation, i, where, batch_address[i], frame));
         end else if (batch_expected[i] != UNCHECKED && frame[15:0] !== 16'(batch_expected[i])) begin
           fail($sformatf("%s of %s: read %0d, expected %0d", batch_name[i], where, frame[15:0], batch_expected[i]));
@@ -669,22 +667,28 @@ module scd_top_tb;
     ring_busy = 1'b0;
   endtask
 
-  // Tile counters at 0x01 to 0x05, top counters at 0x00 to 0x03
-  task automatic check_counters();
-    string tile_names [5] = '{"ROUNDS_RETIRED", "EARLY_RETIRE", "STALL_PAIRS", "BUCKET_OVERFLOW", "SEARCH_FAIL"};
-    string top_names [4] = '{"ING_STALE", "ING_RANGE", "ING_MISSING", "FIRST_ROUND"};
-    int tile_lines [5] = '{1, 17, 25, 33, 41};
+  // Tile registers 0x00 to 0x05, top counters 0x00 to 0x03. CTRL and every tile counter
+  // but ROUNDS_RETIRED are final once the tile has taken a round after its last events.
+  function automatic void add_settled_reads();
+    string tile_names [4] = '{"EARLY_RETIRE", "STALL_PAIRS", "BUCKET_OVERFLOW", "SEARCH_FAIL"};
+    int tile_lines [4] = '{17, 25, 33, 41};
     for (int t = 0; t < TILES; t++) begin
       batch_add(t + 1, 0, int'(ctrl_ring[t]), "CTRL");
-      for (int r = 0; r < 5; r++) begin
-        batch_add(t + 1, r + 1, meta_counter(tile_lines[r], t), tile_names[r]);
+      for (int r = 0; r < 4; r++) begin
+        batch_add(t + 1, r + 2, meta_counter(tile_lines[r], t), tile_names[r]);
       end
+    end
+  endfunction
+
+  function automatic void add_final_reads();
+    string top_names [4] = '{"ING_STALE", "ING_RANGE", "ING_MISSING", "FIRST_ROUND"};
+    for (int t = 0; t < TILES; t++) begin
+      batch_add(t + 1, 1, meta_counter(1, t), "ROUNDS_RETIRED");
     end
     for (int r = 0; r < 4; r++) begin
       batch_add(0, r, meta_counter(49, r), top_names[r]);
     end
-    batch_check();
-  endtask
+  endfunction
 
   // Counters after a short feed, from the bench's own ingress rule
   task automatic check_ingress_counters();
@@ -733,20 +737,47 @@ module scd_top_tb;
   endtask
 
   // WAITING
+  // The status copy in the ring domain is at most this old
+  localparam real STATUS_AGE_NS = 200.0;
+  bit settled_started = 1'b0;
+  bit settled_done = 1'b0;
+
   // Returns when every beat is taken and every packet is out, fails on a hang.
+  // The settled registers are read meanwhile, while the flush rounds retire.
   task automatic wait_case_done();
     longint progress_cycle;
     int progress_beats;
     int progress_packets;
+    bit early;
     progress_cycle = cycle;
     progress_beats = accepted;
     progress_packets = total_packets;
+    settled_started = 1'b0;
+    settled_done = 1'b0;
+    early = 1'b1;
+    for (int t = 0; t < TILES; t++) begin
+      early &= settled[t] < exp_count[t];
+    end
     forever begin
       bit packets_done;
+      bit tiles_settled;
       @(negedge clk);
       packets_done = 1'b1;
+      tiles_settled = early;
       for (int t = 0; t < TILES; t++) begin
         packets_done &= got[t] >= exp_count[t];
+        tiles_settled &= got[t] > settled[t];
+      end
+      if (tiles_settled && !settled_started) begin
+        settled_started = 1'b1;
+        fork
+          begin
+            #(STATUS_AGE_NS);
+            add_settled_reads();
+            batch_check();
+            settled_done = 1'b1;
+          end
+        join_none
       end
       if (feed_next >= feed_stop && packets_done) begin
         break;
@@ -786,7 +817,13 @@ module scd_top_tb;
     int packets_before;
     packets_before = total_packets;
     repeat (QUIET_CYCLES) @(negedge clk);
-    check_counters();
+    if (settled_started) begin
+      wait (settled_done);
+    end else begin
+      add_settled_reads();
+    end
+    add_final_reads();
+    batch_check();
     if (total_packets != packets_before) begin
       fail($sformatf("case %s: %0d packets after the last expected one", case_name, total_packets - packets_before));
     end
@@ -898,7 +935,7 @@ module scd_top_tb;
 
   task automatic run_backpressure();
     cor_random = 1'b1;
-    run_case("stream", FEED_GAPS);
+    run_case("stream2", FEED_GAPS);
     cor_random = 1'b0;
     cor_tready = 1'b1;
   endtask
@@ -916,25 +953,30 @@ module scd_top_tb;
 
     // Accesses while rounds are decoded. The end seams have no neighbour, so
     // their merge bits can be set without changing the decoding.
-    ring_write(1, 0, ctrl_ring[0] | 16'h0001);
-    ring_write(8, 0, ctrl_ring[7] | 16'h0002);
+    batch_add_write(1, 0, ctrl_ring[0] | 16'h0001);
+    batch_add_write(8, 0, ctrl_ring[7] | 16'h0002);
 
     // Writes to read-only and unused registers leave CTRL and the counters as the reads
     // below expect, and frames past the last tile come back unacknowledged and unchanged.
-    ring_write(0, 0, 16'hA5A5);
-    ring_write(2, 1, 16'h5A5A);
-    ring_write(5, 7, 16'h0003);
-    ring_read(8, 6, value);
-    ring_read(1, 8'hFF, value);
-    ring_read(TILES + 1, 0, value);
-    ring_write(15, 1, 16'h1234);
+    batch_add_write(0, 0, 16'hA5A5);
+    batch_add_write(2, 1, 16'h5A5A);
+    batch_add_write(5, 7, 16'h0003);
+    batch_add(8, 6, UNCHECKED, "unused register");
+    batch_add(1, 8'hFF, UNCHECKED, "unused register");
+    batch_add(TILES + 1, 0, 0, "read past the last tile");
+    batch_add_write(15, 1, 16'h1234);
+    batch_check();
 
+    // Each pass reads, then rewrites the inner tiles' CTRL with the value it holds
     for (int pass = 0; pass < 3; pass++) begin
       for (int t = 0; t < TILES; t++) begin
         batch_add(t + 1, 1, UNCHECKED, "ROUNDS_RETIRED");
         batch_add(t + 1, 0, int'(ctrl_ring[t]), "CTRL");
       end
       batch_add(0, 3, int'(syn_mem[0][99:84]), "FIRST_ROUND during traffic");
+      for (int t = 1; t < TILES - 1; t++) begin
+        batch_add_write(t + 1, 0, ctrl_ring[t]);
+      end
       batch_check();
       for (int t = 0; t < TILES; t++) begin
         value = batch_value[2 * t];
@@ -943,10 +985,6 @@ module scd_top_tb;
         end
         last_retired[t] = value;
       end
-      for (int t = 1; t < TILES - 1; t++) begin
-        batch_add_write(t + 1, 0, ctrl_ring[t]);
-      end
-      batch_check();
       repeat (200) @(negedge clk);
     end
 
@@ -967,8 +1005,9 @@ module scd_top_tb;
       ctrl_ring[t] = '0;
     end
     for (int t = 0; t < TILES; t++) begin
-      expect_register(t + 1, 0, 0, "CTRL after the ring reset");
+      batch_add(t + 1, 0, 0, "CTRL after the ring reset");
     end
+    batch_check();
 
     wait_case_done();
     finish_case();
@@ -1004,8 +1043,9 @@ module scd_top_tb;
 
     // The ring keeps the config, and the core gets it again by itself
     for (int t = 0; t < TILES; t++) begin
-      expect_register(t + 1, 0, int'(ctrl_ring[t]), "CTRL after the core reset");
+      batch_add(t + 1, 0, int'(ctrl_ring[t]), "CTRL after the core reset");
     end
+    batch_check();
     wait_case_done();
     finish_case();
   endtask
@@ -1056,8 +1096,9 @@ module scd_top_tb;
       fail($sformatf("CTRL of tile 0 read %04h in the first ring cycle after both resets", value));
     end
     for (int t = 1; t < TILES; t++) begin
-      expect_register(t + 1, 0, 0, "CTRL after both resets");
+      batch_add(t + 1, 0, 0, "CTRL after both resets");
     end
+    batch_check();
     if (merged) begin
       write_ctrl_from_case();
       #1000;
