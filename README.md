@@ -42,8 +42,10 @@ built by `make signoff` from an empty build folder (started at 08:12 on
   branch, with the same kill rates and coverage, and not through gatesim.
 - Release 1.0 is not made. `make handoff` collected the 18 views of this
   build, and `signoff run --release` passed on the tile (SIGNOFF PASS, 29
-  checks, every recorded figure equal). The top's release-bar run was
-  started at 13:07 and had not ended at the time of writing.
+  checks, every recorded figure equal). The top's release-bar run said
+  SIGNOFF FAIL on `levels` and `record` (power 1.4457 mW against 176.65),
+  because it was started while the tile's release run had emptied the
+  tile's sign-off folder; it was not rerun (`runs/signoff_summary.rst`).
 
 Layout and sign-off figures below are from tile sign-off 14 and top
 sign-off 16 (`runs/signoff_summary.rst`), except where an older run is
@@ -121,9 +123,10 @@ build. The grid description (`doc/power_grid.rst`) and the integration notes
 Open (the misses among these have their rows in `signoff/pending`):
 
 - Release 1.0 is not made. The tile passes the release bars on this design
-  (`signoff run --release`); the top's release-bar run had not ended at the
-  time of writing, and `make release`, which runs the whole schedule under
-  those bars, has not been run.
+  (`signoff run --release`); the top's release-bar run failed on `levels`
+  and `record` because it overlapped the tile's, and `make release`, which
+  runs the whole schedule under those bars one level after the other, has
+  not been run.
 - One `make signoff` from an empty folder has not yet run through to its
   closing line with every step passing: this build's top sign-off, flat
   timing and IR placements were run by hand with the schedule's commands
