@@ -28,7 +28,7 @@ source /opt/signoff/sdc.tcl
 # CORE LINKS AND CORE CHAINS
 set core_outside [at_mean_arrival clk]
 set core_inputs [get_ports {rst_n disp_data* disp_valid res_ready seam_*_rx_data* seam_*_rx_valid seam_*_tx_credit seam_*_present scan_in[0] scan_in[1] scan_in[2]}]
-set core_outputs [get_ports {disp_ready res_data* res_valid seam_*_rx_credit seam_*_tx_data* seam_*_tx_valid scan_out[0] scan_out[1] scan_out[2]}]
+set core_outputs [get_ports {disp_ready res_data* res_valid seam_*_rx_credit seam_*_tx_data* seam_*_tx_valid seam_*_merge scan_out[0] scan_out[1] scan_out[2]}]
 set_input_delay {*}$core_outside -max 3000 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max 3000 $core_outputs

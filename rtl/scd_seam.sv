@@ -185,10 +185,11 @@ module scd_seam
       if (round_start) begin
         in_round <= merge;
       end
-      // Messages of the next phase or round stay queued until its phase opens
+      // Messages of the next phase or round stay queued until its phase opens. Only an
+      // exchange closes the gate, so a phase without one leaves it shut.
       if (phase_start) begin
         mark_seen  <= '0;
-        phase_open <= 1'b1;
+        phase_open <= |merge;
       end
       if (exchange_start) begin
         busy_q       <= busy_flag;

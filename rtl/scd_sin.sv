@@ -12,11 +12,15 @@ module scd_sin #(
   input  logic         syn_tlast,
   output logic         syn_tready,
 
+  // MERGED SEAMS, SEAM k BETWEEN TILES k AND k + 1
+  input  logic [6:0]   seam_merge,
+
   // ROUNDS TO THE DISPATCHER
   output logic [7:0]   push_valid,             // one-hot tile
+  output logic [15:0]  push_first,             // empty rounds from here to push_number - 1
   output logic [15:0]  push_number,
   output logic [83:0]  push_events,
-  input  logic [7:0]   pop,                    // a round left a FIFO
+  input  logic [7:0]   pop,                    // an entry left a FIFO
 
   // STATUS
   output logic [15:0]  ing_stale,
@@ -28,6 +32,7 @@ module scd_sin #(
   localparam int CREDIT_W = $clog2(DEPTH + 1);
   localparam int HEAD_W   = 105;
   localparam int MAX_GAP  = 64;
+  localparam int SPAN     = DEPTH + 1;         // rounds a merged group's beats may be apart
 
   logic [HEAD_W-1:0]  head_data;
   logic               head_valid;
@@ -41,7 +46,6 @@ module scd_sin #(
   logic [15:0]        expected [8];
   logic [7:0]         credit_empty;
   logic [15:0]        expected_round;
-  logic [15:0]        expected_next;
   logic [15:0]        gap;
   logic               tile_full;
   logic               first_beat;
@@ -49,14 +53,23 @@ module scd_sin #(
   logic               malformed;
   logic               stale;
   logic               too_far;
-  logic               missing;
-  logic               on_time;
+  logic               usable;
   logic               send;
-  logic               insert;
+  logic               fill;
   logic               drop_stale;
   logic               drop_range;
   logic [7:0]         tile_select;
   logic [7:0]         push_next;
+  logic [7:0]         group;
+  logic [7:0]         behind;
+  logic [7:0]         lost;
+  logic [7:0]         fill_ready;
+  logic [7:0]         fill_select;
+  logic [15:0]        fill_first;
+  logic [15:0]        first_next;
+  logic [15:0]        number_next;
+  logic               push_fill;
+  logic [16:0]        missing_sum;
 
   // INPUT SLICE
   scd_slice #(
@@ -80,7 +93,6 @@ module scd_sin #(
 
   // ROUND CHECK
   assign expected_round = expected[head_patch[2:0]];
-  assign expected_next  = expected_round + 16'd1;
   assign gap            = head_round - expected_round;
   assign tile_full      = credit_empty[head_patch[2:0]];
 
@@ -89,21 +101,59 @@ module scd_sin #(
   assign checked    = head_valid & started & ~malformed;
   assign stale      = gap[15];
   assign too_far    = ~gap[15] & (gap > 16'(MAX_GAP));
-  assign missing    = ~gap[15] & ~too_far & (gap != 16'd0);
-  assign on_time    = (gap == 16'd0);
-
-  assign drop_range = (head_valid & malformed) | (checked & too_far);
-  assign drop_stale = checked & stale;
-  assign insert     = checked & missing & ~tile_full;
-  assign send       = checked & on_time & ~tile_full;
-  assign head_ready = drop_range | drop_stale | send;
+  assign usable     = checked & ~stale & ~too_far;
 
   always_comb begin
     tile_select = '0;
     tile_select[head_patch[2:0]] = 1'b1;
   end
 
-  assign push_next = tile_select & {8{insert | send}};
+  // MERGED GROUP
+  // A tile of the head's group whose expected round is more than SPAN behind the
+  // head has lost its rounds up to head - SPAN - 1. They are filled in as empty
+  // rounds before the head is sent, because a merged tile waits for its
+  // neighbours' rounds, and a tile left short would hold the input for good.
+  always_comb begin
+    for (int tile = 0; tile < 8; tile++) begin
+      group[tile] = 1'b1;
+      for (int seam = 0; seam < 7; seam++) begin
+        if ((seam >= tile && 3'(seam) < head_patch[2:0])
+            || (3'(seam) >= head_patch[2:0] && seam < tile)) begin
+          group[tile] = group[tile] & seam_merge[seam];
+        end
+      end
+    end
+  end
+
+  for (genvar tile = 0; tile < 8; tile++) begin : gen_lag
+    logic [15:0] lag;
+
+    assign lag          = head_round - expected[tile];
+    assign behind[tile] = ~lag[15] & (lag > 16'(SPAN));
+  end
+
+  assign lost       = group & behind & ~tile_select;
+  assign fill_ready = lost & ~credit_empty;
+  assign fill_select = fill_ready & (~fill_ready + 8'd1);
+
+  always_comb begin
+    fill_first = '0;
+    for (int tile = 0; tile < 8; tile++) begin
+      if (fill_select[tile]) begin
+        fill_first = expected[tile];
+      end
+    end
+  end
+
+  assign fill       = usable & (fill_ready != '0);
+  assign send       = usable & (lost == '0) & ~tile_full;
+  assign drop_range = (head_valid & malformed) | (checked & too_far);
+  assign drop_stale = checked & stale;
+  assign head_ready = drop_range | drop_stale | send;
+
+  assign push_next   = send ? tile_select : (fill ? fill_select : '0);
+  assign first_next  = send ? expected_round : fill_first;
+  assign number_next = send ? head_round : head_round - 16'(SPAN + 1);
 
   // FIRST ROUND
   // The first well-formed beat after reset only loads the expected rounds and
@@ -134,7 +184,7 @@ module scd_sin #(
     logic [CREDIT_W-1:0] credit;
 
     assign expected_en = first_beat | push_next[tile];
-    assign expected_d  = first_beat ? head_round : expected_next;
+    assign expected_d  = first_beat ? head_round : number_next + 16'd1;
 
     scd_reg #(
       .WIDTH (16)
@@ -162,7 +212,8 @@ module scd_sin #(
   end
 
   // PUSH STAGE
-  // An inserted round carries the expected number and no events.
+  // One entry carries a run of rounds, empty up to the last, which has the
+  // beat's events, or none when the run fills in lost rounds.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       push_valid <= '0;
@@ -172,14 +223,14 @@ module scd_sin #(
   end
 
   scd_reg #(
-    .WIDTH (100)
+    .WIDTH (117)
   ) u_push_round (
     .clk     (clk),
     .rst_n   (rst_n),
     .scan_en (scan_en),
-    .enable  (insert | send),
-    .d       ({expected_round, head_events & {84{on_time}}}),
-    .q       ({push_number, push_events})
+    .enable  (send | fill),
+    .d       ({fill, first_next, number_next, head_events & {84{send}}}),
+    .q       ({push_fill, push_first, push_number, push_events})
   );
 
   // STATUS COUNTERS
@@ -199,12 +250,18 @@ module scd_sin #(
     .count     (ing_range)
   );
 
-  scd_count16 u_missing (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .increment (insert),
-    .count     (ing_missing)
+  // Inserted rounds are counted from the pushed entry, and the count saturates
+  assign missing_sum = {1'b0, ing_missing} + {1'b0, push_number - push_first} + 17'(push_fill);
+
+  scd_reg #(
+    .WIDTH (16)
+  ) u_missing (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .enable  (push_valid != '0),
+    .d       (missing_sum[16] ? 16'hFFFF : missing_sum[15:0]),
+    .q       (ing_missing)
   );
 
 endmodule

@@ -38,6 +38,8 @@ module scd_tile (
 
   input  logic        seam_w_present,
   input  logic        seam_e_present,
+  output logic        seam_w_merge,       // merge setting for the ingress
+  output logic        seam_e_merge,
 
   // TEST
   input  logic        scan_en,
@@ -85,6 +87,19 @@ module scd_tile (
     .stat_stall_pairs,
     .stat_bucket_overflow,
     .stat_search_fail
+  );
+
+  // MERGE SETTING
+  // The ingress groups merged tiles by this copy of the setting.
+  scd_reg #(
+    .WIDTH (2)
+  ) u_merge_setting (
+    .clk     (clk),
+    .rst_n   (rst_sync_n),
+    .scan_en (scan_en),
+    .enable  (1'b1),
+    .d       (cfg_merge & {seam_e_present, seam_w_present} & {2{cfg_valid}}),
+    .q       ({seam_e_merge, seam_w_merge})
   );
 
   // Lane handshakes are packed into vectors, which the simulator sees as false loops

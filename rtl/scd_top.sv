@@ -33,6 +33,7 @@ module scd_top (
   logic              merge_rst_sync;          // correction merge
   logic [7:0]        link_rst_sync;           // links of u_tile<t>, beside the tile
   logic [7:0]        push_valid;
+  logic [15:0]       push_first;
   logic [15:0]       push_number;
   logic [83:0]       push_events;
   logic [7:0]        pop;
@@ -61,12 +62,21 @@ module scd_top (
   logic              east_valid_unused;
   logic              east_credit_unused;
   logic [7:0][3:0]   tile_scan_out;
+  logic [7:0]        merge_west;               // u_tile<t>'s merge setting of each seam
+  logic [7:0]        merge_east;
+  logic [6:0]        seam_merge;
+  logic              merge_ends_unused;
 
   // Each scan chain runs from scan_in through u_tile0 to u_tile7 and on to
   // scan_out; scan insertion adds the top's own flops between u_tile7 and
   // scan_out, so the tiles' scan inputs are the same here as in the layout.
   assign scan_out      = tile_scan_out[7];
   assign inputs_unused = syn_tdata[127:104];
+
+  // A seam counts as merged when either tile merges it, because either one then
+  // waits for the other's rounds.
+  assign seam_merge        = merge_east[6:0] | merge_west[7:1];
+  assign merge_ends_unused = merge_west[0] | merge_east[7];
 
   // CONTROL AND RING ENDS
   scd_tctl u_tctl (
@@ -129,7 +139,9 @@ module scd_top (
     .syn_tvalid  (syn_tvalid),
     .syn_tlast   (syn_tlast),
     .syn_tready  (syn_tready),
+    .seam_merge  (seam_merge),
     .push_valid  (push_valid),
+    .push_first  (push_first),
     .push_number (push_number),
     .push_events (push_events),
     .pop         (pop),
@@ -145,6 +157,7 @@ module scd_top (
     .link_rst_n  (link_rst_sync),
     .scan_en     (scan_en),
     .push_valid  (push_valid),
+    .push_first  (push_first),
     .push_number (push_number),
     .push_events (push_events),
     .pop         (pop),
@@ -198,6 +211,8 @@ module scd_top (
     .seam_e_tx_credit (seam_east_credit[0]),
     .seam_w_present   (1'b0),
     .seam_e_present   (1'b1),
+    .seam_w_merge     (merge_west[0]),
+    .seam_e_merge     (merge_east[0]),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
     .scan_in          (scan_in),
@@ -231,6 +246,8 @@ module scd_top (
     .seam_e_tx_credit (seam_east_credit[1]),
     .seam_w_present   (1'b1),
     .seam_e_present   (1'b1),
+    .seam_w_merge     (merge_west[1]),
+    .seam_e_merge     (merge_east[1]),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
     .scan_in          (tile_scan_out[0]),
@@ -264,6 +281,8 @@ module scd_top (
     .seam_e_tx_credit (seam_east_credit[2]),
     .seam_w_present   (1'b1),
     .seam_e_present   (1'b1),
+    .seam_w_merge     (merge_west[2]),
+    .seam_e_merge     (merge_east[2]),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
     .scan_in          (tile_scan_out[1]),
@@ -297,6 +316,8 @@ module scd_top (
     .seam_e_tx_credit (seam_east_credit[3]),
     .seam_w_present   (1'b1),
     .seam_e_present   (1'b1),
+    .seam_w_merge     (merge_west[3]),
+    .seam_e_merge     (merge_east[3]),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
     .scan_in          (tile_scan_out[2]),
@@ -330,6 +351,8 @@ module scd_top (
     .seam_e_tx_credit (seam_east_credit[4]),
     .seam_w_present   (1'b1),
     .seam_e_present   (1'b1),
+    .seam_w_merge     (merge_west[4]),
+    .seam_e_merge     (merge_east[4]),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
     .scan_in          (tile_scan_out[3]),
@@ -363,6 +386,8 @@ module scd_top (
     .seam_e_tx_credit (seam_east_credit[5]),
     .seam_w_present   (1'b1),
     .seam_e_present   (1'b1),
+    .seam_w_merge     (merge_west[5]),
+    .seam_e_merge     (merge_east[5]),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
     .scan_in          (tile_scan_out[4]),
@@ -396,6 +421,8 @@ module scd_top (
     .seam_e_tx_credit (seam_east_credit[6]),
     .seam_w_present   (1'b1),
     .seam_e_present   (1'b1),
+    .seam_w_merge     (merge_west[6]),
+    .seam_e_merge     (merge_east[6]),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
     .scan_in          (tile_scan_out[5]),
@@ -429,6 +456,8 @@ module scd_top (
     .seam_e_tx_credit (1'b0),
     .seam_w_present   (1'b1),
     .seam_e_present   (1'b0),
+    .seam_w_merge     (merge_west[7]),
+    .seam_e_merge     (merge_east[7]),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
     .scan_in          (tile_scan_out[6]),

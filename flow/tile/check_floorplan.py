@@ -13,7 +13,7 @@ DATABASE = ROOT / "build" / "scd_tile" / "5_place.odb"
 UTILIZATION = 52.0
 UTILIZATION_MARGIN = 2.0
 SOUTH_PORTS = ["clk", "ring_clk", "rst_n", "ring_rst_n", "disp_*", "res_*", "ring_in*", "ring_out*",
-               "scan_*", "test_mode", "seam_w_present", "seam_e_present"]
+               "scan_*", "test_mode", "seam_w_present", "seam_e_present", "seam_w_merge", "seam_e_merge"]
 SEAM_PAIRS = [("seam_e_tx_data", "seam_w_rx_data", 64), ("seam_e_rx_data", "seam_w_tx_data", 64),
               ("seam_e_tx_valid", "seam_w_rx_valid", 0), ("seam_e_tx_credit", "seam_w_rx_credit", 0),
               ("seam_e_rx_valid", "seam_w_tx_valid", 0), ("seam_e_rx_credit", "seam_w_tx_credit", 0)]
@@ -108,7 +108,7 @@ def check(block, tech):
             misses.append(f"port {name} has no pin")
             continue
         layer = box.getTechLayer().getName()
-        if name.startswith("seam_") and not name.endswith("_present"):
+        if name.startswith("seam_") and not name.endswith(("_present", "_merge")):
             edge = die.xMax() if name.startswith("seam_e_") else die.xMin()
             if edge not in (box.xMin(), box.xMax()) or layer != "M4":
                 misses.append(f"seam pin {name} is not on its long edge in M4")

@@ -163,7 +163,7 @@ foreach east_pin $east west_pin $west {
 # SOUTH PINS
 # Between the bank columns, clocks and resets in the middle, alternating M3 and M5.
 set south [concat [bits disp_data 64] disp_valid disp_ready [bits ring_in 8] [bits ring_out 8] \
-  seam_w_present scan_en test_mode [bits scan_in 4] ring_rst_n ring_clk clk rst_n [bits scan_out 4] seam_e_present \
+  seam_w_merge seam_w_present scan_en test_mode [bits scan_in 4] ring_rst_n ring_clk clk rst_n [bits scan_out 4] seam_e_present seam_e_merge \
   res_valid res_ready [bits res_data 64]]
 set left [expr {$west_x + $bank_width + $halo}]
 set right [expr {$east_x - $halo}]
