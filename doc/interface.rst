@@ -112,8 +112,9 @@ One beat is one round of one patch, with ``syn_tlast`` high.
 
 The first beat after a core reset that names a patch from 0 to 7 with
 ``syn_tlast`` high sets the expected round of every patch to its round number
-(``FIRST_ROUND``). Each later beat is checked against its patch's
-expected round E, with d = round - E taken as a signed 16-bit difference:
+(``FIRST_ROUND``). Every beat, that one included, is then checked against its
+patch's expected round E, with d = round - E taken as a signed 16-bit
+difference:
 
 .. list-table::
    :header-rows: 1
@@ -121,7 +122,8 @@ expected round E, with d = round - E taken as a signed 16-bit difference:
    * - case
      - outcome
      - counted in
-   * - patch 8 to 15, or ``syn_tlast`` low
+   * - patch 8 to 15, or ``syn_tlast`` low (also before the first beat that
+       sets E)
      - dropped
      - ``ING_RANGE``
    * - d < 0 (stale or repeated)
@@ -137,9 +139,23 @@ expected round E, with d = round - E taken as a signed 16-bit difference:
      - the beat goes to the tile
      -
 
-After a dispatched beat, E becomes round + 1. ``syn_tready`` is low while the
-core is in reset, while a tile's round FIFO is full, and while empty rounds are
-being inserted.
+After a dispatched beat, E becomes round + 1.
+
+Tiles joined by merged seams form a group. A seam counts as merged when the
+``CTRL`` of either of its tiles merges it. A merged tile waits for its
+neighbours' rounds, so the beats of a group must be at most three rounds
+apart: the beat of round n of a patch must come before the beat of round
+n + 4 of any other patch of its group. A round that misses this is taken as
+lost. Before a beat of round m with 0 <= d <= 64 is dispatched, every other
+patch of its group whose E is below m - 3 (signed 16-bit difference) gets
+the empty rounds E to m - 4, counted in ``ING_MISSING``, and its E becomes
+m - 3. A beat of such a round that comes later is stale.
+
+The input holds two beats. ``syn_tready`` is low while the core is in reset
+and while both places are full. The older beat waits while its tile's round
+FIFO is full, and while another patch of its group is owed empty rounds and
+that patch's FIFO is full. Each tile's FIFO holds two entries, and a beat
+takes one entry together with the empty rounds before it.
 
 Corrections
 ~~~~~~~~~~~
@@ -219,6 +235,10 @@ Tile ports
      - in
      - 1
      - static, tied by the top
+   * - ``seam_w_merge``, ``seam_e_merge``
+     - out
+     - 1
+     - ``CTRL`` merge setting of the seam, for the top's ingress
    * - ``scan_en``, ``test_mode``, ``scan_in`` / ``scan_out``
      - in / out
      - 1, 1, 4 / 4
