@@ -68,7 +68,13 @@ module scd_sin #(
   logic [15:0]        fill_first;
   logic [15:0]        first_next;
   logic [15:0]        number_next;
+  logic [15:0]        expected_next;
   logic               push_fill;
+  logic               changed_q;
+  logic               stale_q;
+  logic               too_far_q;
+  logic [7:0]         behind_q;
+  logic [7:0]         group_q;
   logic [16:0]        missing_sum;
 
   // INPUT SLICE
@@ -98,10 +104,8 @@ module scd_sin #(
 
   assign malformed  = head_patch[3] | ~head_last;
   assign first_beat = head_valid & ~started & ~malformed;
-  assign checked    = head_valid & started & ~malformed;
   assign stale      = gap[15];
   assign too_far    = ~gap[15] & (gap > 16'(MAX_GAP));
-  assign usable     = checked & ~stale & ~too_far;
 
   always_comb begin
     tile_select = '0;
@@ -132,8 +136,29 @@ module scd_sin #(
     assign behind[tile] = ~lag[15] & (lag > 16'(SPAN));
   end
 
-  assign lost       = group & behind & ~tile_select;
-  assign fill_ready = lost & ~credit_empty;
+  // DECISION
+  // The round checks are registered and used only once the head and the expected
+  // rounds have held still for a cycle, so a beat takes at least two cycles.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      changed_q <= 1'b1;
+      stale_q   <= 1'b0;
+      too_far_q <= 1'b0;
+      behind_q  <= '0;
+      group_q   <= '0;
+    end else begin
+      changed_q <= ~head_valid | head_ready | first_beat | (push_next != '0);
+      stale_q   <= stale;
+      too_far_q <= too_far;
+      behind_q  <= behind;
+      group_q   <= group;
+    end
+  end
+
+  assign checked     = head_valid & started & ~changed_q & ~malformed;
+  assign usable      = checked & ~stale_q & ~too_far_q;
+  assign lost        = group_q & behind_q & ~tile_select;
+  assign fill_ready  = lost & ~credit_empty;
   assign fill_select = fill_ready & (~fill_ready + 8'd1);
 
   always_comb begin
@@ -147,13 +172,14 @@ module scd_sin #(
 
   assign fill       = usable & (fill_ready != '0);
   assign send       = usable & (lost == '0) & ~tile_full;
-  assign drop_range = (head_valid & malformed) | (checked & too_far);
-  assign drop_stale = checked & stale;
+  assign drop_range = (head_valid & malformed) | (checked & too_far_q);
+  assign drop_stale = checked & stale_q;
   assign head_ready = drop_range | drop_stale | send;
 
-  assign push_next   = send ? tile_select : (fill ? fill_select : '0);
-  assign first_next  = send ? expected_round : fill_first;
-  assign number_next = send ? head_round : head_round - 16'(SPAN + 1);
+  assign push_next     = send ? tile_select : (fill ? fill_select : '0);
+  assign first_next    = send ? expected_round : fill_first;
+  assign number_next   = send ? head_round : head_round - 16'(SPAN + 1);
+  assign expected_next = send ? head_round + 16'd1 : head_round - 16'(SPAN);
 
   // FIRST ROUND
   // The first well-formed beat after reset only loads the expected rounds and
@@ -184,7 +210,7 @@ module scd_sin #(
     logic [CREDIT_W-1:0] credit;
 
     assign expected_en = first_beat | push_next[tile];
-    assign expected_d  = first_beat ? head_round : number_next + 16'd1;
+    assign expected_d  = first_beat ? head_round : expected_next;
 
     scd_reg #(
       .WIDTH (16)
