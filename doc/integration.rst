@@ -132,12 +132,13 @@ Every tile pin is on the die's edge and 0.2 um deep.
      - ``doc/power_grid.rst``
 
 From west to east along the south edge, starting on M3: ``disp_data[0]`` to
-``[63]`` (x 11.061 to 30.732), ``disp_valid``, ``disp_ready``, ``ring_in[0]``
-to ``[7]``, ``ring_out[0]`` to ``[7]``, ``seam_w_present``, ``scan_en``,
-``test_mode``, ``scan_in[0]`` to ``[3]``, ``ring_rst_n``, ``ring_clk``,
-``clk`` (x 39.468, M5), ``rst_n``, ``scan_out[0]`` to ``[3]``,
-``seam_e_present``, ``res_valid``, ``res_ready``, ``res_data[0]`` to ``[63]``
-(x 42.273 to 61.932).
+``[63]`` (x 11.052 to 30.480), ``disp_valid``, ``disp_ready``, ``ring_in[0]``
+to ``[7]``, ``ring_out[0]`` to ``[7]``, ``seam_w_merge``, ``seam_w_present``,
+``scan_en``, ``test_mode``, ``scan_in[0]`` to ``[3]``, ``ring_rst_n``,
+``ring_clk``, ``clk`` (x 39.420, M3), ``rst_n``, ``scan_out[0]`` to ``[3]``,
+``seam_e_present``, ``seam_e_merge``, ``res_valid``, ``res_ready``,
+``res_data[0]`` to ``[63]`` (x 42.516 to 61.920). These are the pin
+positions of tile 14's floorplan.
 
 The seam pins sit in the seam window between the second and third vertex
 bank of each column (y = 87.36 to 105.84 um); the lowest three of each edge

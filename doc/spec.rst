@@ -662,7 +662,8 @@ pins facing east) and four on the east side (pins facing west), so the lanes
 and the crossbar sit in the central channel. Each column is split at mid-height
 by a seam window of about 18 um, where the seam pins sit on the long edges with
 the seam port behind them. The region table and the two bucket queues stand
-across the north end. Dispatch, results, ring, clock, reset and scan pins sit
+across the north end. Dispatch, results, ring, clock, reset and scan pins,
+and the static seam pins (``seam_*_present`` in, ``seam_*_merge`` out), sit
 on the south edge, with the window manager, writeback and ring node behind
 them. West seam pins are in mirrored order to the east ones, so that
 ``seam_e_tx_*[k]`` of one tile faces ``seam_w_rx_*[k]`` of the next at the same
