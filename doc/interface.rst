@@ -163,8 +163,8 @@ Corrections
 Each retired round of each tile gives one packet of four beats, with
 ``cor_tlast`` on the fourth. Packets of different tiles are never interleaved.
 The tiles with a packet waiting are served round-robin, from the tile after the
-one served last. Packets of one tile leave in the order in which its rounds
-retire.
+one served last. After a core reset the search starts at tile 0. Packets of one
+tile leave in the order in which its rounds retire.
 
 .. list-table::
    :header-rows: 1
@@ -353,10 +353,12 @@ comes back without acknowledge addressed no node. Frames must be separated by
 at least one idle symbol. The path from ``ring_in`` to ``ring_out`` is one
 ``ring_clk`` cycle a node plus the top's output register, ten cycles in all.
 
-A ring reset ends at the second rising edge of ``ring_clk`` after
+A ring reset ends at the second or third rising edge of ``ring_clk`` after
 ``ring_rst_n`` rises, when the nodes' synchronizers release. Until then every
-node holds its frame state and ``ring_out`` at 0 and passes nothing on, so a
-frame may start at the third rising edge at the earliest.
+node holds its frame state and its output at 0 and passes nothing on, so a
+frame may start at the fourth rising edge at the earliest. ``ring_out`` is 0
+from the second rising edge of ``ring_clk`` after ``ring_rst_n`` falls until
+the reset ends.
 
 Tile registers
 ~~~~~~~~~~~~~~
@@ -400,14 +402,26 @@ Tile registers
      - 0
      - searches that needed a fifth hop or failed
 
+Other bits of ``CTRL`` and other addresses read 0 and ignore writes. A node
+acknowledges every frame addressed to it.
+
 ``CTRL`` lives in the ring domain and is reset by ``ring_rst_n``. Its core copy
-is reset by ``rst_n`` only, is sent by a four-phase handshake after each write
-and after each core reset, and takes effect at the next round intake. Both
-tiles of a seam must be given the same merge setting, and only while no rounds
-are being fed; otherwise the pair can wait on each other. The counters live in
-the core domain, are cleared by a core reset, saturate at 0xFFFF, and are
-copied into the ring domain by a handshake that repeats continuously, so a read
-returns a value at most about 200 ns old.
+is reset by ``rst_n`` only and is sent by a four-phase handshake after each
+write and after each core reset. The core has the new value within 8
+``ring_clk`` cycles after the last symbol of the write frame comes back at
+``ring_out``, and the first intake after that uses it. A ring reset during that
+transfer leaves the old or the new value in the core, so write ``CTRL`` again
+after a ring reset. Both tiles of a seam must be given the same merge setting,
+and only when every round given before has been taken in by both tiles and no
+beat waits at the input. Otherwise the pair can wait on each other.
+
+The counters live in the core domain, are cleared by a core reset and saturate
+at 0xFFFF. A handshake that repeats continuously copies them into the ring
+domain, so a read returns a value at most 9 ``ring_clk`` cycles old. From a
+core reset until the first copy after it, which comes at most 9 ``ring_clk``
+cycles after the reset ends, reads return the values from before the reset. A
+ring reset clears the ring-domain copies, so the counters read 0 until the
+first copy after it, at most 7 ``ring_clk`` cycles after the reset ends.
 
 Top registers
 ~~~~~~~~~~~~~
@@ -418,26 +432,37 @@ Top registers
    * - address
      - name
      - access
+     - reset
      - what
    * - 0x00
      - ``ING_STALE``
      - RO
+     - 0
      - stale or repeated beats dropped
    * - 0x01
      - ``ING_RANGE``
      - RO
+     - 0
      - out-of-range or malformed beats dropped
    * - 0x02
      - ``ING_MISSING``
      - RO
+     - 0
      - empty rounds inserted
    * - 0x03
      - ``FIRST_ROUND``
      - RO
-     - round number of the first beat after reset
+     - 0
+     - round number of the first beat after a core reset
 
-The counters are sticky: they saturate at 0xFFFF and clear only at a core
-reset.
+Other addresses read 0, and the node ignores every write. A node acknowledges
+every frame addressed to it.
+
+The counters saturate at 0xFFFF and are cleared by a core reset. All four
+registers are copied into the ring domain as the tile counters are, with the
+same age and the same delay after a core reset. A ring reset clears the
+ring-domain copies, so the counters and ``FIRST_ROUND`` read 0 until the first
+copy after it, at most 7 ``ring_clk`` cycles after the reset ends.
 
 Where requests meet
 -------------------

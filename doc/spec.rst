@@ -190,11 +190,13 @@ that does not end as its owner touches the owner, and the owner touches every
 other claimer, so each claimer's record holds the lowest ID among the other
 claimers. Hardware that handles the claims one at a time records the touches
 it sees and then replays each displaced or losing claimer against the final
-owner before resolution. The tile replays at most 16 such claimers a phase,
-and beyond that a claimer keeps only the touches it saw, so the result can
-then depend on the lanes' order. No case of the bench reaches that number. So the owner of every vertex and the set of touches
-after a phase do not depend on the order in which the lanes work. For each region the phase keeps
-only the lowest-ID region touched (``touch_min``).
+owner before resolution. So the owner of every vertex and the set of touches
+after a phase do not depend on the order in which the lanes work. The tile
+replays the losing claimer of each collision of two claims of one phase on a
+vertex, at most 16 a phase. Beyond that a claimer keeps only the touches it
+saw, and the result can then depend on the lanes' order. No case of the bench
+reaches that number. For each region the phase keeps only the lowest-ID region
+touched (``touch_min``).
 
 An edge from v to the boundary vertex reads the boundary vertex word of v's
 round. On a side whose seam is not merged (see Seams) it records a boundary
@@ -641,12 +643,17 @@ config. The window manager then writes the free word into all 256 rows of the
 eight banks and clears the region table (256 cycles, banks in parallel), and
 the ring node sends the whole config again. ``disp_ready`` stays low until both
 are done. Rounds in flight inside the decoder are lost, and the first round
-number seen after the reset starts every tile's window again.
+number seen after the reset starts every tile's window again. A core reset ends
+at the second or third rising edge of ``clk`` after ``rst_n`` rises.
+``syn_tready`` rises with it, so the first beat can be taken at the third or
+fourth rising edge.
 
-A ring reset alone returns the ring-domain registers to their reset values and
-leaves decoding untouched: the core keeps its copy of the config until the ring
-sends a new one, which happens at the next write of ``CTRL`` or the next core
-reset.
+A ring reset alone returns the ring-domain registers to their reset values,
+the copies of the status counters and of ``FIRST_ROUND`` included, and leaves
+decoding untouched. The counters and ``FIRST_ROUND`` then read 0 until the
+next status copy from the core arrives (Farbauti-SCD interface, Tile
+registers). The core keeps its copy of the config until the ring sends a new
+one, which happens at the next write of ``CTRL`` or the next core reset.
 
 No port accepts a transfer while the logic behind it is in reset. Every ready,
 valid and credit output is gated by its level's reset synchronizer output,
