@@ -91,16 +91,15 @@ module scd_tile (
 
   // MERGE SETTING
   // The ingress groups merged tiles by this copy of the setting.
-  scd_reg #(
-    .WIDTH (2)
-  ) u_merge_setting (
-    .clk     (clk),
-    .rst_n   (rst_sync_n),
-    .scan_en (scan_en),
-    .enable  (1'b1),
-    .d       (cfg_merge & {seam_e_present, seam_w_present} & {2{cfg_valid}}),
-    .q       ({seam_e_merge, seam_w_merge})
-  );
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      seam_w_merge <= 1'b0;
+      seam_e_merge <= 1'b0;
+    end else begin
+      seam_w_merge <= cfg_merge[0] & seam_w_present & cfg_valid;
+      seam_e_merge <= cfg_merge[1] & seam_e_present & cfg_valid;
+    end
+  end
 
   // Lane handshakes are packed into vectors, which the simulator sees as false loops
   /* verilator lint_off UNOPTFLAT */
