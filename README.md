@@ -107,6 +107,25 @@ Changes since the freeze:
   twelve pass on the RTL. The workload's `round_cycles` fell from 356.1 to
   341.0 and the peak burst now ends at 25,053.1 ns instead of 25,676.9 ns
   (`runs/bench_closure.rst`). Tile 13a and top 15 hold this change.
+- Merged seams (2d07816, e56db08, f13e07b). Reason: two directed inputs
+  gave wrong corrections or stopped the decoder for good, at both supported
+  lane counts.
+  - `rtl/scd_seam.sv` sets its phase gate (`phase_open`) at a phase start
+    only when the tile is merged, since only an exchange clears it. After an
+    unmerged phase the gate had stayed open, so the first merged round
+    absorbed the neighbour's waiting `MARK` in the cycle in which the phase
+    start cleared it, and the tile then waited for a `MARK` that only the
+    neighbour's next round brought.
+  - `rtl/scd_sin.sv` and `rtl/scd_disp.sv`: a merged tile waits for its
+    neighbours' rounds, so a tile with a full round FIFO could hold the one
+    input stream while its neighbour's round was still behind it. The
+    ingress now fills in the rounds of a patch of the head's merged group
+    that is more than three rounds behind, as the interface's Syndrome
+    input section states, and a FIFO entry is a run of rounds, so a beat
+    with up to 64 missing rounds takes one entry. The ingress takes a beat
+    in two cycles at the least.
+  - `rtl/scd_tile.sv` drives its merge setting to the top on two new
+    south-edge outputs, `seam_w_merge` and `seam_e_merge`, for the ingress.
 
 ## Status
 
