@@ -28,6 +28,16 @@ ROOF = ((0, 4), (0, 8), (0, 10), (1, 1), (1, 5), (1, 7), (2, 0), (2, 2), (2, 10)
         (4, 6), (4, 12), (5, 1), (5, 3), (5, 5), (6, 0), (6, 6), (6, 10), (7, 5), (7, 7), (7, 11), (8, 0),
         (8, 4), (8, 6), (8, 8), (8, 12), (9, 3), (9, 7), (9, 9), (9, 11), (10, 6), (10, 8), (10, 10),
         (11, 1), (11, 3), (11, 7))
+GATE_CTRL = (2, 1, 0, 0, 0, 0, 0, 0)
+PAIR_CTRL = (0, 0, 0, 2, 1, 0, 0, 0)
+WAIT_CTRL = (0, 0, 0, 0, 0, 2, 1, 0)
+WAIT_TILE = 5
+WAIT_ORDER = (6, 5, 0, 1, 2, 3, 4, 7)
+WAIT_EVENTS = ((0, 4), (5, 5), (8, 2), (3, 9), (10, 10))
+GAP_STEPS = (4, 5, 64)
+LATE_RUNS = (5, 64)
+LATE_EVENT_ROUNDS = 13
+BEHIND_SPANS = (4, 5, 8)
 KEY_ROUND = 13
 KEY_EVENTS = ((11, 5), (10, 6))
 STALE_FLOOR = ((0, 2), (1, 3), (2, 0), (3, -1), (4, 2), (5, 1), (6, 2), (7, -1), (7, 1), (7, 3), (8, 0), (9, 3),
@@ -35,11 +45,28 @@ STALE_FLOOR = ((0, 2), (1, 3), (2, 0), (3, -1), (4, 2), (5, 1), (6, 2), (7, -1),
 
 
 class Case:
-    def __init__(self, name, beats, ctrl=(0,) * TILES, noises=None):
+    def __init__(self, name, beats, ctrl=(0,) * TILES, noises=None, stretches=()):
         self.name = name
         self.beats = beats
         self.ctrl = tuple(ctrl)
         self.noises = noises
+        # (first beat, CTRL) of each later stretch, fed once the decoder has drained
+        self.stretches = [(first, tuple(settings)) for first, settings in stretches]
+
+
+def decode(case, trace=False):
+    decoder = Decoder(case.ctrl, trace=trace)
+    drained = []
+    start = 0
+    for first, ctrl in case.stretches:
+        decoder.run(case.beats[start:first])
+        drained.append([len(decoder.packets[t]) for t in range(TILES)])
+        decoder.configure(ctrl)
+        start = first
+    decoder.run(case.beats[start:])
+    if decoder.waiting():
+        raise ValueError(f"case {case.name}: tiles {decoder.waiting()} are left waiting for a neighbour's round")
+    return decoder, drained
 
 
 # STREAMS
@@ -274,6 +301,107 @@ def stale_case():
     return Case("stale", interleave(table, 15000), RETIRED_CTRL)
 
 
+# MERGED SEAMS
+
+def seam_gate_case():
+    # Tile 1 grows a lone event while unmerged. Once that round and every packet are
+    # out, seam 0-1 is merged, and tile 1's first merged round must still see tile 0's
+    # first message.
+    first = 31000
+    rounds = [[0] * TILES for _ in range(80)]
+    rounds[0][1] = check(6, 6)
+    beats = interleave(rounds, first)
+    merged_from = len(beats)
+
+    rounds = [[0] * TILES for _ in range(2 + 26)]
+    rounds[0][1] = checks((0, 4), (11, 7), (0, 12))
+    rounds[1][0] = check(11, 5)
+    beats += interleave(rounds, first + 80)
+    return Case("seam_gate", beats, stretches=[(merged_from, GATE_CTRL)])
+
+
+def seam_wait_case():
+    # Tile 5 grows a lone event while unmerged, and its round retires. Then seam 5-6 is
+    # merged. Tile 5 gets a busy round, then its next round while tile 6 gets none, so it
+    # takes that round in, retires its oldest and waits in phase 1 for tile 6. Tile 6's
+    # beats go first in the busy round, so that its first MARK can reach tile 5 before
+    # tile 5 takes the round in.
+    first = 33000
+    rounds = [[0] * TILES for _ in range(WINDOW + 1)]
+    rounds[0][WAIT_TILE] = check(6, 6)
+    beats = interleave(rounds, first)
+    merged_from = len(beats)
+    first += len(rounds)
+
+    row = [0] * TILES
+    row[WAIT_TILE] = checks(*WAIT_EVENTS)
+    beats += interleave([row], first, WAIT_ORDER)
+    beats += interleave([[0] * TILES], first + 1, [p for p in range(TILES) if p != WAIT_TILE + 1])
+    resumed_from = len(beats)
+
+    beats.append(syndrome_beat(WAIT_TILE + 1, first + 1, 0))
+    beats += interleave([[0] * TILES for _ in range(FLUSH_ROUNDS)], first + 2)
+    return Case("seam_wait", beats, stretches=[(merged_from, WAIT_CTRL), (resumed_from, WAIT_CTRL)])
+
+
+def noisy_rows(rng, count):
+    noises = [PatchNoise(0.005, rng) for _ in range(TILES)]
+    return [[noise.measure() for noise in noises] for _ in range(count)]
+
+
+def merge_gap_case():
+    # Every patch of one merged row loses d rounds at once, and its next beats come in
+    # patch order. The first beat of each step is d + 1 rounds ahead of the other
+    # patches, which get their lost rounds from the group rule before their own beats.
+    # The empty rounds of the last step retire the rounds with events.
+    first = 50000
+    rng = numpy.random.default_rng(11011)
+    beats = interleave(noisy_rows(rng, 2), first)
+    number = first + 1
+    for gap in GAP_STEPS[:-1]:
+        number += 1 + gap
+        beats += interleave(noisy_rows(rng, 1), number)
+    number += 1 + GAP_STEPS[-1]
+    beats += interleave([[0] * TILES], number)
+    return Case("merge_gap", beats, SEAM_CTRL)
+
+
+def merge_late_case():
+    # Patch 3 of the merged pair 3-4 loses runs of rounds, and its next beat comes in
+    # round order with the rest. The rounds of the long run retire those with events.
+    first = 52000
+    rng = numpy.random.default_rng(12012)
+    lost = set()
+    start = 4
+    for run in LATE_RUNS:
+        lost.update(range(start, start + run))
+        start += run + 4
+    table = noisy_rows(rng, LATE_EVENT_ROUNDS) + [[0] * TILES for _ in range(start - LATE_EVENT_ROUNDS)]
+    beats = []
+    for r, row in enumerate(table):
+        for patch in range(TILES):
+            if not (patch == 3 and r in lost):
+                beats.append(syndrome_beat(patch, first + r, row[patch]))
+    return Case("merge_late", beats, PAIR_CTRL)
+
+
+def merge_behind_case():
+    # Patch 3 of the merged pair 3-4 sends its beats of s rounds after every other
+    # patch has sent its own. From s = 5 on, its oldest beats come too late and are stale.
+    first = 54000
+    rng = numpy.random.default_rng(13013)
+    others = [p for p in range(TILES) if p != 3]
+    beats = []
+    r = 0
+    for span in BEHIND_SPANS:
+        table = [[row[p] if p in (3, 4) else 0 for p in range(TILES)] for row in noisy_rows(rng, span)]
+        beats += interleave(table, first + r, others)
+        beats += interleave(table, first + r, [3])
+        r += span
+    beats += interleave([[0] * TILES for _ in range(FLUSH_ROUNDS)], first + r)
+    return Case("merge_behind", beats, PAIR_CTRL)
+
+
 def all_cases():
     return [
         clean_case("workload", 1001, [0.005] * TILES, 150, 1000),
@@ -287,12 +415,17 @@ def all_cases():
         bucket_case(),
         stale_case(),
         clean_case("single_round", 1010, [0.01] * TILES, 1, 52000),
+        seam_gate_case(),
+        seam_wait_case(),
+        merge_gap_case(),
+        merge_late_case(),
+        merge_behind_case(),
     ]
 
 
 # FILES
 
-def meta_words(case, decoder):
+def meta_words(case, decoder, drained):
     words = [len(case.beats)]
     words += [len(decoder.packets[t]) for t in range(TILES)]
     words += list(case.ctrl)
@@ -302,12 +435,18 @@ def meta_words(case, decoder):
 
     # Once a tile has sent more packets than this, its last round with events has stopped
     # growing, so every counter but ROUNDS_RETIRED is final.
-    words += [len(decoder.packets[t]) if decoder.settled[t] is None else decoder.settled[t] for t in range(TILES)]
+    settled = [decoder.settled(t) for t in range(TILES)]
+    words += [len(decoder.packets[t]) if settled[t] is None else settled[t] for t in range(TILES)]
+
+    # Each later stretch: its first beat, the packets out before it, and its CTRL
+    words.append(len(case.stretches))
+    for (first, ctrl), packets in zip(case.stretches, drained):
+        words += [first] + packets + list(ctrl)
     return words
 
 
 def write_case(case, directory):
-    decoder = Decoder(case.ctrl, trace=True).run(case.beats)
+    decoder, drained = decode(case, trace=True)
     path = os.path.join(directory, case.name)
     os.makedirs(path, exist_ok=True)
     with open(os.path.join(path, "syn.hex"), "w") as out:
@@ -318,7 +457,7 @@ def write_case(case, directory):
             for beat in decoder.beats(t):
                 out.write(f"{beat:016x}\n")
     with open(os.path.join(path, "meta.hex"), "w") as out:
-        for word in meta_words(case, decoder):
+        for word in meta_words(case, decoder, drained):
             out.write(f"{word:08x}\n")
     return decoder
 

@@ -15,6 +15,11 @@ def merged_seams(ctrl):
     return seams
 
 
+def ingress_seams(ctrl):
+    # The ingress takes a seam as merged when either tile merges it
+    return [bool(ctrl[left] & 2) or bool(ctrl[left + 1] & 1) for left in range(len(ctrl) - 1)]
+
+
 def groups(ctrl):
     seams = set(merged_seams(ctrl))
     result = []

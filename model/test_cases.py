@@ -1,6 +1,6 @@
 import os
 
-from .gen_cases import all_cases, write_case
+from .gen_cases import all_cases, decode, write_case
 from .group import groups
 from .lattice import WINDOW
 from .tile import BUCKET_SIZE
@@ -22,7 +22,11 @@ def test_meta_layout(tmp_path):
     for case in all_cases():
         decoder = write_case(case, tmp_path)
         words = [int(line, 16) for line in open(os.path.join(tmp_path, case.name, "meta.hex"))]
-        assert len(words) == 61
+        assert len(words) == 62 + 17 * len(case.stretches)
+        assert words[61] == len(case.stretches)
+        for index, (first, ctrl) in enumerate(case.stretches):
+            assert words[62 + 17 * index] == first
+            assert words[71 + 17 * index:79 + 17 * index] == list(ctrl)
         assert words[0] == len(case.beats)
         beats = open(os.path.join(tmp_path, case.name, "exp.hex")).read().split()
         assert len(beats) == 4 * sum(words[1:9])
@@ -111,3 +115,37 @@ def test_stale_case_leaves_more_than_a_bucket_at_intake():
     # 30 phases and no more, so the region paired in local resolution of its last one
     assert len(phases) == 30 and phases[-1]["pairs"] > 0
     assert phases[-1]["claimed"] + tile.trace[WINDOW]["events"] > BUCKET_SIZE
+
+
+def mask_bits(mask):
+    return [q for q in range(169) if (mask >> q) & 1]
+
+
+def test_seam_gate_case_masks_after_the_merge():
+    case = {c.name: c for c in all_cases()}["seam_gate"]
+    decoder, drained = decode(case)
+    assert drained == [[56] * TILES]
+    first = case.beats[0][0] >> 84
+    masks = {(t, number - first): mask for t in (0, 1) for number, _, mask in decoder.packets[t]}
+    assert mask_bits(masks[(1, 80)]) == [66, 79, 92, 105, 116, 118, 131, 144, 157]
+    assert mask_bits(masks[(0, 81)]) == [63, 64, 76]
+    assert decoder.tiles[0].seam_pairs == 1
+
+
+def test_seam_wait_case_leaves_one_tile_a_round_ahead():
+    case = {c.name: c for c in all_cases()}["seam_wait"]
+    decoder, drained = decode(case)
+    ahead = [count - drained[1][6] for count in drained[1]]
+    assert ahead == [1, 1, 1, 1, 1, 1, 0, 1]
+    assert drained[1][5] == drained[0][5] + 2
+
+
+def test_merge_cases_fill_and_drop_as_the_group_rule_says():
+    cases = {c.name: c for c in all_cases()}
+    counters = {name: decode(cases[name])[0].top_counters() for name in ("merge_gap", "merge_late", "merge_behind")}
+
+    # every patch of the row loses d rounds a step, d - 3 of them filled by the group rule
+    assert counters["merge_gap"]["ING_MISSING"] == TILES * (4 + 5 + 64)
+    assert counters["merge_late"]["ING_MISSING"] == 5 + 64
+    assert counters["merge_late"]["ING_STALE"] == 0
+    assert counters["merge_behind"]["ING_STALE"] == counters["merge_behind"]["ING_MISSING"] == 1 + 4

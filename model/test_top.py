@@ -1,4 +1,8 @@
-from .top import Decoder, Ingress, syndrome_beat
+import pytest
+
+from .group import ingress_seams
+from .lattice import EAST, WEST
+from .top import TILES, Decoder, Ingress, syndrome_beat
 
 
 def feed(beats):
@@ -40,3 +44,79 @@ def test_missing_rounds_reach_the_tile_as_empty_packets():
     decoder = Decoder().run(beats)
     assert [packet[0] for packet in decoder.packets[0]] == [100, 101, 102, 103]
     assert decoder.beats(0)[0] == 100 and decoder.beats(5) == []
+
+
+def merged_pair_ingress(ctrl=(0, 0, 0, 2, 1, 0, 0, 0)):
+    ingress = Ingress()
+    ingress.seams = ingress_seams(ctrl)
+    return ingress
+
+
+def test_group_fills_the_rounds_lost_beyond_the_span():
+    ingress = merged_pair_ingress()
+    beats = [syndrome_beat(p, 200, 0) for p in range(TILES)]
+    beats += [syndrome_beat(p, 200 + r, 0) for r in range(1, 6) for p in range(TILES) if p != 3]
+    for tdata, last in beats:
+        ingress.beat(tdata, last)
+
+    # round 205 of patch 4 is four ahead of patch 3's expected 201, so 201 is lost
+    assert ingress.rounds[3] == [(200, 0), (201, 0)]
+    assert ingress.expected[3] == 202
+    assert ingress.counters["ING_MISSING"] == 1
+    assert len(ingress.rounds[2]) == 6 and ingress.expected[2] == 206
+
+    # the lost round's own beat is now stale, the next one is taken
+    ingress.beat(*syndrome_beat(3, 201, 7))
+    ingress.beat(*syndrome_beat(3, 202, 7))
+    assert ingress.counters["ING_STALE"] == 1
+    assert ingress.rounds[3][-1] == (202, 7)
+
+
+def test_span_of_three_rounds_needs_no_fill():
+    ingress = merged_pair_ingress()
+    for tdata, last in [syndrome_beat(p, 10 + r, 0) for r in range(4) for p in range(TILES) if p != 3]:
+        ingress.beat(tdata, last)
+    assert len(ingress.rounds[3]) == 0 and ingress.counters["ING_MISSING"] == 0
+
+
+def test_either_ctrl_merges_a_seam_for_the_ingress():
+    assert ingress_seams((0, 0, 0, 2, 0, 0, 0, 0))[3]
+    assert ingress_seams((0, 0, 0, 0, 1, 0, 0, 0))[3]
+    assert not any(ingress_seams((1, 0, 0, 0, 0, 0, 0, 2)))
+    ingress = merged_pair_ingress((0, 0, 0, 0, 1, 0, 0, 0))
+    ingress.beat(*syndrome_beat(4, 0, 0))
+    ingress.beat(*syndrome_beat(4, 6, 0))
+    assert [n for n, _ in ingress.rounds[3]] == [0, 1, 2]
+
+
+def test_fill_crosses_the_round_number_wrap():
+    ingress = merged_pair_ingress()
+    ingress.beat(*syndrome_beat(4, 0xFFFE, 0))
+    ingress.beat(*syndrome_beat(4, 3, 0))
+    assert [n for n, _ in ingress.rounds[3]] == [0xFFFE, 0xFFFF]
+    assert ingress.counters["ING_MISSING"] == 2 + 4
+
+
+def test_merged_tile_takes_its_round_and_waits_for_the_neighbour():
+    ctrl = (0, 0, 0, 0, 0, 2, 1, 0)
+    rounds = [[syndrome_beat(p, r, 0) for p in range(TILES)] for r in range(25)]
+    decoder = Decoder(ctrl).run([beat for row in rounds for beat in row])
+    assert [len(p) for p in decoder.packets] == [1] * TILES
+
+    decoder.run([syndrome_beat(p, 25, 0) for p in range(TILES) if p != 6])
+    assert decoder.waiting() == [5]
+    assert [len(p) for p in decoder.packets] == [2, 2, 2, 2, 2, 2, 1, 2]
+    with pytest.raises(ValueError):
+        decoder.configure((0,) * TILES)
+
+    decoder.configure(ctrl).run([syndrome_beat(6, 25, 0)])
+    assert decoder.waiting() == [] and len(decoder.packets[6]) == 2
+
+
+def test_ctrl_change_between_stretches_merges_the_next_round():
+    beats = [syndrome_beat(0, 0, 0), syndrome_beat(1, 0, 0)]
+    decoder = Decoder().run(beats)
+    assert not decoder.tiles[0].merged
+    decoder.configure((2, 1, 0, 0, 0, 0, 0, 0)).run([syndrome_beat(0, 1, 0), syndrome_beat(1, 1, 0)])
+    assert decoder.tiles[0].merged == {EAST} and decoder.tiles[1].merged == {WEST}
+    assert decoder.tiles[0].phase == 1

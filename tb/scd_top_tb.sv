@@ -14,6 +14,8 @@ module scd_top_tb;
   localparam int QUIET_CYCLES  = 200;         // before the counter reads, packets watched through both
   localparam int STALL_CYCLES  = 40000;       // no beat and no packet for this long is a hang
   localparam int RING_TIMEOUT  = 64;          // ring cycles for a frame to come back
+  localparam int STRETCH_MAX   = 8;           // later stretches of a case, each after a drain
+  localparam int CONFIG_CYCLES = 400;         // after a CTRL write, for the core copies
 
   // SWEEPS
   localparam int BEAT_SWEEP    = 11;
@@ -134,7 +136,7 @@ module scd_top_tb;
   // CASE DATA
   logic [131:0] syn_mem  [SYN_MAX];
   logic [63:0]  exp_mem  [EXP_MAX];
-  logic [31:0]  meta_mem [64];
+  logic [31:0]  meta_mem [256];
   string case_dir = "tests/cases";
   string case_name = "";
   int syn_count = 0;
@@ -143,10 +145,14 @@ module scd_top_tb;
   int flush_rounds [TILES];
   int settled [TILES];                        // packets out before the intake after the last events
   int flush_first = 0;                        // first beat of the trailing empty rounds
+  int stretch_count = 0;
+  int stretch_first [STRETCH_MAX];
+  int stretch_packets [STRETCH_MAX][TILES];   // packets out before the stretch
+  logic [15:0] stretch_ctrl [STRETCH_MAX][TILES];
 
   task automatic load_case(string name);
     int base;
-    for (int i = 0; i < 64; i++) begin
+    for (int i = 0; i < 256; i++) begin
       meta_mem[i] = '0;
     end
     $readmemh({case_dir, "/", name, "/meta.hex"}, meta_mem);
@@ -169,6 +175,19 @@ module scd_top_tb;
     end
     if (base > EXP_MAX) begin
       fatal($sformatf("case %s: %0d expected beats", name, base));
+    end
+
+    // Later stretches
+    stretch_count = int'(meta_mem[61]);
+    if (stretch_count > STRETCH_MAX) begin
+      fatal($sformatf("case %s: %0d stretches", name, stretch_count));
+    end
+    for (int i = 0; i < stretch_count; i++) begin
+      stretch_first[i] = int'(meta_mem[62 + 17 * i]);
+      for (int t = 0; t < TILES; t++) begin
+        stretch_packets[i][t] = int'(meta_mem[63 + 17 * i + t]);
+        stretch_ctrl[i][t] = meta_mem[71 + 17 * i + t][15:0];
+      end
     end
 
     // Trailing empty rounds of each patch are the flush
@@ -212,7 +231,8 @@ module scd_top_tb;
   longint cadence_tick = 0;
   int accepted = 0;                           // beats taken since the feed started
 
-  // Ingress rule of the top, for the counters after a short feed
+  // Ingress rule of the top, for the counters after a short feed. The lost rounds of a
+  // merged group are left out, because no short feed spans more than two rounds.
   bit ingress_started = 1'b0;
   logic [15:0] ingress_expected [TILES];
   logic [15:0] ingress_first = '0;
@@ -742,16 +762,31 @@ module scd_top_tb;
   bit settled_started = 1'b0;
   bit settled_done = 1'b0;
 
-  // Returns when every beat is taken and every packet is out, fails on a hang.
-  // The settled registers are read meanwhile, while the flush rounds retire.
-  task automatic wait_case_done();
-    longint progress_cycle;
-    int progress_beats;
-    int progress_packets;
-    bit early;
+  // Progress of the feed and the packets, for the hang check
+  longint progress_cycle = 0;
+  int progress_beats = 0;
+  int progress_packets = 0;
+
+  function automatic void progress_start();
     progress_cycle = cycle;
     progress_beats = accepted;
     progress_packets = total_packets;
+  endfunction
+
+  task automatic progress_check(string where);
+    if (accepted != progress_beats || total_packets != progress_packets) begin
+      progress_start();
+    end else if (cycle - progress_cycle > STALL_CYCLES) begin
+      report_progress();
+      fatal($sformatf("%s: nothing moved for %0d cycles", where, STALL_CYCLES));
+    end
+  endtask
+
+  // Returns when every beat is taken and every packet is out, fails on a hang.
+  // The settled registers are read meanwhile, while the flush rounds retire.
+  task automatic wait_case_done();
+    bit early;
+    progress_start();
     settled_started = 1'b0;
     settled_done = 1'b0;
     early = 1'b1;
@@ -782,14 +817,52 @@ module scd_top_tb;
       if (feed_next >= feed_stop && packets_done) begin
         break;
       end
-      if (accepted != progress_beats || total_packets != progress_packets) begin
-        progress_cycle = cycle;
-        progress_beats = accepted;
-        progress_packets = total_packets;
-      end else if (cycle - progress_cycle > STALL_CYCLES) begin
-        report_progress();
-        fatal($sformatf("case %s: nothing moved for %0d cycles", case_name, STALL_CYCLES));
+      progress_check($sformatf("case %s", case_name));
+    end
+  endtask
+
+  // A stretch ends when its beats are taken and its packets are out. No more may
+  // follow, and ROUNDS_RETIRED must agree, before the next stretch starts.
+  task automatic wait_drained(int stretch);
+    bit drained;
+    string where;
+    where = $sformatf("case %s before stretch %0d", case_name, stretch + 1);
+    progress_start();
+    drained = 1'b0;
+    while (!drained) begin
+      @(negedge clk);
+      drained = feed_next >= feed_stop;
+      for (int t = 0; t < TILES; t++) begin
+        drained &= got[t] >= stretch_packets[stretch][t];
       end
+      progress_check(where);
+    end
+
+    repeat (QUIET_CYCLES) @(negedge clk);
+    #(STATUS_AGE_NS);
+    for (int t = 0; t < TILES; t++) begin
+      if (got[t] != stretch_packets[stretch][t]) begin
+        fail($sformatf("%s: tile %0d sent %0d packets, expected %0d", where, t, got[t],
+                       stretch_packets[stretch][t]));
+      end
+      batch_add(t + 1, 1, stretch_packets[stretch][t], $sformatf("ROUNDS_RETIRED before stretch %0d", stretch + 1));
+    end
+    batch_check();
+  endtask
+
+  // The next stretch's CTRL goes in while the input is idle and the decoder drained
+  task automatic write_stretch_ctrl(int stretch);
+    bit changed;
+    changed = 1'b0;
+    for (int t = 0; t < TILES; t++) begin
+      if (stretch_ctrl[stretch][t] != ctrl_ring[t]) begin
+        batch_add_write(t + 1, 0, stretch_ctrl[stretch][t]);
+        changed = 1'b1;
+      end
+    end
+    if (changed) begin
+      batch_check();
+      repeat (CONFIG_CYCLES) @(negedge clk);
     end
   endtask
 
@@ -838,9 +911,18 @@ module scd_top_tb;
 
   // RUNS
   task automatic run_case(string name, int mode, bit ctrl_in_reset = 1'b1);
+    int first;
     load_case(name);
     power_up(ctrl_in_reset);
-    start_feed(0, syn_count, mode);
+    first = 0;
+    for (int i = 0; i < stretch_count; i++) begin
+      start_feed(first, stretch_first[i], mode);
+      wait_drained(i);
+      write_stretch_ctrl(i);
+      @(negedge clk);
+      first = stretch_first[i];
+    end
+    start_feed(first, syn_count, mode);
     wait_case_done();
     finish_case();
   endtask
@@ -916,7 +998,8 @@ module scd_top_tb;
     $display("FIGURE burst_end_ns %0.1f", burst_end_ns);
   endtask
 
-  // After the case, a long run of dropped beats, checked by the bench's own ingress rule
+  // After the case, a long run of dropped beats, checked by the bench's own ingress rule.
+  // Then the lost rounds of merged groups: a whole row, runs of one patch, late beats.
   task automatic run_malformed();
     int packets_before;
     run_case("malformed", FEED_FAST);
@@ -931,6 +1014,9 @@ module scd_top_tb;
     end
     $display("after %0d dropped beats: ING_STALE %0d, ING_RANGE %0d", FLOOD_BEATS, ingress_stale, ingress_range);
     check_ingress_counters();
+    run_case("merge_gap", FEED_FAST);
+    run_case("merge_late", FEED_FAST);
+    run_case("merge_behind", FEED_FAST);
   endtask
 
   task automatic run_backpressure();
@@ -1228,6 +1314,14 @@ module scd_top_tb;
     finish_case();
   endtask
 
+  // Seam rows, then merged seams after an unmerged stretch: the first message of the
+  // neighbour, and a tile that takes its round before its neighbour
+  task automatic run_seams();
+    run_case("seams", FEED_FAST, 1'b0);
+    run_case("seam_gate", FEED_FAST);
+    run_case("seam_wait", FEED_FAST);
+  endtask
+
   // Window edges, then the tube case with phases of up to 209 claims
   task automatic run_window();
     run_case("window", FEED_FAST);
@@ -1237,6 +1331,7 @@ module scd_top_tb;
   // SEQUENCE
   initial begin : main
     string test;
+    string single_case;
     real watchdog_us;
     for (int t = 0; t < TILES; t++) begin
       got[t] = 0;
@@ -1248,6 +1343,7 @@ module scd_top_tb;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cases=%s", case_dir));
+    void'($value$plusargs("case=%s", single_case));
     random_main ^= seed * 32'h9E37_79B9;
     random_feed ^= seed * 32'h85EB_CA6B;
     random_cor ^= seed * 32'hC2B2_AE35;
@@ -1268,7 +1364,7 @@ module scd_top_tb;
       "peak": run_peak();
       "cadence": run_case("stream2", FEED_CADENCE);
       "backpressure": run_backpressure();
-      "seams": run_case("seams", FEED_FAST, 1'b0);
+      "seams": run_seams();
       "ring": run_ring();
       "malformed": run_malformed();
       "reset_core": run_reset_core();
@@ -1276,6 +1372,7 @@ module scd_top_tb;
       "reset_beat": run_reset_beat();
       "window": run_window();
       "stale": run_case("stale", FEED_FAST);
+      "case": run_case(single_case, FEED_FAST);   // one case alone, by +case=NAME
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
