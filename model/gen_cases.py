@@ -37,7 +37,7 @@ WAIT_EVENTS = ((0, 4), (5, 5), (8, 2), (3, 9), (10, 10))
 GAP_STEPS = (4, 5, 64)
 LATE_RUNS = (5, 64)
 LATE_EVENT_ROUNDS = 13
-BEHIND_SPANS = (4, 5, 8)
+BEHIND_BLOCKS = (((3,), 4), ((3,), 5), ((3,), 8), ((3, 4), 5))
 KEY_ROUND = 13
 KEY_EVENTS = ((11, 5), (10, 6))
 STALE_FLOOR = ((0, 2), (1, 3), (2, 0), (3, -1), (4, 2), (5, 1), (6, 2), (7, -1), (7, 1), (7, 3), (8, 0), (9, 3),
@@ -387,16 +387,16 @@ def merge_late_case():
 
 def merge_behind_case():
     # Patch 3 of the merged pair 3-4 sends its beats of s rounds after every other
-    # patch has sent its own. From s = 5 on, its oldest beats come too late and are stale.
+    # patch has sent its own. From s = 5 on, its oldest beats come too late and are
+    # stale. Last, the whole pair comes late, which the group rule leaves alone.
     first = 54000
     rng = numpy.random.default_rng(13013)
-    others = [p for p in range(TILES) if p != 3]
     beats = []
     r = 0
-    for span in BEHIND_SPANS:
+    for late, span in BEHIND_BLOCKS:
         table = [[row[p] if p in (3, 4) else 0 for p in range(TILES)] for row in noisy_rows(rng, span)]
-        beats += interleave(table, first + r, others)
-        beats += interleave(table, first + r, [3])
+        beats += interleave(table, first + r, [p for p in range(TILES) if p not in late])
+        beats += interleave(table, first + r, late)
         r += span
     beats += interleave([[0] * TILES for _ in range(FLUSH_ROUNDS)], first + r)
     return Case("merge_behind", beats, PAIR_CTRL)
