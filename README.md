@@ -72,10 +72,10 @@ figures of both sign-off runs. Every miss stands in `signoff/pending`.
 | top die | eight tiles in a row, channels at most 10 um | 663.984 x 349.920 um, channels 9.936 um | top 4 on |
 | SLVT share | at most 25% of cells | 20.1% (tile 13b), 19.7% (top 16 with its tiles); utilization tile 51.6%, top 75.3% | `scripts/cell_mix.py` in `make signoff` (started on 69daeda) |
 | scan chains | shift through every chain | 8 of 8 pass on the final netlists of tile 13b and top 16 | `scripts/scan_shift.sh` in `make signoff` (started on 69daeda) |
-| bench on RTL | every run passes | 12 of 12 on the changed RTL, with the `bucket` and `stale` cases; 28.9 s of RTL simulation at the top, 26.9 s at the tile (aim 40 s); after the bench's third pass (1f33d99), 24.7 s at the top on two cores (`runs/bench_closure.rst`) | top sign-off 16, tile sign-off 14 |
+| bench on RTL | every run passes | 12 of 12 on the changed RTL, with the `bucket` and `stale` cases; 28.9 s of RTL simulation at the top, 26.9 s at the tile (aim 40 s); after the bench's third pass (1f33d99), 24.7 s at the top on two cores; on the RTL of 2d07816 with the merged-seam cases, 12 of 12 at both levels, 546 us simulated against 447 us, 37.6 to 49.8 s at the top on this loaded machine, where the bench before them read 39.3 to 44.2 s (`runs/bench_closure.rst`) | top sign-off 16, tile sign-off 14; `--only design,bench` on 8144cb3 |
 | bench on netlists | every run passes | every run on the synthesis and final netlists (24 items at each level) | tile sign-off 14, top sign-off 16 (gatesim) |
-| mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 15 of 20, tile 28 of 30 and 18 of 20; the same after the bench's third pass | top sign-off 16, tile sign-off 14; `runs/bench_closure.rst` |
-| coverage | 90% of lines and branches | 98.58% of lines, 97.21% of branches (top); tile 98.48% and 96.95% | top sign-off 16, tile sign-off 14 |
+| mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 15 of 20, tile 28 of 30 and 18 of 20; the same after the bench's third pass, and on the RTL of 2d07816 with the merged-seam cases | top sign-off 16, tile sign-off 14; `runs/bench_closure.rst` |
+| coverage | 90% of lines and branches | 98.58% of lines, 97.21% of branches (top); tile 98.48% and 96.95%; on the RTL of 2d07816 with the merged-seam cases, top 98.60% and 97.28%, tile unchanged | top sign-off 16, tile sign-off 14; `--only coverage` on 8144cb3 |
 | four-state reset check | no control output unknown | passes | `tests/xcheck`, CI trial at 5af7369 |
 | static IR drop, per placement at 1.25 x peak | within 3% per rail | PASS, worst 0.908% (placement 7, tile VSS), top rails up to 0.590% (VDD) and 0.775% (VSS), with the power of tile sign-off 14 and top sign-off 16 over the peak burst; every figure equals that of tile 13a and top 15 to the digits printed | `scripts/ir_placements.py` on tile 13b and top 16, by hand with the command of `make signoff`; maps and table in `runs/ir/` |
 | power, sustained workload | | PASS 173.5 mW at TT (cells 77.5 mW, SRAMs 96 mW from the specification's figures) | `scripts/power_sustained.sh` on tile 13b and top 16, by hand with the command of `make signoff` (3,658 s) |
@@ -137,8 +137,8 @@ Open (the misses among these have their rows in `signoff/pending`):
   on its functional timing, which does not apply the shift mode's case
   analysis (`runs/tile_route.rst`, Tile 13b). Its worst slew is 0.3185 ns
   against 0.32 ns.
-- Four mutants survive with no test (tile 5, 92; top 19, 109). Tile 5,
-  top 19 and top 109 are argued equivalent under the interface and the
+- Five mutants survive with no test (tile 5, 92; top 19, 25, 109). Tile 5,
+  top 19, 25 and 109 are argued equivalent under the interface and the
   specification, with their RTL lines, in `runs/bench_closure.rst`. Tile 92
   is open: no run reaches the bucket-overflow rule (more than 256 claims in
   a phase); the `bucket` case reaches 209.
