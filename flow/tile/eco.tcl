@@ -307,6 +307,88 @@ if {[llength $upsized]} {
 }
 puts "cells upsized for slew: [llength $upsized], fillers removed beside them: $fillers_removed"
 report_check_types -max_slew -violators -digits 3
+
+# HOLD BUFFERS
+# Tile 14's route left -2.3 ps of hold at FF on a ring-clock scan input
+# (u_ring.u_hop.address[6] into u_dst_data.q[56]/SI of the status copy, behind
+# an HB4xp67) where its global route read +15.0 ps. Paths under the margin get
+# hold buffers. The nets at the ports are held, so that the tile's views keep
+# their port timing. The fillers near each new buffer make room, and every
+# other cell is locked while the buffers are legalized.
+set hold_margin_ps 8.0
+set port_nets {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  lappend port_nets $net
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [[$inst getMaster] getType] eq "CORE"} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend port_nets [$out getNet] }
+      }
+    }
+  }
+}
+set port_sta_nets {}
+foreach net [lsort -unique $port_nets] {
+  set sta_net [get_nets -quiet [$net getName]]
+  if {[llength $sta_net] != 1} { error "eco: no single net [$net getName] in the timer" }
+  lappend port_sta_nets $sta_net
+}
+set_dont_touch $port_sta_nets
+repair_timing -hold -hold_margin $hold_margin_ps
+unset_dont_touch $port_sta_nets
+set inserted {}
+foreach inst [$block getInsts] {
+  if {[dict exists $masters [$inst getName]] || [[$inst getMaster] isFiller]} continue
+  lappend inserted $inst
+}
+set fillers_removed 0
+foreach inst $inserted {
+  set box [$inst getBBox]
+  set x_from [expr {[$box xMin] - 5000}]
+  set x_to [expr {[$box xMax] + 5000}]
+  set y_from [expr {[$box yMin] - 600}]
+  set y_to [expr {[$box yMax] + 600}]
+  foreach other [$block getInsts] {
+    if {![[$other getMaster] isFiller]} continue
+    set other_box [$other getBBox]
+    if {[$other_box xMax] > $x_from && [$other_box xMin] < $x_to && [$other_box yMax] > $y_from && [$other_box yMin] < $y_to} {
+      odb::dbInst_destroy $other
+      incr fillers_removed
+    }
+  }
+}
+if {[llength $inserted]} {
+  set held {}
+  foreach inst [$block getInsts] {
+    if {$inst in $inserted || ![$inst isPlaced] || [$inst isFixed]} continue
+    lappend held $inst [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach {inst status} $held {
+    $inst setPlacementStatus $status
+  }
+  set fill {}
+  foreach vt {L SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+      lappend fill ${cell}_ASAP7_75t_$vt
+    }
+  }
+  filler_placement $fill
+  global_connect
+  foreach inst $inserted {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    puts "hold: [$inst getName] ([[$inst getMaster] getName]) at [$inst getLocation]"
+  }
+}
+puts "hold buffers: [llength $inserted], fillers removed beside them: $fillers_removed"
 global_route -end_incremental
 
 # OUTLINE CHECK
@@ -315,7 +397,7 @@ set slvt 0
 set cells 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[[$inst getMaster] isFiller] || $inst in $upsized} continue
+  if {[[$inst getMaster] isFiller] || $inst in $upsized || $inst in $inserted} continue
   if {![dict exists $before $name] || [dict get $before $name] ne [footprint $inst]} {
     puts "changed outline: $name ([dict get $before $name] to [footprint $inst])"
     incr moved
