@@ -336,12 +336,20 @@ foreach net [lsort -unique $port_nets] {
   if {[llength $sta_net] != 1} { error "eco: no single net [$net getName] in the timer" }
   lappend port_sta_nets $sta_net
 }
+# The hold cells are released, since the resizer inserts no buffer before a
+# load that is dont_touch (RSZ-3009 on tile 14). A cell that it resizes is
+# legalized with the new ones.
 set_dont_touch $port_sta_nets
+foreach cell [get_cells *] {
+  if {[string match HB* [get_property $cell ref_name]]} { unset_dont_touch $cell }
+}
 repair_timing -hold -hold_margin $hold_margin_ps
 unset_dont_touch $port_sta_nets
 set inserted {}
 foreach inst [$block getInsts] {
-  if {[dict exists $masters [$inst getName]] || [[$inst getMaster] isFiller]} continue
+  if {[[$inst getMaster] isFiller] || $inst in $upsized} continue
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [footprint $inst]} continue
   lappend inserted $inst
 }
 set fillers_removed 0
