@@ -50,6 +50,21 @@ if {$step eq "extract"} {
 }
 set block [ord::get_db_block]
 
+# CONSTRAINTS ON THE EXTRACTED TILE
+# The port budgets refer to the register whose clock arrival is nearest the
+# mean, chosen when the constraints are read. Chosen on the estimated wires,
+# tile 14's reference read the hold of scan_in[1] into a lane's scan input at
+# +17.0 ps where sign-off read -1.9 ps at FF, so the constraints are read
+# again once the SPEF is in.
+proc read_constraints_again {} {
+  read_sdc constraints/scd_tile_func.sdc
+  set_flow_reset_target
+  unset_case_analysis [get_ports scan_en]
+  set_input_delay {*}[at_mean_arrival clk] 0 [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
+  set_propagated_clock [all_clocks]
+}
+
 # ROUTE STEP
 # The after step takes the place of the route step when no cell was swapped
 # and the first route left no marker.
@@ -114,6 +129,7 @@ if {$step in {route after}} {
   foreach corner {SS FF TT} {
     read_spef -corner $corner $build/7_eco.spef
   }
+  read_constraints_again
   report_stage 7_eco_after
   report_check_types -max_slew -max_capacitance -violators
   exit 0
@@ -125,6 +141,7 @@ if {$step in {route after}} {
 foreach corner {SS FF TT} {
   read_spef -corner $corner $build/7_route.spef
 }
+read_constraints_again
 report_stage 7_eco_before
 
 # SWAPS
