@@ -413,6 +413,16 @@ taps; the eleven SRAMs of a tile add 4,261.3 um2.
      - 0 markers after route and both ECO rounds' routes (3,174 to 0 in round 2); DRC and LVS pass
      - 3,602.6 (sign-off ``cell_area_um2``), 282,455 um of wire
      - ``top_route.rst``, ``signoff_summary.rst``
+   * - tile 14
+     - f13e07b, merged seams (flow of 4a1bc49: the ECO's hold buffers, with the constraints read again after the SPEF)
+     - GDS and views; tile sign-off 16 SIGNOFF PASS (28 checks)
+     - +25.8 (sign-off, SS); +25.8 flow extraction
+     - 0
+     - +8.0 (sign-off, FF); +7.2 ECO extraction, +8.0 final stage
+     - none reported
+     - 0 markers after the ECO's route (200 to 0 in four iterations); DRC and LVS pass
+     - 7,195.1 (sign-off ``cell_area_um2``), 492,980 um of wire
+     - ``tile_route.rst``, ``signoff_summary.rst``
 
 The tile's placed figure before repair is dominated by unbuffered nets (the
 reset tree and the ``phase_start`` fanout), so the figure after

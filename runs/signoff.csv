@@ -1,20 +1,20 @@
 name,figure,value
 scd_tile,bench_burst_end_ns,25053.1
 scd_tile,bench_burst_start_ns,1200.6
-scd_tile,bench_round_cycles,341
-scd_tile,cell_area_um2,7157.76
+scd_tile,bench_round_cycles,341.1
+scd_tile,cell_area_um2,7195.11
 scd_tile,core_area_um2,20974.2
 scd_tile,die_area_um2,21446.8
-scd_tile,excepted_endpoints,5856
+scd_tile,excepted_endpoints,5860
 scd_tile,exceptions,15
-scd_tile,hold_slack_ns,0.000451
+scd_tile,hold_slack_ns,0.008025
 scd_tile,max_delays_ns,2.25
 scd_tile,period_ns,1.25
-scd_tile,power_mw,21.901
-scd_tile,setup_slack_ns,0.022651
-scd_tile,synth_cells,52501
-scd_tile,timed_endpoints,23130
-scd_tile,wire_length_um,489205
+scd_tile,power_mw,21.7474
+scd_tile,setup_slack_ns,0.025809
+scd_tile,synth_cells,52994
+scd_tile,timed_endpoints,23142
+scd_tile,wire_length_um,492982
 scd_top,bench_burst_end_ns,25053.1
 scd_top,bench_burst_start_ns,1200.6
 scd_top,bench_round_cycles,341

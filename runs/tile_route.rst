@@ -961,3 +961,125 @@ times, on a machine with nothing else of the flow beside it:
     worst slack max 12.2
     tns max 0.0
     worst slack min 7.2
+
+Tile 14: merged-seam RTL, merge outputs, hold buffers in the ECO
+-----------------------------------------------------------------
+
+Tile 14 is the first tile on the RTL of the merged-seam changes (2d07816 and
+f13e07b): the seam port's phase gate and the two new south-edge outputs
+``seam_w_merge`` and ``seam_e_merge``. ``make signoff`` started from an empty
+build folder at 06:38 on f13e07b. An earlier start at 06:26 stopped at the
+place stage, whose ``check_setup`` found the two outputs unclocked behind a
+clock gate with its enable tied high; they are plain flops since f13e07b.
+
+The stages up to detailed route gave figures close to tile 13's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time (s)
+     - setup / hold (ps, SS / FF, the stage's parasitics)
+   * - synthesis, floorplan, grid, scan, placement
+     - 198, 10, 54, 34, 72
+     -
+   * - tree, repair
+     - 138, 588
+     - -431.7 / -35.8 before repair, +11.3 / +14.9 after (tile 13: -64.2 / +14.8)
+   * - global route
+     - 695
+     - -15.1 / +15.0 (tile 13: -31.4 / +14.8)
+   * - detailed route
+     - 4,379
+     - 35,618 markers after the first pass, 0 at the 14th iteration
+   * - ECO (Vt swaps only, first run)
+     - 1,446
+     - +25.9 / -2.3
+
+The ECO kept a hold miss that the route had made:
+
+::
+
+    Startpoint: u_ring.u_hop.address[6]$_DFFE_PP_ (ring_clk)
+    Endpoint: u_ring.u_status.gen_dst_gated.u_dst_data.q[56]$_SDFF_PN0_ (ring_clk)
+    Corner: FF
+         3    2.5   20.5   32.8  193.6 v u_ring.u_hop.address[6]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
+         1    1.4   18.4   41.1  234.7 v hold1245/Y (HB4xp67_ASAP7_75t_L)
+                                  -2.3   slack (VIOLATED)
+
+This is a scan input of the ring-clock chain, so the path is real in the
+shift mode. The ECO, which only swapped threshold voltages, could not add
+delay there, and ``make signoff`` was stopped in the views step.
+
+The ECO now adds hold buffers (1ede3e5, ``flow/tile/eco.tcl``, Hold
+buffers). Paths under 8 ps of hold get buffers from ``repair_timing -hold``,
+with the nets at the ports held so that the views keep their port timing.
+The fillers within 5 um and one row of each new cell are removed, every
+other cell is locked while the new ones are legalized, the gaps are filled
+again and the new cells' nets lose their wires for the ECO's router. The
+first try stopped on ``RSZ-3009`` (the resizer inserts no buffer before a
+dont_touch load, and the miss's load is an HB4xp67 that the swaps hold), so
+the hold cells are released before the repair.
+
+::
+
+    [INFO RSZ-0046] Found 30 endpoints with hold violations.
+            0 |       0 |       0 |            0 |    +0.0% |  -2.312 |  -6.282 | u_ring.u_status.gen_dst_gated.u_dst_data.q[56]$_SDFF_PN0_/SI
+        final |       0 |       3 |            0 |    +0.0% |   8.217 |   0.000 | u_xbar/g_bank[4].u_bank/u_ram/wd_in[2]
+    hold buffers: 12, fillers removed beside them: 723
+    7_eco_after:
+    worst slack max 25.4
+    worst slack min 8.0
+
+Ten of the twelve HB4xp67 stand at the ring node and two on bank write
+data. The ECO's route went 191, 19, 12, 0 markers in one session, and the
+stage took 1,502 s. The final stage reads setup +25.4 ps and hold +8.0 ps.
+
+The views of the ECO'd tile differ from those of the first ECO in one arc
+beyond 1 ps: the setup of ``ring_rst_n`` to ``ring_clk`` grew from 285.7 to
+369.5 ps at SS. Top 17 had been started on the first views and was in its
+detailed route. The new views (``tile_views.tcl`` run by hand into a scratch
+folder, then copied in) were put in place at 09:43, so the top's synthesis
+to route used the first views, and its ECO, final stage and sign-off the new
+ones. ``make top-final`` on this tree would build the top again from
+synthesis, since the views are inputs of every top stage.
+
+Tile sign-off 15 (``--record -j 6``, started at 09:38 on 1ede3e5) was
+stopped once ``slack`` had failed. Its FF hold missed by 1.9 ps in both
+modes on a scan input:
+
+::
+
+    Startpoint: scan_in[1] (input port clocked by clk)
+    Endpoint: g_lane[1].u_lane/target_addr[38]$_DFFE_PP_
+         1    0.5991    0.0125    0.0338    0.2525 v hold1129/Y (HB4xp67_ASAP7_75t_L)
+         1    3.9772    0.0108    0.0173    0.2698 v in_buf_scan_in_1_189/Y (BUFx4_ASAP7_75t_L)
+                                       -0.0019   slack (VIOLATED)
+
+The port budgets refer to the register whose clock arrival is nearest the
+mean (``at_mean_arrival``), and that register is chosen when the SDC is
+read. The ECO read the SDC before the SPEF, so it chose on the estimated
+clock wires. A scratch session on tile 14's final database, the same
+constraints read on either side of the SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SDC read
+     - reference register of ``clk``
+     - ``scan_in[1]`` hold at FF (ps)
+   * - before the SPEF (as the ECO did)
+     - ``g_lane[2].u_lane/response_tag[0]``
+     - +17.0
+   * - after the SPEF
+     - ``g_lane[0].u_lane/result_other[42]``
+     - -1.8
+
+This also fits tile 13b, whose flow read +7.2 ps where sign-off read
++0.45 ps on ``scan_in[2]``. The ECO now reads the constraints again after
+the SPEF (4a1bc49), in its repair and its after steps, so that its hold
+repair sees the port paths as sign-off does. The final stage's reports
+still read the SDC first.
+
+``tile_route.png`` is now tile 14's final DEF (``flow/common/picture.py``),
+and ``top_final.png`` top 17's.
