@@ -423,6 +423,16 @@ taps; the eleven SRAMs of a tile add 4,261.3 um2.
      - 0 markers after the ECO's route (200 to 0 in four iterations); DRC and LVS pass
      - 7,195.1 (sign-off ``cell_area_um2``), 492,980 um of wire
      - ``tile_route.rst``, ``signoff_summary.rst``
+   * - top 17
+     - f13e07b, merged seams (flow of top 16; on three successive views of tile 14)
+     - GDS; top sign-off 17 SIGNOFF FAIL (28 passed, ``electrical`` failed on ``u_tile1/rst_n`` slew)
+     - +32.3 (sign-off, func SS)
+     - 0
+     - +15.0 (sign-off, FF)
+     - none reported
+     - 0 markers after route and both ECO rounds; DRC and LVS pass
+     - 4,277.9 (sign-off ``cell_area_um2``), 308,145 um of wire
+     - ``top_route.rst``, ``signoff_summary.rst``
 
 The tile's placed figure before repair is dominated by unbuffered nets (the
 reset tree and the ``phase_start`` fanout), so the figure after

@@ -918,3 +918,57 @@ did what the scratch trial had done:
       FF max: worst slack 236.7 ps, total negative slack 0.0 ps
       FF min: worst slack 15.0 ps, total negative slack 0.0 ps
     after repair: 0 slew and 0 capacitance violators
+
+Top 17: the merged-seam RTL and the tiles' merge outputs
+--------------------------------------------------------
+
+Top 17 is top 16's flow on the RTL of the merged-seam changes: the ingress
+(``scd_sin``) with its group rule and registered round checks, the
+dispatcher's run entries (``scd_disp``), and the tiles' ``seam_w_merge`` and
+``seam_e_merge`` wired to the ingress. It was started by hand at 08:52
+(``make tile-views`` and ``make top-final``, 4 threads) on the views of tile
+14's first ECO, beside the tile's ECO runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time (s)
+   * - views, synthesis, floorplan, grid, scan, placement
+     - 243, 44, 7, 18, 48, 96
+   * - tree
+     - 512
+   * - route
+     - 2,187
+   * - ECO (two rounds)
+     - 2,950
+   * - final, GDS
+     - 63, 21
+
+The tile changed under it twice (``runs/tile_route.rst``, Tile 14): its
+views were replaced at 09:43, during the top's route, with those of the
+tile's first hold ECO, and at 10:30, during the top's ECO, with those of the
+second. So synthesis to route used the first views, and the ECO (09:45 to
+10:33) the second; the third were written from 10:28 to 10:30, and which
+of them the ECO's last sessions read was not checked. The final stage and
+sign-off read the third views, and the GDS holds the final tile. The views differ in the ``ring_rst_n`` setup arc (285.7 to
+369.5 ps at SS) and, in the third, the arcs of the scan inputs that got hold
+buffers. A build from this tree would start again at synthesis, on the third
+views.
+
+::
+
+    routed, before repair:
+      SS min: worst slack 7.5 ps, total negative slack 0.0 ps
+      FF min: worst slack -9.3 ps, total negative slack -65.0 ps
+    eco: 1 slew and 0 capacitance violators and 12.9 ps of hold after round 1; round 2
+      SS max: worst slack 32.3 ps, total negative slack 0.0 ps
+      SS min: worst slack 22.6 ps, total negative slack 0.0 ps
+      FF min: worst slack 15.0 ps, total negative slack 0.0 ps
+    u_tile1/rst_n                          60.00   60.99   -0.99 (VIOLATED)
+    eco: 1 slew and 0 capacitance violators and 15.0 ps of hold remain after round 2
+
+One slew miss is left: ``u_tile1/rst_n`` at 60.99 ps against the 60 ps that
+the tile views give every signal input, on the reset spine. The ECO's
+``repair_design`` runs on wire-load estimates (``EST-0027``, no estimated
+parasitics) and did not touch it in either round.

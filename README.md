@@ -8,7 +8,7 @@ seam links between adjacent tiles, merges the corrections and closes an 8-bit
 register ring. Each tile holds eleven SRAM macros (eight vertex banks, a region
 table and two bucket queues), 88 in the decoder.
 
-![scd_top routed, with its eight tiles (top 15, final DEF, flow/common/picture.py; top 16 differs by the ECO's eight hold buffers)](runs/top_final.png)
+![scd_top routed, with its eight tiles (top 17, final DEF, flow/common/picture.py)](runs/top_final.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the design review is `doc/design_review.rst`, and the
@@ -16,70 +16,65 @@ hand-off views and their assumptions are in `doc/integration.rst`.
 
 ## Targets and results
 
-Both levels are signed off on the RTL as changed at 76dbc26 (RTL freeze,
-below): tile sign-off 14 and top sign-off 16 each say SIGNOFF PASS (28 and
-29 checks), with flat timing, the per-placement IR check, scan shift and
-cell mix passing on the same layouts. The layouts are tile 13b and top 16,
-built by `make signoff` from an empty build folder (started at 08:12 on
-69daeda; the tile's ECO, final stage and sign-off read the files of
-71d3729 and cd7bbb4, committed before those steps began). Tile 13b is tile
-13a's flow with the SPEF read for each corner in its ECO, and gives tile
-13a's figures; top 16 is top 15's flow with the ECO's second round
-(1ecb51f), which closed top 15's 0.4 ps hold miss.
+The RTL changed for merged seams (2d07816, e56db08, f13e07b; RTL freeze,
+below), so both levels were built again: tile 14 and top 17. Tile sign-off
+16 and top sign-off 17 judge them (`runs/signoff_summary.rst`). The
+previous pair, tile 13b and top 16, was signed off on the RTL before that
+change (tile sign-off 14, top sign-off 16, both SIGNOFF PASS).
 
-- The top's sign-off was started by hand, with the schedule's command,
-  after the run inside `make signoff` failed `slack` on the stale pending
-  row of that hold miss (`runs/signoff_summary.rst`). Flat timing and the
-  IR placements were run by hand with the schedule's commands beside its
-  last checks. So no single `make signoff` has yet run from an empty folder
-  to its closing line with every step passing.
-- Sustained power (173.5 mW, PASS) was also run by hand. The self-tests of
-  flat timing, IR and sustained power were not run on this pair.
-- The bench's third pass (1f33d99: case-end reads during the flush, batched
-  ring accesses, shorter window, seam and malformed cases) came after both
-  sign-offs, which ran on the bench before it. It was run through the
-  sign-off's bench, mutants and coverage checks at both levels on its own
-  branch, with the same kill rates and coverage, and not through gatesim.
-- Release 1.0 is not made. `make handoff` collected the 18 views of this
-  build, and `signoff run --release` passed on the tile (SIGNOFF PASS, 29
-  checks, every recorded figure equal). The top's release-bar run said
-  SIGNOFF FAIL on `levels` and `record` (power 1.4457 mW against 176.65),
-  because it was started while the tile's release run had emptied the
-  tile's sign-off folder; it was not rerun (`runs/signoff_summary.rst`).
+- Tile 14 was built by `make signoff` from an empty build folder (started at
+  06:38 on f13e07b). Its route left a 2.3 ps hold miss on a ring-clock scan
+  input, which the ECO could not mend with threshold-voltage swaps, so
+  `make signoff` was stopped. The ECO now adds hold buffers (1ede3e5) and
+  reads the constraints again after the SPEF (4a1bc49), after tile sign-off
+  15 had failed `slack` by 1.9 ps on `scan_in[1]`. The ECO and final stages
+  were then run again by hand (`make tile-final`), and the views with
+  `make tile-views` (`runs/tile_route.rst`, Tile 14).
+- Top 17 was built by hand (`make top-final`, started at 08:52) while the
+  tile's ECO was changing, so its synthesis to route used the views of the
+  tile before its hold buffers, its ECO those of the first hold ECO, and its
+  final stage and sign-off those of the signed-off tile. A `make top-final`
+  on this tree builds the top again from synthesis (`runs/top_route.rst`,
+  Top 17).
+- Scan shift and cell mix ran on this pair. Flat timing, the IR placements
+  and sustained power did not: the session ended first. Their last figures
+  are from tile 13b and top 16 and are named so below.
+- Release 1.0 is not made, and no single `make signoff` has run through to
+  its closing line on this RTL.
 
-Layout and sign-off figures below are from tile sign-off 14 and top
-sign-off 16 (`runs/signoff_summary.rst`), except where an older run is
-named. Runs are listed in `runs/runs.rst`, and `runs/signoff.csv` holds the
+Tile figures below are from tile sign-off 16 (tile 14) and top figures
+from top sign-off 17 (top 17) (`runs/signoff_summary.rst`), except where an
+older run is named. Runs are listed in `runs/runs.rst`, and `runs/signoff.csv` holds the
 figures of both sign-off runs. Every miss stands in `signoff/pending`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, tile routed | 1.25 ns, slack at least 0 | setup +22.7 ps at SS, hold +0.45 ps (FF, `scan_in[2]` into a lane's scan input); setup and hold pass in both modes at SS, TT and FF | tile sign-off 14 (tile 13b) |
-| slew and capacitance, tile | Liberty limits, a buffer at each port | passes, worst 0.3185 ns at SS (`u_wm/_4622_/A1`, 0.32 ns allowed); every input has a buffer at its pin | tile sign-off 14 (tile 13b; the worst pin as read in tile sign-off 13a on the same layout) |
-| clocks, tile | clock slew 60 ps at TT, port skew 62.5 ps | passes, port skew 34.3 ps, clock slew 32.5 ps | tile sign-off 13a; tile sign-off 14 passes `clocks` on the same layout |
-| tile routing, DRC, LVS | clean | routing, DRC and LVS pass, 0 router markers | tile sign-off 14 (tile 13b) |
-| tile outline | die area 21,440 to 21,455 um2 (goal) | 21,447 um2 (die 73.008 x 293.760 um, core 71.928 x 291.600 um); goal passes | tile sign-off 14 |
-| tile IR drop at peak | at most 0.4% | 0.117% VDD, 0.109% VSS over the peak burst (tile sign-off 12: 0.351%, difference not looked into) | tile sign-off 13a; tile sign-off 14 passes `ir` on the same layout and power |
-| tile power at peak | | 21.90 mW at TT over the peak burst | tile sign-off 14 (tile 13b) |
-| core clock at SS, top | 1.25 ns | passes: setup +28.2 ps at SS (`rst_n` to `syn_tready`), +38.1 ps on registers; hold +15.0 ps at FF in both modes, +21.6 ps at SS; shift setup +223.1 ps | top sign-off 16 (top 16) |
-| slew and capacitance, top | Liberty limits, a buffer at each port | passes, worst 50.7 ps at `u_tile2/res_ready` against the tile views' 60 ps | top sign-off 16 |
-| top routing, DRC, LVS | clean | no router marker; routing, DRC and LVS pass | top sign-off 16 |
-| top power and IR at peak | 2.0% IR | power and IR pass, 176.65 mW at TT over the peak burst, IR 0.331% VDD and 0.520% VSS | top sign-off 16 |
-| throughput, 0.5%, four lanes | at most 600 cycles a round | 341.0 cycles (356.1 before the bucket change) | bench `round_cycles`, top sign-off 16 |
+| core clock, tile routed | 1.25 ns, slack at least 0 | setup +25.8 ps at SS (bank write data), hold +8.0 ps (FF, bank write data); setup and hold pass in both modes at SS, TT and FF | tile sign-off 16 (tile 14) |
+| slew and capacitance, tile | Liberty limits, a buffer at each port | passes, worst 0.3162 ns at SS (`u_seam/_19017_/Y`, 0.32 ns allowed), worst capacitance 16.32 fF; every input has a buffer at its pin | tile sign-off 16 (tile 14) |
+| clocks, tile | clock slew 60 ps at TT, port skew 62.5 ps | passes, port skew 31.0 ps, clock slew 38.6 ps | tile sign-off 16 (tile 14) |
+| tile routing, DRC, LVS | clean | routing, DRC and LVS pass, 0 router markers | tile sign-off 16 (tile 14) |
+| tile outline | die area 21,440 to 21,455 um2 (goal) | 21,447 um2 (die 73.008 x 293.760 um, core 71.928 x 291.600 um); goal passes | tile sign-off 16 |
+| tile IR drop at peak | at most 0.4% | 0.132% VDD, 0.128% VSS over the peak burst | tile sign-off 16 (tile 14) |
+| tile power at peak | | 21.75 mW at TT over the peak burst | tile sign-off 16 (tile 14) |
+| core clock at SS, top | 1.25 ns | passes: setup +32.3 ps at SS (a link reset synchronizer to `u_tile0/res_ready`), `rst_n` to `syn_tready` +230.9 ps; hold +15.0 ps at FF in both modes, +22.6 ps at SS; shift setup +227.8 ps | top sign-off 17 (top 17) |
+| slew and capacitance, top | Liberty limits, a buffer at each port | FAILS on one pin: `u_tile1/rst_n` 0.061 ns at SS in both modes against the tile views' 0.060 ns (`signoff/pending`); capacitance passes, worst 10.81 fF | top sign-off 17 (top 17) |
+| top routing, DRC, LVS | clean | no router marker; routing, DRC and LVS pass | top sign-off 17 (top 17) |
+| top power and IR at peak | 2.0% IR | power and IR pass, 175.70 mW at TT over the peak burst, IR 0.574% VDD and 0.516% VSS | top sign-off 17 (top 17) |
+| throughput, 0.5%, four lanes | at most 600 cycles a round | 341.1 cycles | bench `round_cycles`, top sign-off 17 |
 | throughput estimate, 0.5% / 1% | | 133 / 216 cycles a round (model) | `runs/model_estimate.rst` |
-| tile cells | about 52,000 (`doc/spec.rst`, Size) | 52,439 synthesized, 58,371 placed (without taps and fill); 48,223 at `LANES` = 3 and 56,742 at 5 (synthesis only) | tile 11; `runs/tile_lanes.rst` |
-| top cells, own logic | about 16,000 | 16,420 synthesized, 23,134 placed (sign-off `placed_cells`) | top 15 |
+| tile cells | about 52,000 (`doc/spec.rst`, Size) | 52,994 synthesized (tile 14; tile 11: 52,439, 58,371 placed without taps and fill); 48,223 at `LANES` = 3 and 56,742 at 5 (synthesis only, tile 11's RTL) | tile sign-off 16; `runs/tile_lanes.rst` |
+| top cells, own logic | about 16,000 | 19,477 synthesized with the merged-seam ingress (top 15: 16,420), 27,802 placed (sign-off `placed_cells`) | top sign-off 17 |
 | top die | eight tiles in a row, channels at most 10 um | 663.984 x 349.920 um, channels 9.936 um | top 4 on |
-| SLVT share | at most 25% of cells | 20.1% (tile 13b), 19.7% (top 16 with its tiles); utilization tile 51.6%, top 75.3% | `scripts/cell_mix.py` in `make signoff` (started on 69daeda) |
-| scan chains | shift through every chain | 8 of 8 pass on the final netlists of tile 13b and top 16 | `scripts/scan_shift.sh` in `make signoff` (started on 69daeda) |
-| bench on RTL | every run passes | 12 of 12 on the changed RTL, with the `bucket` and `stale` cases; 28.9 s of RTL simulation at the top, 26.9 s at the tile (aim 40 s); after the bench's third pass (1f33d99), 24.7 s at the top on two cores; on the RTL of 2d07816 with the merged-seam cases, 12 of 12 at both levels, 546 us simulated against 447 us, 37.6 to 49.8 s at the top on this loaded machine, where the bench before them read 39.3 to 44.2 s (`runs/bench_closure.rst`) | top sign-off 16, tile sign-off 14; `--only design,bench` on 8144cb3 |
-| bench on netlists | every run passes | every run on the synthesis and final netlists (24 items at each level) | tile sign-off 14, top sign-off 16 (gatesim) |
-| mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 15 of 20, tile 28 of 30 and 18 of 20; the same after the bench's third pass, and on the RTL of 2d07816 with the merged-seam cases | top sign-off 16, tile sign-off 14; `runs/bench_closure.rst` |
-| coverage | 90% of lines and branches | 98.58% of lines, 97.21% of branches (top); tile 98.48% and 96.95%; on the RTL of 2d07816 with the merged-seam cases, top 98.60% and 97.28%, tile unchanged | top sign-off 16, tile sign-off 14; `--only coverage` on 8144cb3 |
+| SLVT share | at most 25% of cells | 18.9% (tile 14), 18.4% (top 17 with its tiles); utilization tile 51.9%, top 75.5% | `scripts/cell_mix.py` on tile 14 and top 17, by hand with the command of `make signoff`; its self-test passes |
+| scan chains | shift through every chain | 8 of 8 pass on the final netlists of tile 14 and top 17 | `scripts/scan_shift.sh` on tile 14 and top 17, by hand with the command of `make signoff`; its self-test passes |
+| bench on RTL | every run passes | 12 of 12 at both levels, with the merged-seam cases; 53.4 s of RTL simulation at the top and 42.2 s at the tile, both beside other runs (aim 40 s, `bench_time` in `signoff/pending`) | top sign-off 17, tile sign-off 16 |
+| bench on netlists | every run passes | every run on the synthesis and final netlists (24 items at each level) | tile sign-off 16, top sign-off 17 (gatesim) |
+| mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 15 of 20, tile 28 of 30 and 18 of 20 | top sign-off 17, tile sign-off 16; `runs/bench_closure.rst` |
+| coverage | 90% of lines and branches | top 98.62% of lines and 97.30% of branches; tile 98.48% and 96.96% | top sign-off 17, tile sign-off 16 |
 | four-state reset check | no control output unknown | passes | `tests/xcheck`, CI trial at 5af7369 |
-| static IR drop, per placement at 1.25 x peak | within 3% per rail | PASS, worst 0.908% (placement 7, tile VSS), top rails up to 0.590% (VDD) and 0.775% (VSS), with the power of tile sign-off 14 and top sign-off 16 over the peak burst; every figure equals that of tile 13a and top 15 to the digits printed | `scripts/ir_placements.py` on tile 13b and top 16, by hand with the command of `make signoff`; maps and table in `runs/ir/` |
-| power, sustained workload | | PASS 173.5 mW at TT (cells 77.5 mW, SRAMs 96 mW from the specification's figures) | `scripts/power_sustained.sh` on tile 13b and top 16, by hand with the command of `make signoff` (3,658 s) |
-| flat timing across the hierarchy | setup and hold at SS and FF | PASS: setup +22.7 ps at SS (a tile's SRAM address), hold +7.2 ps at FF (a tile's SRAM write data), +21.6 ps at SS, in both modes | `scripts/flat_timing.sh` on tile 13b and top 16 (1,229 s), by hand with the command of `make signoff` |
+| static IR drop, per placement at 1.25 x peak | within 3% per rail | PASS, worst 0.908% (placement 7, tile VSS), top rails up to 0.590% (VDD) and 0.775% (VSS), with the power of tile sign-off 14 and top sign-off 16 over the peak burst; every figure equals that of tile 13a and top 15 to the digits printed | `scripts/ir_placements.py` on tile 13b and top 16, by hand with the command of `make signoff`; maps and table in `runs/ir/`; not run on tile 14 and top 17 |
+| power, sustained workload | | PASS 173.5 mW at TT (cells 77.5 mW, SRAMs 96 mW from the specification's figures) | `scripts/power_sustained.sh` on tile 13b and top 16, by hand with the command of `make signoff` (3,658 s); not run on tile 14 and top 17 |
+| flat timing across the hierarchy | setup and hold at SS and FF | PASS: setup +22.7 ps at SS (a tile's SRAM address), hold +7.2 ps at FF (a tile's SRAM write data), +21.6 ps at SS, in both modes | `scripts/flat_timing.sh` on tile 13b and top 16 (1,229 s), by hand with the command of `make signoff`; not run on tile 14 and top 17 |
 
 ## RTL freeze
 
@@ -131,31 +126,25 @@ Changes since the freeze:
 
 Closed: the specification and review table, the reference model with its
 cases and estimate, the RTL of both levels at full size with `LANES` = 4, the
-bench (twelve runs, all passing on the RTL), mutants and coverage above their
-bars, the four-state reset check, both levels routed to GDS with their views,
-and SIGNOFF PASS at both levels on the changed RTL (tile sign-off 14, top
-sign-off 16), with flat timing, the IR placements, scan shift and cell mix
-passing on the same layouts. `make handoff` collected the 18 views of that
-build. The grid description (`doc/power_grid.rst`) and the integration notes
-(`doc/integration.rst`) are written.
+bench (twelve runs, all passing on the RTL, with the merged-seam cases), mutants
+and coverage above their bars, the four-state reset check, both levels routed
+to GDS with their views, and SIGNOFF PASS for the tile on the merged-seam RTL
+(tile sign-off 16 on tile 14). The grid description (`doc/power_grid.rst`)
+and the integration notes (`doc/integration.rst`) are written.
 
 Open (the misses among these have their rows in `signoff/pending`):
 
-- Release 1.0 is not made. The tile passes the release bars on this design
-  (`signoff run --release`); the top's release-bar run failed on `levels`
-  and `record` because it overlapped the tile's, and `make release`, which
-  runs the whole schedule under those bars one level after the other, has
-  not been run.
-- One `make signoff` from an empty folder has not yet run through to its
-  closing line with every step passing: this build's top sign-off, flat
-  timing and IR placements were run by hand with the schedule's commands
-  (above), and sustained power and the self-tests of flat timing, IR and
-  power did not finish in it.
-- Tile 13b's FF hold margin is +0.45 ps, on `scan_in[2]` into a lane's scan
-  input in the shift mode (tile 11: +6.3 ps). The flow's ECO reads +7.2 ps
-  on its functional timing, which does not apply the shift mode's case
-  analysis (`runs/tile_route.rst`, Tile 13b). Its worst slew is 0.3185 ns
-  against 0.32 ns.
+- The top on the merged-seam RTL (top 17) is not signed off: top sign-off
+  17 says SIGNOFF FAIL, 28 checks passed and `electrical` failed on one pin,
+  `u_tile1/rst_n` at 61 ps against the 60 ps that the tile views allow. Its
+  row (`scd_top:electrical:slew/*/SS`) was added while the run was going,
+  so the run did not count it as open.
+- Top 17 was built on three successive views of tile 14 (`top17_views`).
+- Flat timing, the IR placements and sustained power were not run on tile
+  14 and top 17 (`own_checks_tile14_top17`).
+- Release 1.0 is not made, and no `make signoff` has run through to its
+  closing line on the merged-seam RTL. `make handoff` has not been run on
+  this pair.
 - Five mutants survive with no test (tile 5, 92; top 19, 25, 109). Tile 5,
   top 19, 25 and 109 are argued equivalent under the interface and the
   specification, with their RTL lines, in `runs/bench_closure.rst`. Tile 92
@@ -163,14 +152,14 @@ Open (the misses among these have their rows in `signoff/pending`):
   a phase); the `bucket` case reaches 209.
 - The tile's ECO route step stopped on `DRT-1231` at a scan flop's SE pin
   in its first session on tile 11 and routed clean in a second session
-  within the stage, with that net's wires removed. Tiles 13, 13a and 13b
-  routed in their first session. The retry stays in the stage
+  within the stage, with that net's wires removed. Tiles 13, 13a, 13b and
+  both ECO runs of tile 14 routed in their first session. The retry stays in the stage
   (`runs/tile_route.rst`).
 - The tile keeps the scan stage's wirelength-driven placement. The place
   stage checks and reports it, without a timing-driven pass
   (`runs/tile_route.rst`, Placement).
-- The top's SS setup margin is +28.2 ps on top 16 (`rst_n` through the
-  ingress synchronizer to `syn_tready`; top 12: +54.3 ps).
+- The top's SS setup margin is +32.3 ps on top 17 (a link reset
+  synchronizer to `u_tile0/res_ready`; top 16: +28.2 ps).
 - The seam pins are mirrored pin for pin across each channel, but not in bit
   order along the edge, because the floorplan script's `lsearch` reads the
   bit-indexed names as patterns (`doc/integration.rst`).
@@ -180,9 +169,9 @@ Open (the misses among these have their rows in `signoff/pending`):
   error into a nearby data-error pair, and a region tries only the lowest-ID
   region it touched in a phase (`doc/spec.rst`, Decoding quality). The RTL
   follows the model, and nothing was changed for it.
-- `doc/integration.rst` still gives the clock and pin figures of tile 11
-  and top 12 in places; they were not measured again on tile 13b and top
-  16.
+- `doc/integration.rst` still gives the clock figures of tile 11 and top
+  12 in places; only the tile's south pin positions were measured again
+  (tile 14's floorplan).
 
 ## Tools
 
@@ -216,11 +205,13 @@ to its own log under `build/ci/`.
     make signoff        # both levels from a clean build, signoff run on each, own checks
 
 `make signoff` takes hours and runs outside CI. From an empty build folder
-on this machine (started on 69daeda), the tile build took 7,416 s, the
-tile's views 183 s, the top's build 4,217 s beside the tile's sign-off
-(1,946 s), scan shift and cell mix 6 min, and the top's sign-off 3,103 s,
-run by hand; flat timing took 1,229 s and the IR placements about 7 min a
-batch of four. The
+on this machine (started at 06:38 on f13e07b), the tile build took 7,801 s
+(peak 15.5 GB) before it was stopped for the tile's hold ECO; by hand, the
+ECO and final stages then took about 28 min, the views 190 s, the top's
+build about 100 min from synthesis to GDS, the tile's sign-off 1,814 s and
+the top's about 55 min (`runs/tile_route.rst`, `runs/top_route.rst`). On
+tile 13b and top 16, flat timing took 1,229 s and the IR placements about
+7 min a batch of four. The
 tile's sign-off runs beside the top's build; the top's sign-off runs alone;
 sustained power runs beside the per-placement IR step, and flat timing runs
 last, on the sign-off runs' own extraction, so that no two steps together
