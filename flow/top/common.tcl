@@ -116,6 +116,11 @@ proc require_legal_tiles {} {
 # the whole wire: on trial 8 two HB4 there took 285 ps at SS on syn_tdata[72]
 # and broke its setup. The port nets are held while hold is repaired, so the
 # buffers go behind the input buffers, where their loads are short.
+# The HB delay cells are usable only here. Allowed for the whole stage, they
+# were repair_design's buffers too: top 17 had 35 of them as wire and slew
+# buffers, and a chain of three HB1xp67 on the reset spine drove
+# u_tile1/rst_n with a 61.0 ps edge at SS against the view's 60 ps limit.
+set ::hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 proc repair_hold {margin} {
   set port_nets {}
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -125,7 +130,9 @@ proc repair_hold {margin} {
     lappend port_nets $net
   }
   set_dont_touch $port_nets
+  unset_dont_use $::hold_cells
   repair_timing -hold -hold_margin $margin
+  set_dont_use $::hold_cells
   unset_dont_touch $port_nets
 }
 

@@ -27,7 +27,7 @@ source $platform/setRC.tcl
 # The tree is routed on M5, at 19 ohm/um against the platform's 51.
 set_wire_rc -clock -layer M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
-unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# The HB delay cells stay unusable outside the hold repair (repair_hold).
 
 # CONSTRAINTS
 # The scan enable is freed, so that shift paths get hold repair. Their setup

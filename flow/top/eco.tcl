@@ -53,7 +53,7 @@ if {[file exists $build/7_route.incomplete]} {
   exit 0
 }
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
-unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# The HB delay cells stay unusable outside the hold repair (repair_hold).
 
 # CONSTRAINTS
 # As in the tree and route stages: scan_en free, so that shift paths keep
@@ -328,6 +328,70 @@ dict for {net_name entry} $hot {
 }
 puts "$twins twin clock buffers"
 global_connect
+
+# DRIVERS OF SLOW EDGES ON THE EXTRACTION
+# repair_design below has no estimated parasitics here (EST-0027) and so
+# judges slew without the routed wires: top 17's sign-off read 61.0 ps at
+# u_tile1/rst_n against the view's 60 ps, a pin that both ECO rounds left.
+# So the drivers of the pins that read more than 90% of their limit on the
+# SPEF are changed first: an LVT cell takes its SLVT twin, an SLVT cell the
+# next drive strength of its function. An HB delay cell that repair_design
+# put in as a buffer (wire*, load_slew*) becomes a BUFx2; one that the hold
+# repair put in (hold*) is only listed.
+proc slow_edge_drivers {} {
+  set pins {}
+  tee -quiet -variable report_text {report_check_types -max_slew -violators -digits 3}
+  foreach {all name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $report_text] {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} { error "eco: no pin $name in the database" }
+    lappend pins $pin
+  }
+  # Every signal input of a tile has the view's 60 ps limit.
+  foreach pin [get_pins -quiet u_tile*/*] {
+    if {[get_property $pin direction] ne "input"} continue
+    if {[lindex [split [get_full_name $pin] /] end] in {clk ring_clk VDD VSS}} continue
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > 54.0} { lappend pins $pin }
+  }
+  set drivers {}
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        dict set drivers [[$other getInst] getName] [list [$other getInst] [get_full_name $pin] [get_property $pin slew_max]]
+      }
+    }
+  }
+  return $drivers
+}
+set slow_changed 0
+dict for {name entry} [slow_edge_drivers] {
+  lassign $entry inst pin slew
+  set master [[$inst getMaster] getName]
+  set target ""
+  if {[string match HB* $master] && [string match hold* $name]} {
+    puts [format "slow edge: %s %.1f ps behind hold cell %s (%s), left" $pin $slew $name $master]
+    continue
+  } elseif {[string match HB* $master]} {
+    set target BUFx2_ASAP7_75t_SL
+  } elseif {[regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin]} {
+    set target $twin
+  } elseif {[regexp {^(.+)x(\d+)(f?)_ASAP7_75t_SL$} $master -> function drive suffix]} {
+    for {set next [expr {$drive + 1}]} {$next <= $drive + 4 && $target eq ""} {incr next} {
+      if {[[ord::get_db] findMaster ${function}x${next}${suffix}_ASAP7_75t_SL] ne "NULL"} { set target ${function}x${next}${suffix}_ASAP7_75t_SL }
+    }
+  }
+  set target_master [expr {$target eq "" ? "NULL" : [[ord::get_db] findMaster $target]}]
+  if {$target_master eq "NULL"} {
+    puts [format "slow edge: %s %.1f ps behind %s (%s), no faster cell" $pin $slew $name $master]
+    continue
+  }
+  if {![$inst swapMaster $target_master]} { error "eco: $name could not take $target" }
+  puts [format "slow edge: %s %.1f ps, driver %s %s -> %s" $pin $slew $name $master $target]
+  incr slow_changed
+}
+puts "drivers changed for slow edges: $slow_changed"
 
 # REPAIR
 # The same margins as after global routing, but for setup: on top 7 this

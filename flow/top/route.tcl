@@ -20,7 +20,7 @@ define_scene FF -liberty $fast_libraries
 read_db $build/6_cts.odb
 require_legal_tiles
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
-unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# The HB delay cells stay unusable outside the hold repair (repair_hold).
 
 # CONSTRAINTS
 # As in the tree stage: scan_en free, arriving with the mean register clock,
