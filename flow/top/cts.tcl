@@ -334,12 +334,17 @@ proc latency_difference {clock} {
   return $differences
 }
 
+# The trees fork on the net that drives the tiles' root: on top 18's first
+# run repair_design had put a wire buffer on the port net in front of both
+# roots, so that buffers in front of it delayed both trees alike and the loop
+# ran out. The top's roots are therefore the other loads of the fork net.
 proc balance_trees {clock} {
   global block
-  set port_net [[$block findBTerm $clock] getNet]
   set tile_root [[$block findInst clkbuf_tiles_$clock] findITerm A]
+  set fork_net [$tile_root getNet]
+  if {$fork_net eq "NULL"} { error "$clock: the tiles' root has no input net" }
   set top_roots {}
-  foreach pin [$port_net getITerms] {
+  foreach pin [$fork_net getITerms] {
     if {$pin ne $tile_root && [$pin isInputSignal]} {
       lappend top_roots [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]
     }
