@@ -6,9 +6,9 @@ its own abstract and timing views, and ``scd_top`` places eight copies of it in
 one row and carries the decoder's ports, the power grid from the bumps down,
 and its own logic in a strip under the tiles. These notes give what an
 integrator needs to place, connect and time them, and what each view assumes.
-Figures name the run that gave them (``runs/runs.rst``): tile 11 and top 12 are
-the current databases, tile sign-off 11 and top sign-off 12 their sign-off
-runs. The power grid is described in ``doc/power_grid.rst``.
+Figures name the run that gave them (``runs/runs.rst``): tile 14 and top 18 are
+the current databases, tile sign-off 16 and top sign-off 18 their sign-off
+runs. Figures of older runs (tile 11, top 12) are named as such. The power grid is described in ``doc/power_grid.rst``.
 
 Hand-off views
 --------------
@@ -259,7 +259,7 @@ Clocks
      - 40 / 10 ps
 
 The tile's clock pins carry its tree's insertion delay in the views as
-``min_clock_tree_path`` and ``max_clock_tree_path`` (tile 11, rising edge):
+``min_clock_tree_path`` and ``max_clock_tree_path`` (tile 14, rising edge):
 
 .. list-table::
    :header-rows: 1
@@ -270,18 +270,19 @@ The tile's clock pins carry its tree's insertion delay in the views as
      - FF (ps)
      - mean register arrival at SS, TT, FF (ps)
    * - ``clk``
-     - 293.9 to 443.4
-     - 235.6 to 358.6
-     - 202.8 to 310.3
-     - 396.8, 313.3, 265.5
+     - 336.9 to 401.3
+     - 256.7 to 307.0
+     - 210.9 to 255.6
+     - 370.4, 282.6, 232.8
    * - ``ring_clk``
-     - 232.3 to 268.6
-     - 189.1 to 213.5
-     - 163.4 to 182.2
-     - 262.9, 208.9, 177.7
+     - 233.9 to 300.5
+     - 190.3 to 243.1
+     - 164.4 to 210.2
+     - 285.8, 229.8, 197.2
 
-The mean arrivals are tile sign-off 11's, and its port registers lie within
-45.3 ps of them (``clk``, SS), against the specification's port skew of
+The ranges are those of tile 14's views. The mean arrivals are tile
+sign-off 16's (its port skew items), and its port registers lie within
+31.0 ps of them (``clk``, SS), against the specification's port skew of
 62.5 ps. The tile's budgets count from that mean, so the top must bring each
 tile's clock pin early by the tile's insertion delay: the tile's registers
 then see the clock at the same time as the top's own port registers, and the
@@ -290,8 +291,9 @@ the eight tile pins and balances it against the top's register tree with the
 midpoint of the view's range as the tile's insertion (``flow/top/cts.tcl``).
 The seam links join the port registers of two tiles directly, so the top must
 also hold the eight ``clk`` pins within the specification's port skew of
-62.5 ps of one another. On top 12 (OpenSTA by hand on the final netlist with
-top sign-off 12's SPEF and propagated clocks) the pins see:
+62.5 ps of one another. On top 18 (OpenSTA by hand on the final database
+with the flow's SPEF, the tile views of the corner and propagated clocks,
+one corner a session) the pins see:
 
 .. list-table::
    :header-rows: 1
@@ -301,17 +303,18 @@ top sign-off 12's SPEF and propagated clocks) the pins see:
      - FF (ps)
      - largest difference, neighbours ``u_tile3`` and ``u_tile4`` at SS (ps)
    * - ``u_tile0/clk`` to ``u_tile7/clk``
-     - 307.4 to 360.3 (west four 307.4 to 311.5, east four 347.3 to 360.3)
-     - 200.6 to 245.2
-     - 48.8
+     - 315.6 to 338.0 (west four 333.2 to 338.0, east four 315.6 to 325.1)
+     - 203.9 to 216.0
+     - 16.0
    * - ``u_tile0/ring_clk`` to ``u_tile7/ring_clk``
-     - 288.2 to 360.5
-     - 185.7 to 245.8
-     - 70.8 (20 ns period)
+     - 331.2 to 363.5
+     - 217.8 to 240.0
+     - 16.7 (20 ns period)
 
-With the tile's mean of 396.8 ps the tiles' registers see ``clk`` at 704 to
-757 ps at SS, around the 721.7 ps mean of the top's own port registers (top
-sign-off 12).
+With the tile's mean of 370.4 ps the tiles' registers see ``clk`` at 686 to
+708 ps at SS, around the 711.1 ps mean of the top's own registers in the
+same session (top 12 had 307.4 to 360.3 ps at the pins and 48.8 ps between
+neighbours).
 
 Resets
 ------
@@ -322,9 +325,9 @@ gates. A reset must stay asserted for at least four cycles of its own clock:
 5 ns for ``rst_n`` and 80 ns for ``ring_rst_n``. The assertion must reach every
 synchronizer within one core period: the tile's SDC allows 1,000 ps of it from
 its pin, and the top's SDC bounds both resets to 1,250 ps from its own pins.
-Tile 13a takes 829.3 ps from ``rst_n`` to its registers at SS, and the top's
-flow holds its reset tree to the rest, 420.7 ps to every tile's ``rst_n``
-pin. ``rst_n`` fans out from the middle of the south edge along a spine of
+Tile 14 takes 797.0 ps from ``rst_n`` to its registers at SS (the comment in
+its SS view), and the top's flow holds its reset tree to the rest, 453.0 ps
+to every tile's ``rst_n`` pin. ``rst_n`` fans out from the middle of the south edge along a spine of
 buffers under the tiles' pins (``flow/top/place.tcl``), one a tile, and each
 drives its tile, that tile's link synchronizer and the next buffer outward. Every ready, valid and credit output of a
 tile is gated low by its reset synchronizer, whose clear must reach those

@@ -433,6 +433,16 @@ taps; the eleven SRAMs of a tile add 4,261.3 um2.
      - 0 markers after route and both ECO rounds; DRC and LVS pass
      - 4,277.9 (sign-off ``cell_area_um2``), 308,145 um of wire
      - ``top_route.rst``, ``signoff_summary.rst``
+   * - top 18
+     - f13e07b, merged seams (flow of c150b8c: HB cells only in the hold repair, the ECO's slow-edge step, the tree balance at the fork net; from synthesis on tile 14's signed-off views)
+     - GDS; top sign-off 18 SIGNOFF PASS (29 checks)
+     - +39.5 (sign-off, func SS); +39.5 ECO extraction
+     - 0
+     - +4.1 (sign-off, FF, ``ring_in[7]``); +12.8 ECO extraction
+     - none reported
+     - 0 markers after route and the one ECO round; DRC and LVS pass
+     - 4,296.6 (sign-off ``cell_area_um2``), 308,190 um of wire
+     - ``top_route.rst``, ``signoff_summary.rst``
 
 The tile's placed figure before repair is dominated by unbuffered nets (the
 reset tree and the ``phase_start`` fanout), so the figure after

@@ -8,7 +8,7 @@ seam links between adjacent tiles, merges the corrections and closes an 8-bit
 register ring. Each tile holds eleven SRAM macros (eight vertex banks, a region
 table and two bucket queues), 88 in the decoder.
 
-![scd_top routed, with its eight tiles (top 17, final DEF, flow/common/picture.py)](runs/top_final.png)
+![scd_top routed, with its eight tiles (top 18, final DEF, flow/common/picture.py)](runs/top_final.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the design review is `doc/design_review.rst`, and the
@@ -17,10 +17,10 @@ hand-off views and their assumptions are in `doc/integration.rst`.
 ## Targets and results
 
 The RTL changed for merged seams (2d07816, e56db08, f13e07b; RTL freeze,
-below), so both levels were built again: tile 14 and top 17. Tile sign-off
-16 and top sign-off 17 judge them (`runs/signoff_summary.rst`). The
-previous pair, tile 13b and top 16, was signed off on the RTL before that
-change (tile sign-off 14, top sign-off 16, both SIGNOFF PASS).
+below), so both levels were built again: tile 14 and top 18. Both are
+signed off: tile sign-off 16 and top sign-off 18 each say SIGNOFF PASS (28
+and 29 checks; `runs/signoff_summary.rst`). The previous pair, tile 13b and
+top 16, was signed off on the RTL before that change.
 
 - Tile 14 was built by `make signoff` from an empty build folder (started at
   06:38 on f13e07b). Its route left a 2.3 ps hold miss on a ring-clock scan
@@ -30,20 +30,22 @@ change (tile sign-off 14, top sign-off 16, both SIGNOFF PASS).
   15 had failed `slack` by 1.9 ps on `scan_in[1]`. The ECO and final stages
   were then run again by hand (`make tile-final`), and the views with
   `make tile-views` (`runs/tile_route.rst`, Tile 14).
-- Top 17 was built by hand (`make top-final`, started at 08:52) while the
-  tile's ECO was changing, so its synthesis to route used the views of the
-  tile before its hold buffers, its ECO those of the first hold ECO, and its
-  final stage and sign-off those of the signed-off tile. A `make top-final`
-  on this tree builds the top again from synthesis (`runs/top_route.rst`,
-  Top 17).
-- Scan shift and cell mix ran on this pair. Flat timing, the IR placements
-  and sustained power did not: the session ended first. Their last figures
-  are from tile 13b and top 16 and are named so below.
+- Top 17's sign-off failed on one slew pin, `u_tile1/rst_n` at 61 ps
+  against the tile views' 60 ps, behind HB delay cells that
+  `repair_design` had used as buffers. The top's flow now allows the HB
+  cells only in its hold repair, and its ECO changes the driver of every
+  pin over 90% of its slew limit on the extracted wires (4ee6979); the
+  tree stage balances its trees at the net that feeds the tiles' root
+  (c150b8c). Top 18 was built from synthesis on the signed-off tile's views
+  by `make top-final TOP_TILE_FIRST=` at c150b8c (`runs/top_route.rst`,
+  Top 18).
+- Scan shift, cell mix, flat timing, the IR placements and sustained power
+  ran by hand on tile 14 and top 18 with the commands of `make signoff`.
 - Release 1.0 is not made, and no single `make signoff` has run through to
   its closing line on this RTL.
 
 Tile figures below are from tile sign-off 16 (tile 14) and top figures
-from top sign-off 17 (top 17) (`runs/signoff_summary.rst`), except where an
+from top sign-off 18 (top 18) (`runs/signoff_summary.rst`), except where an
 older run is named. Runs are listed in `runs/runs.rst`, and `runs/signoff.csv` holds the
 figures of both sign-off runs. Every miss stands in `signoff/pending`.
 
@@ -56,21 +58,21 @@ figures of both sign-off runs. Every miss stands in `signoff/pending`.
 | tile outline | die area 21,440 to 21,455 um2 (goal) | 21,447 um2 (die 73.008 x 293.760 um, core 71.928 x 291.600 um); goal passes | tile sign-off 16 |
 | tile IR drop at peak | at most 0.4% | 0.132% VDD, 0.128% VSS over the peak burst | tile sign-off 16 (tile 14) |
 | tile power at peak | | 21.75 mW at TT over the peak burst | tile sign-off 16 (tile 14) |
-| core clock at SS, top | 1.25 ns | passes: setup +32.3 ps at SS (a link reset synchronizer to `u_tile0/res_ready`), `rst_n` to `syn_tready` +230.9 ps; hold +15.0 ps at FF in both modes, +22.6 ps at SS; shift setup +227.8 ps | top sign-off 17 (top 17) |
-| slew and capacitance, top | Liberty limits, a buffer at each port | FAILS on one pin: `u_tile1/rst_n` 0.061 ns at SS in both modes against the tile views' 0.060 ns (`signoff/pending`); capacitance passes, worst 10.81 fF | top sign-off 17 (top 17) |
-| top routing, DRC, LVS | clean | no router marker; routing, DRC and LVS pass | top sign-off 17 (top 17) |
-| top power and IR at peak | 2.0% IR | power and IR pass, 175.70 mW at TT over the peak burst, IR 0.574% VDD and 0.516% VSS | top sign-off 17 (top 17) |
-| throughput, 0.5%, four lanes | at most 600 cycles a round | 341.1 cycles | bench `round_cycles`, top sign-off 17 |
+| core clock at SS, top | 1.25 ns | passes: setup +39.5 ps at SS (a link reset synchronizer to `u_tile0/res_ready`); hold +4.1 ps at FF in both modes (`ring_in[7]` to `u_tctl.u_hop.at_symbol1`), +35.6 ps at SS; shift setup +245.6 ps; port skew 28.7 ps (`clk`, SS) | top sign-off 18 (top 18) |
+| slew and capacitance, top | Liberty limits, a buffer at each port | passes, worst input slew 47.3 ps at SS (`u_tile7/disp_data[42]`, 60 ps allowed), worst capacitance 8.79 fF | top sign-off 18 (top 18) |
+| top routing, DRC, LVS | clean | no router marker; routing, DRC and LVS pass | top sign-off 18 (top 18) |
+| top power and IR at peak | 2.0% IR | power and IR pass, 175.75 mW at TT over the peak burst, IR 0.329% VDD and 0.516% VSS | top sign-off 18 (top 18) |
+| throughput, 0.5%, four lanes | at most 600 cycles a round | 341.1 cycles | bench `round_cycles`, top sign-off 18 |
 | throughput estimate, 0.5% / 1% | | 133 / 216 cycles a round (model) | `runs/model_estimate.rst` |
 | tile cells | about 52,000 (`doc/spec.rst`, Size) | 52,994 synthesized (tile 14; tile 11: 52,439, 58,371 placed without taps and fill); 48,223 at `LANES` = 3 and 56,742 at 5 (synthesis only, tile 11's RTL) | tile sign-off 16; `runs/tile_lanes.rst` |
-| top cells, own logic | about 16,000 | 19,477 synthesized with the merged-seam ingress (top 15: 16,420), 27,802 placed (sign-off `placed_cells`) | top sign-off 17 |
+| top cells, own logic | about 16,000 | 19,477 synthesized with the merged-seam ingress (top 15: 16,420), 27,934 placed (sign-off `placed_cells`) | top sign-off 18 |
 | top die | eight tiles in a row, channels at most 10 um | 663.984 x 349.920 um, channels 9.936 um | top 4 on |
-| SLVT share | at most 25% of cells | 18.9% (tile 14), 18.4% (top 17 with its tiles); utilization tile 51.9%, top 75.5% | `scripts/cell_mix.py` on tile 14 and top 17, by hand with the command of `make signoff`; its self-test passes |
-| scan chains | shift through every chain | 8 of 8 pass on the final netlists of tile 14 and top 17 | `scripts/scan_shift.sh` on tile 14 and top 17, by hand with the command of `make signoff`; its self-test passes |
-| bench on RTL | every run passes | 12 of 12 at both levels, with the merged-seam cases; 53.4 s of RTL simulation at the top and 42.2 s at the tile, both beside other runs (aim 40 s, `bench_time` in `signoff/pending`) | top sign-off 17, tile sign-off 16 |
-| bench on netlists | every run passes | every run on the synthesis and final netlists (24 items at each level) | tile sign-off 16, top sign-off 17 (gatesim) |
-| mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 15 of 20, tile 28 of 30 and 18 of 20 | top sign-off 17, tile sign-off 16; `runs/bench_closure.rst` |
-| coverage | 90% of lines and branches | top 98.62% of lines and 97.30% of branches; tile 98.48% and 96.96% | top sign-off 17, tile sign-off 16 |
+| SLVT share | at most 25% of cells | 18.9% (tile 14), 18.3% (top 18 with its tiles); utilization tile 51.9%, top 75.5% | `scripts/cell_mix.py` on tile 14 and top 18, by hand with the command of `make signoff`; its self-test passes |
+| scan chains | shift through every chain | 8 of 8 pass on the final netlists of tile 14 and top 18 | `scripts/scan_shift.sh` on tile 14 and top 18, by hand with the command of `make signoff`; its self-test passes |
+| bench on RTL | every run passes | 12 of 12 at both levels, with the merged-seam cases; 47.9 s of RTL simulation at the top and 42.2 s at the tile, both beside other runs (aim 40 s, `bench_time` in `signoff/pending`) | top sign-off 18, tile sign-off 16 |
+| bench on netlists | every run passes | every run on the synthesis and final netlists (24 items at each level) | tile sign-off 16, top sign-off 18 (gatesim) |
+| mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 15 of 20, tile 28 of 30 and 18 of 20 | top sign-off 18, tile sign-off 16; `runs/bench_closure.rst` |
+| coverage | 90% of lines and branches | top 98.62% of lines and 97.30% of branches; tile 98.48% and 96.96% | top sign-off 18, tile sign-off 16 |
 | four-state reset check | no control output unknown | passes | `tests/xcheck`, CI trial at 5af7369 |
 | static IR drop, per placement at 1.25 x peak | within 3% per rail | PASS, worst 0.908% (placement 7, tile VSS), top rails up to 0.590% (VDD) and 0.775% (VSS), with the power of tile sign-off 14 and top sign-off 16 over the peak burst; every figure equals that of tile 13a and top 15 to the digits printed | `scripts/ir_placements.py` on tile 13b and top 16, by hand with the command of `make signoff`; maps and table in `runs/ir/`; not run on tile 14 and top 17 |
 | power, sustained workload | | PASS 173.5 mW at TT (cells 77.5 mW, SRAMs 96 mW from the specification's figures) | `scripts/power_sustained.sh` on tile 13b and top 16, by hand with the command of `make signoff` (3,658 s); not run on tile 14 and top 17 |
@@ -128,20 +130,12 @@ Closed: the specification and review table, the reference model with its
 cases and estimate, the RTL of both levels at full size with `LANES` = 4, the
 bench (twelve runs, all passing on the RTL, with the merged-seam cases), mutants
 and coverage above their bars, the four-state reset check, both levels routed
-to GDS with their views, and SIGNOFF PASS for the tile on the merged-seam RTL
-(tile sign-off 16 on tile 14). The grid description (`doc/power_grid.rst`)
+to GDS with their views, and SIGNOFF PASS for both levels on the merged-seam
+RTL (tile sign-off 16 on tile 14, top sign-off 18 on top 18). The grid description (`doc/power_grid.rst`)
 and the integration notes (`doc/integration.rst`) are written.
 
 Open (the misses among these have their rows in `signoff/pending`):
 
-- The top on the merged-seam RTL (top 17) is not signed off: top sign-off
-  17 says SIGNOFF FAIL, 28 checks passed and `electrical` failed on one pin,
-  `u_tile1/rst_n` at 61 ps against the 60 ps that the tile views allow. Its
-  row (`scd_top:electrical:slew/*/SS`) was added while the run was going,
-  so the run did not count it as open.
-- Top 17 was built on three successive views of tile 14 (`top17_views`).
-- Flat timing, the IR placements and sustained power were not run on tile
-  14 and top 17 (`own_checks_tile14_top17`).
 - Release 1.0 is not made, and no `make signoff` has run through to its
   closing line on the merged-seam RTL. `make handoff` has not been run on
   this pair.
@@ -158,8 +152,11 @@ Open (the misses among these have their rows in `signoff/pending`):
 - The tile keeps the scan stage's wirelength-driven placement. The place
   stage checks and reports it, without a timing-driven pass
   (`runs/tile_route.rst`, Placement).
-- The top's SS setup margin is +32.3 ps on top 17 (a link reset
-  synchronizer to `u_tile0/res_ready`; top 16: +28.2 ps).
+- The top's FF hold margin is +4.1 ps on top 18, on the input
+  `ring_in[7]` (top 17: +15.0 ps), where the flow read +12.8 ps. The top's
+  ECO reads the SDC before the SPEF, the order that gave the tile's flow a
+  gap at a scan input; whether it explains this one was not checked. SS
+  setup is +39.5 ps (top 17: +32.3 ps).
 - The seam pins are mirrored pin for pin across each channel, but not in bit
   order along the edge, because the floorplan script's `lsearch` reads the
   bit-indexed names as patterns (`doc/integration.rst`).
