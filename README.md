@@ -39,8 +39,10 @@ top 16, was signed off on the RTL before that change.
   (c150b8c). Top 18 was built from synthesis on the signed-off tile's views
   by `make top-final TOP_TILE_FIRST=` at c150b8c (`runs/top_route.rst`,
   Top 18).
-- Scan shift, cell mix, flat timing, the IR placements and sustained power
-  ran by hand on tile 14 and top 18 with the commands of `make signoff`.
+- Scan shift and cell mix ran by hand on tile 14 and top 18 with the
+  commands of `make signoff`. Flat timing, the IR placements and sustained
+  power have no result on this pair yet (`own_checks_tile14_top17`); their
+  rows below are from tile 13b and top 16.
 - Release 1.0 is not made, and no single `make signoff` has run through to
   its closing line on this RTL.
 
