@@ -298,33 +298,34 @@ peak is 1.25 times the drop at peak.
      - VSS
      - run
    * - tile alone at peak, fed at its M6 pins (limit 0.4%)
-     - 0.117%
-     - 0.109%
-     - tile sign-off 13a, on tile 13a at 21.90 mW (TT, peak burst); tile 13b is the same layout and power, and tile sign-off 14 passes ``ir`` on it
+     - 0.132%
+     - 0.128%
+     - tile sign-off 16, on tile 14 at 21.75 mW (TT, peak burst)
    * - top alone at peak, each tile drawing its sign-off power (limit 2.0%)
-     - 0.331% (2.32 mV, at ``u_tile7``)
-     - 0.520% (3.64 mV, at ``u_tile7``)
-     - top sign-off 16, on top 16 at 176.65 mW (TT, peak burst)
+     - 0.329% (2.3 mV, at ``u_tile7``)
+     - 0.516% (3.61 mV, at ``u_tile7``)
+     - top sign-off 18, on top 18 at 175.75 mW (TT, peak burst)
    * - both grids at 1.25 times peak, worst tile cell over the eight placements (limit 3%)
-     - 0.716% (placement 7)
-     - 0.908% (placement 7)
-     - ``scripts/ir_placements.py`` on tile 13b and top 16, by hand with the command of ``make signoff``
+     - 0.736% (placement 7)
+     - 0.939% (placement 7)
+     - ``scripts/ir_placements.py`` on tile 14 and top 18, by hand with the command of ``make signoff``
    * - both grids at 1.25 times peak, worst cell of the top's own logic
-     - 0.590% (placement 7)
-     - 0.775% (placement 7)
+     - 0.585% (placement 7)
+     - 0.802% (placement 7)
      - the same
 
-At peak the worst tile cell sees 0.908 / 1.25 = 0.73% on ``VSS``. The top's
-own sign-off reads 0.520% on ``VSS`` with every tile drawing its power at
-its pins, and the tile alone 0.109%, so the two levels stay within their
+At peak the worst tile cell sees 0.939 / 1.25 = 0.75% on ``VSS``. The top's
+own sign-off reads 0.516% on ``VSS`` with every tile drawing its power at
+its pins, and the tile alone 0.128%, so the two levels stay within their
 0.4% and 2.0% shares. The two worst points are not the same cell, so the
 split between the levels is an estimate. The top's own cells see at most
-0.775 / 1.25 = 0.62% at peak. The peak power in these solves is the
-sign-off power of each level over the peak burst: 21.893 mW a tile and
-1.446 mW for the top's own cells. Each tile includes 12.0 mW of SRAM power
+0.802 / 1.25 = 0.64% at peak. The peak power in these solves is the
+sign-off power of each level over the peak burst: 21.740 mW a tile and
+1.767 mW for the top's own cells. Each tile includes 12.0 mW of SRAM power
 taken from the specification's figures, so every IR figure here is an
 estimate. Tile sign-off 12 read 0.351% for the tile alone on tile 11; we
-have not looked into the difference from tile 13a's 0.117%.
+have not looked into the difference from the 0.117% to 0.132% of tiles 13a
+and 14.
 The maps of both rails in all eight placements and the table of worst drops by
 placement, rail and level are in ``runs/ir/`` (``worst_drop.rst``), drawn from
 the solver's results by ``python3 scripts/ir_maps.py --run LABEL``, where the
@@ -338,7 +339,7 @@ ASAP7's technology LEF (``asap7_tech_1x_201209.lef``) gives no
 layer or cut, and nothing else in the kit's platform folder names a current
 limit, so no density can be judged against the kit. We record the peak densities so that they can be checked
 once a limit is known. They come from ``scripts/ir_maps.py --currents 7``, which
-solves placement 7 again with the solver's current output (tile 13b and top 16,
+solves placement 7 again with the solver's current output (tile 14 and top 18,
 both grids at 1.25 times peak, the sign-off power tables as above):
 
 .. list-table::
@@ -352,40 +353,40 @@ both grids at 1.25 times peak, the sign-off power tables as above):
      - density (mA/um)
    * - VDD
      - tile
-     - M2 (M1 beside it: 0.699)
+     - M2 (M1: 0.733)
      - 0.018
-     - 0.017
-     - 0.947
+     - 0.016
+     - 0.864
    * - VDD
      - tile
      - M5
      - 0.120
-     - 0.072
-     - 0.601
+     - 0.073
+     - 0.610
    * - VDD
      - tile
      - M6
      - 0.288
-     - 0.198
-     - 0.687
+     - 0.195
+     - 0.676
    * - VDD
      - top
      - M7
      - 0.544
-     - 1.279
-     - 2.351
+     - 1.272
+     - 2.338
    * - VSS
      - tile
-     - M2 (M1 beside it: 0.697)
+     - M2 (M1: 0.604)
      - 0.018
-     - 0.018
-     - 1.003
+     - 0.016
+     - 0.872
    * - VSS
      - tile
      - M5
      - 0.120
-     - 0.127
-     - 1.056
+     - 0.131
+     - 1.093
    * - VSS
      - tile
      - M6
@@ -396,14 +397,14 @@ both grids at 1.25 times peak, the sign-off power tables as above):
      - top
      - M7
      - 0.544
-     - 0.776
-     - 1.426
+     - 0.771
+     - 1.417
 
 The narrowest wires of each rail are the 0.018 um cell rails on M1 and M2,
-whose peak is in ``u_tile7`` at about (598, 202) um: 0.947 mA/um on
-``VDD`` and 1.003 mA/um on ``VSS``. The narrowest straps are the tile's
-0.12 um M5 straps, at 0.601 and 1.056 mA/um. The top's M7 peak
-(2.351 mA/um on ``VDD``) is on the strap over ``u_tile3``, which in this
+whose peak is in ``u_tile7``: 0.864 mA/um on ``VDD`` at about (598, 194) um
+and 0.872 mA/um on ``VSS`` at about (607, 341) um, both on M2. The narrowest
+straps are the tile's 0.12 um M5 straps, at 0.610 and 1.093 mA/um. The top's
+M7 peak (2.338 mA/um on ``VDD``) is on the strap over ``u_tile3``, which in this
 solve draws its whole power at its M6 pins, so that figure is shaped by the
 lumped load. The full table, with the top's M1 to M9 and the place of each
 peak, is ``runs/ir/current_density.rst``. Only placement 7 was solved for

@@ -76,7 +76,7 @@ figures of both sign-off runs. Every miss stands in `signoff/pending`.
 | mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 15 of 20, tile 28 of 30 and 18 of 20 | top sign-off 18, tile sign-off 16; `runs/bench_closure.rst` |
 | coverage | 90% of lines and branches | top 98.62% of lines and 97.30% of branches; tile 98.48% and 96.96% | top sign-off 18, tile sign-off 16 |
 | four-state reset check | no control output unknown | passes | `tests/xcheck`, CI trial at 5af7369 |
-| static IR drop, per placement at 1.25 x peak | within 3% per rail | PASS, worst 0.908% (placement 7, tile VSS), top rails up to 0.590% (VDD) and 0.775% (VSS), with the power of tile sign-off 14 and top sign-off 16 over the peak burst; every figure equals that of tile 13a and top 15 to the digits printed | `scripts/ir_placements.py` on tile 13b and top 16, by hand with the command of `make signoff`; maps and table in `runs/ir/`; not run on tile 14 and top 17 |
+| static IR drop, per placement at 1.25 x peak | within 3% per rail | PASS, worst 0.939% (placement 7, tile VSS), top rails up to 0.585% (VDD) and 0.802% (VSS), with the power of tile sign-off 16 and top sign-off 18 over the peak burst; its self-test passes | `scripts/ir_placements.py` on tile 14 and top 18, by hand with the command of `make signoff`; maps and table in `runs/ir/` |
 | power, sustained workload | | PASS 173.5 mW at TT (cells 77.5 mW, SRAMs 96 mW from the specification's figures) | `scripts/power_sustained.sh` on tile 13b and top 16, by hand with the command of `make signoff` (3,658 s); not run on tile 14 and top 17 |
 | flat timing across the hierarchy | setup and hold at SS and FF | PASS: setup +22.7 ps at SS (a tile's SRAM address), hold +7.2 ps at FF (a tile's SRAM write data), +21.6 ps at SS, in both modes | `scripts/flat_timing.sh` on tile 13b and top 16 (1,229 s), by hand with the command of `make signoff`; not run on tile 14 and top 17 |
 
