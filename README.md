@@ -78,7 +78,7 @@ figures of both sign-off runs. Every miss stands in `signoff/pending`.
 | four-state reset check | no control output unknown | passes | `tests/xcheck`, CI trial at 5af7369 |
 | static IR drop, per placement at 1.25 x peak | within 3% per rail | PASS, worst 0.939% (placement 7, tile VSS), top rails up to 0.585% (VDD) and 0.802% (VSS), with the power of tile sign-off 16 and top sign-off 18 over the peak burst; its self-test passes | `scripts/ir_placements.py` on tile 14 and top 18, by hand with the command of `make signoff`; maps and table in `runs/ir/` |
 | power, sustained workload | | PASS 173.5 mW at TT (cells 77.5 mW, SRAMs 96 mW from the specification's figures) | `scripts/power_sustained.sh` on tile 13b and top 16, by hand with the command of `make signoff` (3,658 s); not run on tile 14 and top 17 |
-| flat timing across the hierarchy | setup and hold at SS and FF | PASS: setup +22.7 ps at SS (a tile's SRAM address), hold +7.2 ps at FF (a tile's SRAM write data), +21.6 ps at SS, in both modes | `scripts/flat_timing.sh` on tile 13b and top 16 (1,229 s), by hand with the command of `make signoff`; not run on tile 14 and top 17 |
+| flat timing across the hierarchy | setup and hold at SS and FF | PASS: setup +25.8 ps at SS (a tile's SRAM write data), hold +5.1 ps at SS in shift and +6.3 ps in func (`u_cmg.u_out.skid_valid`), +8.0 ps at FF (a tile's SRAM write data) | `scripts/flat_timing.sh` on tile 14 and top 18 (1,357 s), by hand with the command of `make signoff` |
 
 ## RTL freeze
 
