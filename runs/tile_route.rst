@@ -1081,5 +1081,5 @@ the SPEF (4a1bc49), in its repair and its after steps, so that its hold
 repair sees the port paths as sign-off does. The final stage's reports
 still read the SDC first.
 
-``tile_route.png`` is now tile 14's final DEF (``flow/common/picture.py``),
-and ``top_final.png`` top 17's.
+``tile_route.png`` is now tile 14's final DEF (``flow/common/picture.py``);
+``top_final.png`` is top 18's (``runs/top_route.rst``, Top 18).
