@@ -39,10 +39,10 @@ top 16, was signed off on the RTL before that change.
   (c150b8c). Top 18 was built from synthesis on the signed-off tile's views
   by `make top-final TOP_TILE_FIRST=` at c150b8c (`runs/top_route.rst`,
   Top 18).
-- Scan shift and cell mix ran by hand on tile 14 and top 18 with the
-  commands of `make signoff`. Flat timing, the IR placements and sustained
-  power have no result on this pair yet (`own_checks_tile14_top17`); their
-  rows below are from tile 13b and top 16.
+- Scan shift, cell mix, flat timing, the IR placements and sustained power
+  ran by hand on tile 14 and top 18 with the commands of `make signoff`,
+  each with its self-test, and pass. `make handoff` collected 18 views from
+  this pair.
 - Release 1.0 is not made, and no single `make signoff` has run through to
   its closing line on this RTL.
 
@@ -77,7 +77,7 @@ figures of both sign-off runs. Every miss stands in `signoff/pending`.
 | coverage | 90% of lines and branches | top 98.62% of lines and 97.30% of branches; tile 98.48% and 96.96% | top sign-off 18, tile sign-off 16 |
 | four-state reset check | no control output unknown | passes | `tests/xcheck`, CI trial at 5af7369 |
 | static IR drop, per placement at 1.25 x peak | within 3% per rail | PASS, worst 0.939% (placement 7, tile VSS), top rails up to 0.585% (VDD) and 0.802% (VSS), with the power of tile sign-off 16 and top sign-off 18 over the peak burst; its self-test passes | `scripts/ir_placements.py` on tile 14 and top 18, by hand with the command of `make signoff`; maps and table in `runs/ir/` |
-| power, sustained workload | | PASS 173.5 mW at TT (cells 77.5 mW, SRAMs 96 mW from the specification's figures) | `scripts/power_sustained.sh` on tile 13b and top 16, by hand with the command of `make signoff` (3,658 s); not run on tile 14 and top 17 |
+| power, sustained workload | | PASS 173.0 mW at TT (cells 77.0 mW, SRAMs 96 mW from the specification's figures) | `scripts/power_sustained.sh` on tile 14 and top 18, by hand with the command of `make signoff` (3,388 s) |
 | flat timing across the hierarchy | setup and hold at SS and FF | PASS: setup +25.8 ps at SS (a tile's SRAM write data), hold +5.1 ps at SS in shift and +6.3 ps in func (`u_cmg.u_out.skid_valid`), +8.0 ps at FF (a tile's SRAM write data) | `scripts/flat_timing.sh` on tile 14 and top 18 (1,357 s), by hand with the command of `make signoff` |
 
 ## RTL freeze
@@ -139,8 +139,12 @@ and the integration notes (`doc/integration.rst`) are written.
 Open (the misses among these have their rows in `signoff/pending`):
 
 - Release 1.0 is not made, and no `make signoff` has run through to its
-  closing line on the merged-seam RTL. `make handoff` has not been run on
-  this pair.
+  closing line on the merged-seam RTL: tile 14's ECO and final stages and
+  all of top 18 were built by hand with the flow's make targets, and the
+  sign-offs and own checks were started by hand with the schedule's
+  commands.
+- The bench takes more than its 40 s aim of RTL simulation: 47.9 s at the
+  top and 42.2 s at the tile, both beside other runs (`bench_time`).
 - Five mutants survive with no test (tile 5, 92; top 19, 25, 109). Tile 5,
   top 19, 25 and 109 are argued equivalent under the interface and the
   specification, with their RTL lines, in `runs/bench_closure.rst`. Tile 92
@@ -168,9 +172,13 @@ Open (the misses among these have their rows in `signoff/pending`):
   error into a nearby data-error pair, and a region tries only the lowest-ID
   region it touched in a phase (`doc/spec.rst`, Decoding quality). The RTL
   follows the model, and nothing was changed for it.
-- `doc/integration.rst` still gives the clock figures of tile 11 and top
-  12 in places; only the tile's south pin positions were measured again
-  (tile 14's floorplan).
+- `doc/integration.rst` gives the clock tree, clock arrival and reset
+  figures of tile 14 and top 18 and the south pin positions of tile 14's
+  floorplan; its port budget, scan length and view-correction figures are
+  still those of tiles 11 and 13a and tops 11 and 12, named as such.
+- Flat timing reads +6.3 ps of func hold at SS at `u_cmg.u_out.skid_valid`
+  (+5.1 ps in shift), where top sign-off 18, on the tile views, reads
+  +35.6 ps at the same endpoint. The difference was not looked into.
 
 ## Tools
 
