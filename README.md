@@ -214,11 +214,11 @@ to its own log under `build/ci/`.
 `make signoff` takes hours and runs outside CI. From an empty build folder
 on this machine (started at 06:38 on f13e07b), the tile build took 7,801 s
 (peak 15.5 GB) before it was stopped for the tile's hold ECO; by hand, the
-ECO and final stages then took about 28 min, the views 190 s, the top's
-build about 100 min from synthesis to GDS, the tile's sign-off 1,814 s and
-the top's about 55 min (`runs/tile_route.rst`, `runs/top_route.rst`). On
-tile 13b and top 16, flat timing took 1,229 s and the IR placements about
-7 min a batch of four. The
+ECO and final stages then took about 28 min, the views 190 s, the tile's
+sign-off 1,814 s; top 18's build took about 94 min from synthesis to GDS
+and its sign-off about 50 min (`runs/tile_route.rst`, `runs/top_route.rst`).
+On tile 14 and top 18, flat timing took 1,357 s, sustained power 3,388 s
+and the IR placements about 6 min a batch of four. The
 tile's sign-off runs beside the top's build; the top's sign-off runs alone;
 sustained power runs beside the per-placement IR step, and flat timing runs
 last, on the sign-off runs' own extraction, so that no two steps together
