@@ -496,3 +496,12 @@ the script's command on cores 0 to 3) ended in 2,646 s, and the IR
 placements (cores 4 to 7) in about 1,250 s; their peaks were not sampled,
 and the machine's free memory fell to 7 GB while both ran beside the DRC
 and the ECO trial.
+
+CI trial at 82002e3 on ten cores
+--------------------------------
+
+A trial of ``.ci/run`` in a fresh clone of 82002e3 (top 18's flow and
+records), with an empty ``HOME`` and ``CHECK_CORES=10``, beside the last
+own check (the sustained-power self-test) for its first nine minutes:
+``11 passed, 0 failed``, wall time 1,282 s. The later commits of this
+landing change records, the README and ``signoff/pending`` only.
