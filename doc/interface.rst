@@ -153,9 +153,19 @@ m - 3. A beat of such a round that comes later is stale.
 
 The input holds two beats. ``syn_tready`` is low while the core is in reset
 and while both places are full. The older beat waits while its tile's round
-FIFO is full, and while another patch of its group is owed empty rounds and
-that patch's FIFO is full. Each tile's FIFO holds two entries, and a beat
-takes one entry together with the empty rounds before it.
+FIFO is full and while another patch of its group is owed empty rounds. Each
+owed patch gets its run of empty rounds as one entry once its FIFO has room.
+Each tile's FIFO holds two entries, and a beat takes one entry together with
+the empty rounds before it. While another patch of its group is owed rounds,
+the beat's own empty rounds take an entry of their own ahead of it instead,
+because a merged tile that is owed rounds can be waiting in a round that only
+they bring.
+
+After a core reset the ingress judges no beat until every tile has raised
+``disp_ready`` once, which a tile does only with its banks cleared and its
+copy of ``CTRL`` in place (Farbauti-SCD specification, What each reset does).
+The groups are then those that ``CTRL`` gives. The first beat is dispatched
+about 260 ``clk`` cycles after the reset ends.
 
 Corrections
 ~~~~~~~~~~~

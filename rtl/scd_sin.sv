@@ -14,6 +14,7 @@ module scd_sin #(
 
   // MERGED SEAMS, SEAM k BETWEEN TILES k AND k + 1
   input  logic [6:0]   seam_merge,
+  input  logic [7:0]   tile_ready,             // dispatch link ready at each tile
 
   // ROUNDS TO THE DISPATCHER
   output logic [7:0]   push_valid,             // one-hot tile
@@ -54,6 +55,11 @@ module scd_sin #(
   logic               stale;
   logic               too_far;
   logic               usable;
+  logic               owed_q;
+  logic [7:0]         own_owed;
+  logic               own_fill;
+  logic [7:0]         configured;
+  logic               groups_known;
   logic               send;
   logic               fill;
   logic               drop_stale;
@@ -63,6 +69,7 @@ module scd_sin #(
   logic [7:0]         group;
   logic [7:0]         behind;
   logic [7:0]         lost;
+  logic [7:0]         owed;
   logic [7:0]         fill_ready;
   logic [7:0]         fill_select;
   logic [15:0]        fill_first;
@@ -136,6 +143,21 @@ module scd_sin #(
     assign behind[tile] = ~lag[15] & (lag > 16'(SPAN));
   end
 
+  // GROUPS AFTER RESET
+  // A core reset clears each tile's copy of CTRL, and the merge settings read
+  // as unmerged until the ring node has sent it again. A tile raises its
+  // dispatch ready only with that copy in place, so beats are judged once
+  // every tile has been ready since the reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      configured <= '0;
+    end else begin
+      configured <= configured | tile_ready;
+    end
+  end
+
+  assign groups_known = (configured == '1);
+
   // DECISION
   // The round checks are registered and used only once the head and the expected
   // rounds have held still for a cycle, so a beat takes at least two cycles.
@@ -144,12 +166,14 @@ module scd_sin #(
       changed_q <= 1'b1;
       stale_q   <= 1'b0;
       too_far_q <= 1'b0;
+      owed_q    <= 1'b0;
       behind_q  <= '0;
       group_q   <= '0;
     end else begin
-      changed_q <= ~head_valid | head_ready | first_beat | (push_next != '0);
+      changed_q <= ~head_valid | head_ready | first_beat | (push_next != '0) | ~groups_known;
       stale_q   <= stale;
       too_far_q <= too_far;
+      owed_q    <= (gap != '0);
       behind_q  <= behind;
       group_q   <= group;
     end
@@ -158,8 +182,16 @@ module scd_sin #(
   assign checked     = head_valid & started & ~changed_q & ~malformed;
   assign usable      = checked & ~stale_q & ~too_far_q;
   assign lost        = group_q & behind_q & ~tile_select;
-  assign fill_ready  = lost & ~credit_empty;
+
+  // While another patch of the group is owed rounds, the head's own missing
+  // rounds go out ahead of the beat as an entry of their own. A merged tile
+  // that is owed rounds can be waiting for exactly those rounds, with its FIFO
+  // full, and would otherwise hold the input for good.
+  assign own_owed    = tile_select & {8{owed_q & (lost != '0)}};
+  assign owed        = lost | own_owed;
+  assign fill_ready  = owed & ~credit_empty;
   assign fill_select = fill_ready & (~fill_ready + 8'd1);
+  assign own_fill    = (fill_select & tile_select) != '0;
 
   always_comb begin
     fill_first = '0;
@@ -178,8 +210,18 @@ module scd_sin #(
 
   assign push_next     = send ? tile_select : (fill ? fill_select : '0);
   assign first_next    = send ? expected_round : fill_first;
-  assign number_next   = send ? head_round : head_round - 16'(SPAN + 1);
-  assign expected_next = send ? head_round + 16'd1 : head_round - 16'(SPAN);
+  always_comb begin
+    if (send) begin
+      number_next   = head_round;
+      expected_next = head_round + 16'd1;
+    end else if (own_fill) begin
+      number_next   = head_round - 16'd1;
+      expected_next = head_round;
+    end else begin
+      number_next   = head_round - 16'(SPAN + 1);
+      expected_next = head_round - 16'(SPAN);
+    end
+  end
 
   // FIRST ROUND
   // The first well-formed beat after reset only loads the expected rounds and

@@ -140,6 +140,7 @@ module scd_top (
     .syn_tlast   (syn_tlast),
     .syn_tready  (syn_tready),
     .seam_merge  (seam_merge),
+    .tile_ready  (disp_ready),
     .push_valid  (push_valid),
     .push_first  (push_first),
     .push_number (push_number),
