@@ -57,16 +57,22 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 
 # CONSTRAINTS
 # As in the tree and route stages: scan_en free, so that shift paths keep
-# their hold repair.
-set ::clock_tree_built 1
-read_constraints constraints/scd_top_func.sdc
-set_flow_reset_target
-set_port_hold_allowance
-unset_case_analysis [get_ports scan_en]
-set_input_delay 0 {*}[at_mean_arrival clk] [get_ports scan_en]
-set_input_delay 0 {*}[at_mean_arrival ring_clk] -add_delay [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
-set_propagated_clock [all_clocks]
+# their hold repair. The port budgets refer to the register whose clock
+# arrival is nearest the mean when the constraints are read, so they are read
+# again after each SPEF. On top 18's final database, read on the estimated
+# wires, ring_in[7] had +43.4 ps of hold at FF where sign-off read +4.1 ps.
+proc read_flow_constraints {} {
+  set ::clock_tree_built 1
+  read_constraints constraints/scd_top_func.sdc
+  set_flow_reset_target
+  set_port_hold_allowance
+  unset_case_analysis [get_ports scan_en]
+  set_input_delay 0 {*}[at_mean_arrival clk] [get_ports scan_en]
+  set_input_delay 0 {*}[at_mean_arrival ring_clk] -add_delay [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
+  set_propagated_clock [all_clocks]
+}
+read_flow_constraints
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
@@ -174,6 +180,7 @@ if {$step eq "route"} {
   foreach scene {SS FF} {
     read_spef -corner $scene $build/7_eco.spef
   }
+  read_flow_constraints
   report_scenes "after repair"
   # Electrical violators on the flow's extraction, against the Liberty limits
   # without margin; the repair step reads the counts to decide on a round.
@@ -195,6 +202,7 @@ puts "eco round $round on $input"
 foreach scene {SS FF} {
   read_spef -corner $scene $build/$input.spef
 }
+read_flow_constraints
 report_scenes "routed, before repair"
 report_check_types -max_slew -max_capacitance -violators
 

@@ -65,14 +65,19 @@ if {!$routed} {
 }
 
 # TIMING ON EXTRACTED PARASITICS
+# The port budgets refer to the register whose clock arrival is nearest the
+# mean when the constraints are read, so they are read after the SPEF. On top
+# 18, read before it, ring_in[7] had +43.4 ps of hold at FF where sign-off
+# read +4.1 ps.
 set ::clock_tree_built 1
-read_constraints constraints/scd_top_func.sdc
-set_propagated_clock [all_clocks]
 if {$routed} {
   foreach scene {SS FF} {
     read_spef -corner $scene $build/8_final.spef
   }
-} else {
+}
+read_constraints constraints/scd_top_func.sdc
+set_propagated_clock [all_clocks]
+if {!$routed} {
   estimate_parasitics -placement
 }
 require_constrained
