@@ -384,10 +384,42 @@ proc balance_trees {clock} {
   error "$clock: the trees did not balance"
 }
 
+# repair_clock_nets can also buffer the port net in front of some of the
+# top's roots only. In top 19's first tree stage wire1863 drove the tiles'
+# root and the clock gates' tree, while the register tree stayed on the port
+# net, so the delay buffers moved the two top trees 200 ps apart. Every root
+# between the port and the fork is therefore moved onto the fork net first.
+proc gather_top_roots {clock} {
+  global block
+  set fork_net [[[$block findInst clkbuf_tiles_$clock] findITerm A] getNet]
+  set net $fork_net
+  set moved {}
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { error "$clock: [$net getName] has no driver" }
+    set buffer [$driver getInst]
+    set input ""
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isInputSignal]} { set input $iterm }
+    }
+    set net [$input getNet]
+    foreach pin [$net getITerms] {
+      if {[$pin isInputSignal] && [$pin getInst] ne $buffer} {
+        $pin disconnect
+        $pin connect $fork_net
+        lappend moved [[$pin getInst] getName]
+      }
+    }
+  }
+  puts "$clock: roots moved onto the fork net [$fork_net getName]: [llength $moved] $moved"
+}
+
 set ::clock_tree_built 1
 foreach clock $clocks {
   set internal($clock,SS) [tile_insertion_delay $views/scd_tile_SS.lib $clock]
   set internal($clock,FF) [tile_insertion_delay $views/scd_tile_FF.lib $clock]
+  gather_top_roots $clock
+  estimate_parasitics -placement
   balance_trees $clock
 }
 detailed_placement
