@@ -120,3 +120,19 @@ def test_ctrl_change_between_stretches_merges_the_next_round():
     decoder.configure((2, 1, 0, 0, 0, 0, 0, 0)).run([syndrome_beat(0, 1, 0), syndrome_beat(1, 1, 0)])
     assert decoder.tiles[0].merged == {EAST} and decoder.tiles[1].merged == {WEST}
     assert decoder.tiles[0].phase == 1
+
+
+def test_tile_ahead_in_a_group_of_four_waits_for_its_neighbours():
+    ctrl = (0, 0, 0, 0, 2, 3, 3, 1)
+    decoder = Decoder(ctrl).run([syndrome_beat(p, 40, 0) for p in range(TILES)])
+    decoder.run([syndrome_beat(6, 41 + r, 0) for r in range(4)])
+    assert decoder.waiting() == [6]
+
+    decoder.run([syndrome_beat(5, 41 + 8, 0)] + [syndrome_beat(p, 50, 0) for p in range(TILES)])
+    assert decoder.waiting() == []
+    assert [n for n, _ in decoder.ingress.rounds[6]] == list(range(40, 51))
+    assert len(decoder.packets[6]) == 0 and decoder.grown == [11] * TILES
+
+    # tiles 5 to 7 ahead of tile 4 leave tile 6 free to finish its round, which is not modelled
+    with pytest.raises(ValueError):
+        Decoder(ctrl).run([syndrome_beat(p, 40, 0) for p in (5, 6, 7)])

@@ -1,5 +1,5 @@
 from .group import groups, ingress_seams, merged_sides, run_group
-from .lattice import CHECKS
+from .lattice import CHECKS, WEST
 from .tile import COUNTER_MAX, COUNTERS, Tile, packet_beats
 
 TILES = 8
@@ -122,11 +122,14 @@ class Decoder:
                     self.grown[index] += 1
 
             # A merged tile takes its next round in and then waits in phase 1 for
-            # the neighbour's. In a group of three or more, a neighbour that leaves
-            # phase 1 could take further rounds, which is not modelled.
+            # a neighbour that lacks it. A tile whose merged neighbours all have the
+            # round could leave phase 1 and take further rounds, which is not modelled.
             ahead = [tile for tile in tiles if len(rounds[tile.index]) > self.grown[tile.index]]
-            if ahead and len(group) > 2:
-                raise ValueError(f"merged tiles {group} were given different numbers of rounds")
+            ahead_indices = {tile.index for tile in ahead}
+            for tile in ahead:
+                neighbours = {tile.index - 1 if side == WEST else tile.index + 1 for side in self.sides[tile.index]}
+                if neighbours <= ahead_indices:
+                    raise ValueError(f"merged tiles {group} were given different numbers of rounds")
             for tile in ahead:
                 if self.taken[tile.index] == self.grown[tile.index]:
                     self.take(tile)
