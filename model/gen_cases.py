@@ -38,6 +38,12 @@ GAP_STEPS = (4, 5, 64)
 LATE_RUNS = (5, 64)
 LATE_EVENT_ROUNDS = 13
 BEHIND_BLOCKS = (((3,), 4), ((3,), 5), ((3,), 8), ((3, 4), 5))
+AHEAD_GAPS = (8, 12, 64)
+AHEAD_SPAN = 4                                 # beats of the patch ahead
+AHEAD_OTHERS = (1, 2, 5, 6, 7)
+LONG_CTRL = (0, 0, 0, 0, 2, 3, 3, 1)
+LONG_GAP = 26
+AHEAD_TAIL = 4
 KEY_ROUND = 13
 KEY_EVENTS = ((11, 5), (10, 6))
 STALE_FLOOR = ((0, 2), (1, 3), (2, 0), (3, -1), (4, 2), (5, 1), (6, 2), (7, -1), (7, 1), (7, 3), (8, 0), (9, 3),
@@ -402,6 +408,43 @@ def merge_behind_case():
     return Case("merge_behind", beats, PAIR_CTRL)
 
 
+def merge_ahead_case():
+    # Patch 4 of the merged pair 3-4 sends rounds R to R + 3 while patch 3 is still
+    # at R, and tile 4 takes R in and waits for tile 3. A stretch ends there, so the
+    # next beat, patch 3's round R + d, meets tile 4 with its FIFO full and owed the
+    # empty rounds R + 4 to R + d - 4. Each step then brings every patch to one row.
+    # Last, the same in the group of tiles 4 to 7, with patch 6 ahead of patch 5.
+    number = 56000
+    rng = numpy.random.default_rng(14014)
+    noises = [PatchNoise(0.005, rng) for _ in range(TILES)]
+
+    def beats_of(patch, numbers):
+        return [syndrome_beat(patch, n, noises[patch].measure()) for n in numbers]
+
+    def row(n):
+        return [beat for patch in range(TILES) for beat in beats_of(patch, [n])]
+
+    beats = row(number - 1)
+    stretches = [(len(beats), PAIR_CTRL)]
+    for gap in AHEAD_GAPS:
+        beats += beats_of(4, range(number, number + AHEAD_SPAN))
+        stretches.append((len(beats), PAIR_CTRL))
+        beats += beats_of(3, [number + gap])
+        beats += beats_of(0, [number, number + 1])
+        for n in (number, number + 1):
+            beats += [beat for patch in AHEAD_OTHERS for beat in beats_of(patch, [n])]
+        number += gap + 2
+        beats += row(number - 1)
+
+    stretches.append((len(beats), LONG_CTRL))
+    beats += beats_of(6, range(number, number + AHEAD_SPAN))
+    stretches.append((len(beats), LONG_CTRL))
+    beats += beats_of(5, [number + LONG_GAP])
+    tail = number + LONG_GAP + 1
+    beats += interleave([[0] * TILES for _ in range(AHEAD_TAIL)], tail)
+    return Case("merge_ahead", beats, PAIR_CTRL, stretches=stretches)
+
+
 def all_cases():
     return [
         clean_case("workload", 1001, [0.005] * TILES, 150, 1000),
@@ -420,6 +463,7 @@ def all_cases():
         merge_gap_case(),
         merge_late_case(),
         merge_behind_case(),
+        merge_ahead_case(),
     ]
 
 

@@ -1,6 +1,6 @@
 import os
 
-from .gen_cases import all_cases, decode, write_case
+from .gen_cases import AHEAD_GAPS, LONG_GAP, all_cases, decode, write_case
 from .group import groups
 from .lattice import WINDOW
 from .tile import BUCKET_SIZE
@@ -149,3 +149,30 @@ def test_merge_cases_fill_and_drop_as_the_group_rule_says():
     assert counters["merge_late"]["ING_MISSING"] == 5 + 64
     assert counters["merge_late"]["ING_STALE"] == 0
     assert counters["merge_behind"]["ING_STALE"] == counters["merge_behind"]["ING_MISSING"] == 1 + 4
+
+
+def test_merge_ahead_case_fills_the_waiting_tile():
+    case = {c.name: c for c in all_cases()}["merge_ahead"]
+    decoder = Decoder(case.ctrl)
+    waiting = []
+    start = 0
+    for first, ctrl in case.stretches:
+        decoder.run(case.beats[start:first])
+        waiting.append(decoder.waiting())
+        decoder.configure(ctrl)
+        start = first
+    decoder.run(case.beats[start:])
+
+    # tile 4 waits before each of patch 3's beats, tile 6 before patch 5's
+    assert waiting == [[]] + [[4]] * len(AHEAD_GAPS) + [[], [6]]
+    assert decoder.waiting() == []
+
+    rounds = [dict(decoder.ingress.rounds[p]) for p in range(TILES)]
+    number = (case.beats[0][0] >> 84 & 0xFFFF) + 1
+    for gap in AHEAD_GAPS:
+        assert all(rounds[4][n] == 0 for n in range(number + 4, number + gap - 3))
+        assert all(rounds[3][n] == 0 for n in range(number, number + gap))
+        number += gap + 2
+    assert all(rounds[6][n] == 0 for n in range(number + 4, number + LONG_GAP - 3))
+    assert decoder.top_counters()["ING_STALE"] == 0
+

@@ -999,7 +999,8 @@ module scd_top_tb;
   endtask
 
   // After the case, a long run of dropped beats, checked by the bench's own ingress rule.
-  // Then the lost rounds of merged groups: a whole row, runs of one patch, late beats.
+  // Then the lost rounds of merged groups: a whole row, runs of one patch, late beats,
+  // and a beat far ahead of a tile that waits with its FIFO full.
   task automatic run_malformed();
     int packets_before;
     run_case("malformed", FEED_FAST);
@@ -1017,6 +1018,7 @@ module scd_top_tb;
     run_case("merge_gap", FEED_FAST);
     run_case("merge_late", FEED_FAST);
     run_case("merge_behind", FEED_FAST);
+    run_case("merge_ahead", FEED_FAST);
   endtask
 
   task automatic run_backpressure();
