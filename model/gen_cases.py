@@ -44,6 +44,8 @@ AHEAD_OTHERS = (1, 2, 5, 6, 7)
 LONG_CTRL = (0, 0, 0, 0, 2, 3, 3, 1)
 LONG_GAP = 26
 AHEAD_TAIL = 4
+RESET_STALE = (1, 2, 3)
+RESET_ROUNDS = 10
 KEY_ROUND = 13
 KEY_EVENTS = ((11, 5), (10, 6))
 STALE_FLOOR = ((0, 2), (1, 3), (2, 0), (3, -1), (4, 2), (5, 1), (6, 2), (7, -1), (7, 1), (7, 3), (8, 0), (9, 3),
@@ -445,6 +447,24 @@ def merge_ahead_case():
     return Case("merge_ahead", beats, PAIR_CTRL, stretches=stretches)
 
 
+def merge_reset_case():
+    # Fed from the first cycle after a core reset, with the pair 3-4 merged. Patch 4's
+    # second beat is seven rounds ahead, so patch 3 loses rounds m + 1 to m + 3, and its
+    # own beats of them, which have events, come later and are stale.
+    first = 58000
+    rng = numpy.random.default_rng(15015)
+    table = noisy_rows(rng, RESET_ROUNDS)
+    for r in RESET_STALE:
+        table[r][3] |= check(5, 5) | check(2, 8)
+    beats = [syndrome_beat(3, first, table[0][3]), syndrome_beat(4, first + 7, table[7][4])]
+    beats += [syndrome_beat(3, first + r, table[r][3]) for r in range(1, RESET_ROUNDS)]
+    beats += [syndrome_beat(4, first + r, table[r][4]) for r in range(8, RESET_ROUNDS)]
+    others = [p for p in range(TILES) if p not in (3, 4)]
+    beats += interleave(table, first, others)
+    beats += interleave([[0] * TILES for _ in range(FLUSH_ROUNDS)], first + RESET_ROUNDS)
+    return Case("merge_reset", beats, PAIR_CTRL)
+
+
 def all_cases():
     return [
         clean_case("workload", 1001, [0.005] * TILES, 150, 1000),
@@ -464,6 +484,7 @@ def all_cases():
         merge_late_case(),
         merge_behind_case(),
         merge_ahead_case(),
+        merge_reset_case(),
     ]
 
 

@@ -176,3 +176,15 @@ def test_merge_ahead_case_fills_the_waiting_tile():
     assert all(rounds[6][n] == 0 for n in range(number + 4, number + LONG_GAP - 3))
     assert decoder.top_counters()["ING_STALE"] == 0
 
+
+def test_merge_reset_case_drops_the_lost_rounds():
+    case = {c.name: c for c in all_cases()}["merge_reset"]
+    decoder, _ = decode(case)
+    first = case.beats[0][0] >> 84 & 0xFFFF
+    rounds = decoder.ingress.rounds[3]
+    assert [events for _, events in rounds[1:4]] == [0, 0, 0]
+    lost = [tdata & ((1 << 84) - 1) for tdata, _ in case.beats[2:5]]
+    assert [tdata >> 84 for tdata, _ in case.beats[2:5]] == [(3 << 16) | (first + r) for r in (1, 2, 3)]
+    assert all(lost)
+    counters = decoder.top_counters()
+    assert counters["ING_STALE"] == 3 and counters["ING_MISSING"] == 10

@@ -1101,7 +1101,9 @@ module scd_top_tb;
     finish_case();
   endtask
 
-  // Core reset alone in mid-traffic, then stream2 from the first cycle after it
+  // Core reset alone in mid-traffic, then stream2 from the first cycle after it.
+  // Last, a core reset of the idle decoder with a merged pair, whose beats follow
+  // from the first cycle after it.
   task automatic run_reset_core();
     logic [15:0] kept [TILES];
     load_case("stream2");
@@ -1134,6 +1136,19 @@ module scd_top_tb;
       batch_add(t + 1, 0, int'(ctrl_ring[t]), "CTRL after the core reset");
     end
     batch_check();
+    wait_case_done();
+    finish_case();
+
+    // Merged pair after the core reset
+    stop_feed();
+    load_case("merge_reset");
+    write_ctrl_from_case();
+    repeat (CONFIG_CYCLES) @(negedge clk);
+    rst_n = 1'b0;
+    restart("merge_reset");
+    #(4.0 * clk_period);
+    rst_n = 1'b1;
+    start_feed(0, syn_count, FEED_FAST, 1'b1);
     wait_case_done();
     finish_case();
   endtask
