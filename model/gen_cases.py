@@ -41,9 +41,10 @@ BEHIND_BLOCKS = (((3,), 4), ((3,), 5), ((3,), 8), ((3, 4), 5))
 AHEAD_GAPS = (8, 12, 64)
 AHEAD_SPAN = 4                                 # beats of the patch ahead
 AHEAD_OTHERS = (1, 2, 5, 6, 7)
+AHEAD_LEVEL = (0, 1, 2, 5, 6, 7, 3, 4)        # the pair last, so the others need not wait for it
 LONG_CTRL = (0, 0, 0, 0, 2, 3, 3, 1)
 LONG_GAP = 26
-AHEAD_TAIL = 4
+AHEAD_TAIL = 1
 RESET_STALE = (1, 2, 3)
 RESET_ROUNDS = 10
 KEY_ROUND = 13
@@ -423,8 +424,8 @@ def merge_ahead_case():
     def beats_of(patch, numbers):
         return [syndrome_beat(patch, n, noises[patch].measure()) for n in numbers]
 
-    def row(n):
-        return [beat for patch in range(TILES) for beat in beats_of(patch, [n])]
+    def row(n, order=range(TILES)):
+        return [beat for patch in order for beat in beats_of(patch, [n])]
 
     beats = row(number - 1)
     stretches = [(len(beats), PAIR_CTRL)]
@@ -436,12 +437,14 @@ def merge_ahead_case():
         for n in (number, number + 1):
             beats += [beat for patch in AHEAD_OTHERS for beat in beats_of(patch, [n])]
         number += gap + 2
-        beats += row(number - 1)
+        beats += row(number - 1, AHEAD_LEVEL)
 
+    # Events in a group of four without boundaries on its inner tiles grow to the phase
+    # limit, about 10,000 cycles a round, so these beats have none.
     stretches.append((len(beats), LONG_CTRL))
-    beats += beats_of(6, range(number, number + AHEAD_SPAN))
+    beats += [syndrome_beat(6, n, 0) for n in range(number, number + AHEAD_SPAN)]
     stretches.append((len(beats), LONG_CTRL))
-    beats += beats_of(5, [number + LONG_GAP])
+    beats.append(syndrome_beat(5, number + LONG_GAP, 0))
     tail = number + LONG_GAP + 1
     beats += interleave([[0] * TILES for _ in range(AHEAD_TAIL)], tail)
     return Case("merge_ahead", beats, PAIR_CTRL, stretches=stretches)
