@@ -457,6 +457,82 @@ report_worst_slack -min
 repair_timing -setup -repair_tns 100 -max_passes 20
 detailed_placement
 estimate_parasitics -placement
+
+# PATHS THAT DOUBLE BACK
+# A buffer or inverter with loads in two places sits between them, so a path
+# through it to the far side can run out and back. In top 19's tree stage,
+# u_tile6/res_ready (-147.5 ps at SS after the repair) ran from its link reset
+# synchronizer beside the tile to an INVx13 164 um west, shared with the
+# dispatch FIFOs, and back. On each path still short of setup, such a cell
+# gets a copy beside the path's next cell, which alone it drives. A copy
+# moves the far end of the path one cell a pass, and the repair between passes
+# undid them, so it runs once after the last pass (top 19: -147.5 ps to +4.0
+# ps at SS after four copies in three passes).
+proc pull_path_gates {limit_um} {
+  global block dbu
+  set limit [expr {int($limit_um * $dbu)}]
+  set copies 0
+  set done {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 50 -sort_by_slack -slack_max 0] {
+    # The pins run from the endpoint back, so the cell nearest the endpoint
+    # is taken first, one a path and pass: its copy is then the load that
+    # the next pass sees upstream.
+    set pins [[$path_end path] pins]
+    for {set index 1} {$index < [llength $pins]} {incr index} {
+      set cell [get_cells -of_objects [lindex $pins $index]]
+      set next_cell [get_cells -of_objects [lindex $pins [expr {$index - 1}]]]
+      if {[llength $cell] == 0 || [llength $next_cell] == 0 || [get_full_name $cell] eq [get_full_name $next_cell]} continue
+      set inst [$block findInst [get_full_name $cell]]
+      set load_inst [$block findInst [get_full_name $next_cell]]
+      if {$inst eq "NULL" || $load_inst eq "NULL" || [lsearch -exact $done [$inst getName]] >= 0} continue
+      set master [$inst getMaster]
+      if {![regexp {^(BUF|INV|CKINV)} [$master getName]]} continue
+      set input ""
+      set output ""
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { set input $iterm }
+        if {[$iterm isOutputSignal]} { set output $iterm }
+      }
+      set net [$output getNet]
+      if {$input eq "" || $net eq "NULL" || [$net getSigType] eq "CLOCK" || [llength [$net getITerms]] < 3} continue
+      set load ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm getInst] eq $load_inst && [$iterm isInputSignal]} { set load $iterm }
+      }
+      if {$load eq ""} continue
+      lassign [$inst getLocation] x y
+      lassign [$load_inst getLocation] load_x load_y
+      if {abs($x - $load_x) + abs($y - $load_y) <= $limit} continue
+      set name "[$inst getName]_pull[incr ::path_copies]"
+      set copy [odb::dbInst_create $block $master $name]
+      set copy_net [odb::dbNet_create $block "${name}_net"]
+      [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
+      [$copy findITerm [[$output getMTerm] getName]] connect $copy_net
+      $load disconnect
+      $load connect $copy_net
+      $copy setLocation $load_x $load_y
+      $copy setPlacementStatus PLACED
+      lappend done [$inst getName]
+      incr copies
+      puts [format "path copy of %s (%s) beside %s, %.1f um away" [$inst getName] [$master getName] [$load_inst getName] \
+        [expr {double(abs($x - $load_x) + abs($y - $load_y)) / $dbu}]]
+      break
+    }
+  }
+  return $copies
+}
+set ::path_copies 0
+for {set pass 0} {$pass < 8} {incr pass} {
+  if {[pull_path_gates 50.0] == 0} break
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "after $::path_copies path copies:"
+report_worst_slack -max
+repair_timing -setup -repair_tns 100 -max_passes 20
+detailed_placement
+estimate_parasitics -placement
 repair_hold 15
 detailed_placement
 check_placement
