@@ -467,7 +467,7 @@ estimate_parasitics -placement
 # gets a copy beside the path's next cell, which alone it drives. A copy
 # moves the far end of the path one cell a pass, and the repair between passes
 # undid them, so it runs once after the last pass (top 19: -147.5 ps to +4.0
-# ps at SS after four copies in three passes).
+# ps at SS after five copies in three passes).
 proc pull_path_gates {limit_um} {
   global block dbu
   set limit [expr {int($limit_um * $dbu)}]
