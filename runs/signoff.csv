@@ -1,5 +1,5 @@
 name,figure,value
-scd_tile,bench_burst_end_ns,25053.1
+scd_tile,bench_burst_end_ns,25059.4
 scd_tile,bench_burst_start_ns,1200.6
 scd_tile,bench_round_cycles,341.1
 scd_tile,cell_area_um2,7195.11
@@ -10,7 +10,7 @@ scd_tile,exceptions,15
 scd_tile,hold_slack_ns,0.008025
 scd_tile,max_delays_ns,2.25
 scd_tile,period_ns,1.25
-scd_tile,power_mw,21.7474
+scd_tile,power_mw,21.7473
 scd_tile,setup_slack_ns,0.025809
 scd_tile,synth_cells,52994
 scd_tile,timed_endpoints,23142
