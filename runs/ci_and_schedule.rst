@@ -505,3 +505,12 @@ records), with an empty ``HOME`` and ``CHECK_CORES=10``, beside the last
 own check (the sustained-power self-test) for its first nine minutes:
 ``11 passed, 0 failed``, wall time 1,282 s. The later commits of this
 landing change records, the README and ``signoff/pending`` only.
+
+CI trial at fc83049 on ten cores
+--------------------------------
+
+A trial of ``.ci/run`` in a fresh clone of fc83049 (the ingress repair, its
+bench cases and top 19's flow), with an empty ``HOME`` and
+``CHECK_CORES=10``, beside top 19's route and ECO stages: ``11 passed,
+0 failed``, wall time 1,305 s. The top's function run (bench, mutants and
+coverage) took all of it, and the other group's steps 522 s together.
