@@ -233,6 +233,35 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
+# WIDE CLOCK NETS
+# A twin of a leaf hangs on its parent net, so a level above the leaves can
+# span the strip: on top 19's routed top clknet_1_1_1_clk_regs drove 19 leaf
+# buffers over 301 um and clknet_1_0_1_clk_regs 27 over 329 um, and their
+# inputs read up to 435.7 ps at SS (320 ps allowed). Such nets are found
+# here, on the SPEF, and split below, after the leaves' twins have joined
+# them: a net of the top's trees whose loads are all buffers and read more
+# than 160 ps has them cut into groups along x at most 100 um wide, and each
+# group gets a buffer of its own at its centre. Every leaf below the net
+# then has one level more.
+set wide_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [string match clkbuf_tiles* [[$driver getInst] getName]]} continue
+  set worst 0.0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || ![string match BUF* [$master getName]]} { set loads -1; break }
+    incr loads
+    set worst [expr {max($worst, [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max])}]
+  }
+  if {$loads >= 4 && $worst > 160.0} {
+    lappend wide_nets [list $net $worst]
+  }
+}
+
 # CLOCK LEAVES OVER THE SLEW LIMIT
 # The limit is 60 ps at TT; a leaf whose register sinks see more than 54 ps at
 # SS has its sinks cut into groups along x, at most 30 um wide. The group
@@ -335,6 +364,53 @@ dict for {net_name entry} $hot {
   puts "clock leaf $net_name: [format %.1f $worst] ps at SS, $moved of [llength $sinks] sinks moved to [expr {[llength $groups] - 1}] twins"
 }
 puts "$twins twin clock buffers"
+
+set splits 0
+set group_span [expr {100 * $dbu}]
+foreach entry $wide_nets {
+  lassign $entry net worst
+  set ranked {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [centre [$iterm getInst]] x y
+      lappend ranked [list $x $y $iterm]
+    }
+  }
+  set ranked [lsort -integer -index 0 $ranked]
+  set groups {}
+  set group {}
+  foreach load $ranked {
+    if {[llength $group] > 0 && [lindex $load 0] - [lindex $group 0 0] > $group_span} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $load
+  }
+  lappend groups $group
+  set index 0
+  foreach group $groups {
+    set cx 0; set cy 0
+    foreach load $group { incr cx [lindex $load 0]; incr cy [lindex $load 1] }
+    set name "[$net getName]_split$index"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
+    set group_net [odb::dbNet_create $block $name]
+    $group_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $group_net
+    foreach load $group {
+      set iterm [lindex $load 2]
+      $iterm disconnect
+      $iterm connect $group_net
+    }
+    $buffer setLocation [expr {$cx / [llength $group]}] [expr {$cy / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    incr index
+    incr splits
+  }
+  puts [format "wide clock net %s: %.1f ps at SS, %d loads over %.1f um, %d group buffers" [$net getName] $worst \
+    [llength $ranked] [expr {double([lindex $ranked end 0] - [lindex $ranked 0 0]) / $dbu}] [llength $groups]]
+}
+puts "$splits group buffers on wide clock nets"
 global_connect
 
 # DRIVERS OF SLOW EDGES ON THE EXTRACTION
