@@ -253,7 +253,11 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set master [[$iterm getInst] getMaster]
-    if {[$master isBlock] || ![string match BUF* [$master getName]]} { set loads -1; break }
+    # A net that drives the group buffers of an earlier round stays as it is.
+    if {[$master isBlock] || ![string match BUF* [$master getName]] || [string match *_split* [[$iterm getInst] getName]]} {
+      set loads -1
+      break
+    }
     incr loads
     set worst [expr {max($worst, [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max])}]
   }
@@ -391,9 +395,11 @@ foreach entry $wide_nets {
   foreach group $groups {
     set cx 0; set cy 0
     foreach load $group { incr cx [lindex $load 0]; incr cy [lindex $load 1] }
-    set name "[$net getName]_split$index"
+    # The net is not named as its buffer, since a SPEF reader takes the
+    # net's node NAME:N for a pin of an instance NAME.
+    set name "[$net getName]_split${round}_$index"
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
-    set group_net [odb::dbNet_create $block $name]
+    set group_net [odb::dbNet_create $block ${name}_net]
     $group_net setSigType CLOCK
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $group_net
