@@ -114,6 +114,13 @@ modes = ["func"]
 reason = "rst_n's assertion reaches the link slices' handshake registers and data clock-gate enables (enable = load | ~rst_n) through the link gates and the synchronizers' asynchronous clear, in the cycle in which those registers are reset anyway; the gates then stay open and every register of the slice settles to its reset value while reset is held, and the release is the synchronizers' clocked edge"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_sin.configured*"]
+modes = ["func"]
+reason = "each tile's disp_ready falls through the tile's reset synchronizer's asynchronous clear when rst_n is asserted, and reaches the ingress's configured flags, which the ingress's own synchronizer holds in reset from the same assertion; the flags are cleared while reset is held, and after the release disp_ready rises only from the tile's clocked registers"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
