@@ -8,7 +8,7 @@ seam links between adjacent tiles, merges the corrections and closes an 8-bit
 register ring. Each tile holds eleven SRAM macros (eight vertex banks, a region
 table and two bucket queues), 88 in the decoder.
 
-![scd_top routed, with its eight tiles (top 18, final DEF, flow/common/picture.py)](runs/top_final.png)
+![scd_top routed, with its eight tiles (top 19, final DEF, flow/common/picture.py)](runs/top_final.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the design review is `doc/design_review.rst`, and the
@@ -16,38 +16,37 @@ hand-off views and their assumptions are in `doc/integration.rst`.
 
 ## Targets and results
 
-The RTL changed for merged seams (2d07816, e56db08, f13e07b; RTL freeze,
-below), so both levels were built again: tile 14 and top 18. Both are
-signed off: tile sign-off 16 and top sign-off 18 each say SIGNOFF PASS (28
-and 29 checks; `runs/signoff_summary.rst`). The previous pair, tile 13b and
-top 16, was signed off on the RTL before that change.
+The ingress changed for merged groups (cbc7902; RTL freeze, below). The
+tile's RTL did not change, so tile 14 stands, and the top was built again as
+top 19. Both levels are signed off on this RTL: tile sign-off 17 (tile 14)
+and top sign-off 19 (top 19) each say SIGNOFF PASS (28 and 29 checks;
+`runs/signoff_summary.rst`). The previous pair, tile 14 and top 18, was
+signed off on the RTL before the ingress change.
 
-- Tile 14 was built by `make signoff` from an empty build folder (started at
-  06:38 on f13e07b). Its route left a 2.3 ps hold miss on a ring-clock scan
-  input, which the ECO could not mend with threshold-voltage swaps, so
-  `make signoff` was stopped. The ECO now adds hold buffers (1ede3e5) and
-  reads the constraints again after the SPEF (4a1bc49), after tile sign-off
-  15 had failed `slack` by 1.9 ps on `scan_in[1]`. The ECO and final stages
-  were then run again by hand (`make tile-final`), and the views with
-  `make tile-views` (`runs/tile_route.rst`, Tile 14).
-- Top 17's sign-off failed on one slew pin, `u_tile1/rst_n` at 61 ps
-  against the tile views' 60 ps, behind HB delay cells that
-  `repair_design` had used as buffers. The top's flow now allows the HB
-  cells only in its hold repair, and its ECO changes the driver of every
-  pin over 90% of its slew limit on the extracted wires (4ee6979); the
-  tree stage balances its trees at the net that feeds the tiles' root
-  (c150b8c). Top 18 was built from synthesis on the signed-off tile's views
-  by `make top-final TOP_TILE_FIRST=` at c150b8c (`runs/top_route.rst`,
-  Top 18).
-- Scan shift, cell mix, flat timing, the IR placements and sustained power
-  ran by hand on tile 14 and top 18 with the commands of `make signoff`,
-  each with its self-test, and pass. `make handoff` collected 18 views from
-  this pair.
+- Tile sign-off 17 ran on tile 14's layout with the new bench cases
+  `merge_ahead` and `merge_reset`, which fail on the ingress before
+  cbc7902 (`runs/bench_closure.rst`).
+- Top 19 was built from synthesis by `make top-final TOP_TILE_FIRST=`.
+  Three flow faults showed on the way and are mended in the flow
+  (`runs/top_route.rst`, Top 19): the tree balance delayed only one of the
+  top's two trees when a wire buffer sat between their roots (8ffd2e7), a
+  tile's `res_ready` path ran out to a shared inverter and back (the tree
+  stage now copies such a cell beside the path, a59b457), and the ECO now
+  splits clock nets whose buffer loads read over 160 ps (34f1d7c, ebbee21).
+  The top's ECO and final stage now read the constraints after the SPEF
+  (383f503).
+- Top sign-off 19's first run failed `crossings`: `rst_n` reaches the
+  ingress's new `configured` flags through the tiles' `disp_ready`, as it
+  reaches the link slices. A `[[crossing]]` entry with its reason now
+  covers it, and the run was started again.
+- Scan shift, cell mix, the IR placements and flat timing ran on tile 14 and
+  top 19 by hand with the commands of `make signoff`. Sustained power did
+  not run on this pair (`own_checks_top19` in `signoff/pending`).
 - Release 1.0 is not made, and no single `make signoff` has run through to
   its closing line on this RTL.
 
-Tile figures below are from tile sign-off 16 (tile 14) and top figures
-from top sign-off 18 (top 18) (`runs/signoff_summary.rst`), except where an
+Tile figures below are from tile sign-off 16 or 17 (tile 14) and top figures
+from top sign-off 19 (top 19) (`runs/signoff_summary.rst`), except where an
 older run is named. Runs are listed in `runs/runs.rst`, and `runs/signoff.csv` holds the
 figures of both sign-off runs. Every miss stands in `signoff/pending`.
 
@@ -60,24 +59,24 @@ figures of both sign-off runs. Every miss stands in `signoff/pending`.
 | tile outline | die area 21,440 to 21,455 um2 (goal) | 21,447 um2 (die 73.008 x 293.760 um, core 71.928 x 291.600 um); goal passes | tile sign-off 16 |
 | tile IR drop at peak | at most 0.4% | 0.132% VDD, 0.128% VSS over the peak burst | tile sign-off 16 (tile 14) |
 | tile power at peak | | 21.75 mW at TT over the peak burst | tile sign-off 16 (tile 14) |
-| core clock at SS, top | 1.25 ns | passes: setup +39.5 ps at SS (a link reset synchronizer to `u_tile0/res_ready`); hold +4.1 ps at FF in both modes (`ring_in[7]` to `u_tctl.u_hop.at_symbol1`), +35.6 ps at SS; shift setup +245.6 ps; port skew 28.7 ps (`clk`, SS) | top sign-off 18 (top 18) |
-| slew and capacitance, top | Liberty limits, a buffer at each port | passes, worst input slew 47.3 ps at SS (`u_tile7/disp_data[42]`, 60 ps allowed), worst capacitance 8.79 fF | top sign-off 18 (top 18) |
-| top routing, DRC, LVS | clean | no router marker; routing, DRC and LVS pass | top sign-off 18 (top 18) |
-| top power and IR at peak | 2.0% IR | power and IR pass, 175.75 mW at TT over the peak burst, IR 0.329% VDD and 0.516% VSS | top sign-off 18 (top 18) |
-| throughput, 0.5%, four lanes | at most 600 cycles a round | 341.1 cycles | bench `round_cycles`, top sign-off 18 |
+| core clock at SS, top | 1.25 ns | passes: setup +57.8 ps at SS (`syn_tdata[69]` to the ingress's input slice); hold +14.7 ps at FF in both modes (a dispatch FIFO entry to its link slice), +28.7 ps at SS; shift setup +203.0 ps; port skew 45.0 ps (`clk`, SS) | top sign-off 19 (top 19) |
+| slew and capacitance, top | Liberty limits, a buffer at each port | passes, worst input slew 47.2 ps at SS (`u_tile4/disp_data[60]`, 60 ps allowed), worst capacitance 14.26 fF (23.04 fF allowed); clock slew 30.1 ps at TT | top sign-off 19 (top 19) |
+| top routing, DRC, LVS | clean | no router marker; routing, DRC and LVS pass | top sign-off 19 (top 19) |
+| top power and IR at peak | 2.0% IR | power and IR pass, 175.67 mW at TT over the peak burst, IR 0.348% VDD and 0.516% VSS | top sign-off 19 (top 19) |
+| throughput, 0.5%, four lanes | at most 600 cycles a round | 341.1 cycles | bench `round_cycles`, top sign-off 19 |
 | throughput estimate, 0.5% / 1% | | 133 / 216 cycles a round (model) | `runs/model_estimate.rst` |
 | tile cells | about 52,000 (`doc/spec.rst`, Size) | 52,994 synthesized (tile 14; tile 11: 52,439, 58,371 placed without taps and fill); 48,223 at `LANES` = 3 and 56,742 at 5 (synthesis only, tile 11's RTL) | tile sign-off 16; `runs/tile_lanes.rst` |
-| top cells, own logic | about 16,000 | 19,477 synthesized with the merged-seam ingress (top 15: 16,420), 27,934 placed (sign-off `placed_cells`) | top sign-off 18 |
+| top cells, own logic | about 16,000 | 19,469 synthesized (top 18: 19,477; top 15: 16,420), 28,734 placed (sign-off `placed_cells`) | top sign-off 19 |
 | top die | eight tiles in a row, channels at most 10 um | 663.984 x 349.920 um, channels 9.936 um | top 4 on |
-| SLVT share | at most 25% of cells | 18.9% (tile 14), 18.3% (top 18 with its tiles); utilization tile 51.9%, top 75.5% | `scripts/cell_mix.py` on tile 14 and top 18, by hand with the command of `make signoff`; its self-test passes |
-| scan chains | shift through every chain | 8 of 8 pass on the final netlists of tile 14 and top 18 | `scripts/scan_shift.sh` on tile 14 and top 18, by hand with the command of `make signoff`; its self-test passes |
-| bench on RTL | every run passes | 12 of 12 at both levels, with the merged-seam cases; 47.9 s of RTL simulation at the top and 42.2 s at the tile, both beside other runs (aim 40 s, `bench_time` in `signoff/pending`) | top sign-off 18, tile sign-off 16 |
-| bench on netlists | every run passes | every run on the synthesis and final netlists (24 items at each level) | tile sign-off 16, top sign-off 18 (gatesim) |
-| mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 15 of 20, tile 28 of 30 and 18 of 20 | top sign-off 18, tile sign-off 16; `runs/bench_closure.rst` |
-| coverage | 90% of lines and branches | top 98.62% of lines and 97.30% of branches; tile 98.48% and 96.96% | top sign-off 18, tile sign-off 16 |
+| SLVT share | at most 25% of cells | 18.9% (tile 14), 18.3% (top 19 with its tiles); utilization tile 51.9%, top 75.5% | `scripts/cell_mix.py` on tile 14 and top 19, by hand with the command of `make signoff`; its self-test passes |
+| scan chains | shift through every chain | 8 of 8 pass on the final netlists of tile 14 and top 19 | `scripts/scan_shift.sh` on tile 14 and top 19, by hand with the command of `make signoff`; its self-test passes |
+| bench on RTL | every run passes | 12 of 12 at both levels, with the merged-seam and ingress cases; 55.1 s of RTL simulation at the top beside the IR placements, 36.9 s at the tile beside top 19's build (aim 40 s, `bench_time` in `signoff/pending`) | top sign-off 19, tile sign-off 17 |
+| bench on netlists | every run passes | every run on the synthesis and final netlists (24 items at each level) | tile sign-off 17, top sign-off 19 (gatesim) |
+| mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 15 of 20, tile 28 of 30 and 18 of 20 | top sign-off 19, tile sign-off 17; `runs/bench_closure.rst` |
+| coverage | 90% of lines and branches | top 98.63% of lines and 97.30% of branches; tile 98.48% and 96.96% | top sign-off 19, tile sign-off 17 |
 | four-state reset check | no control output unknown | passes | `tests/xcheck`, CI trial at 5af7369 |
-| static IR drop, per placement at 1.25 x peak | within 3% per rail | PASS, worst 0.939% (placement 7, tile VSS), top rails up to 0.585% (VDD) and 0.802% (VSS), with the power of tile sign-off 16 and top sign-off 18 over the peak burst; its self-test passes | `scripts/ir_placements.py` on tile 14 and top 18, by hand with the command of `make signoff`; maps and table in `runs/ir/` |
-| power, sustained workload | | PASS 173.0 mW at TT (cells 77.0 mW, SRAMs 96 mW from the specification's figures) | `scripts/power_sustained.sh` on tile 14 and top 18, by hand with the command of `make signoff` (3,388 s) |
+| static IR drop, per placement at 1.25 x peak | within 3% per rail | PASS, worst 0.939% (placement 7, tile VSS), top rails up to 0.585% (VDD) and 0.802% (VSS), with the power of tile sign-off 17 and top sign-off 19 over the peak burst; its self-test passes | `scripts/ir_placements.py` on tile 14 and top 19, by hand with the command of `make signoff`; the maps and table in `runs/ir/` are top 18's, which had the same worst figures |
+| power, sustained workload | | not run on top 19 (`own_checks_top19`); PASS 173.0 mW at TT on tile 14 and top 18 (cells 77.0 mW, SRAMs 96 mW from the specification's figures) | `scripts/power_sustained.sh` on tile 14 and top 18, by hand with the command of `make signoff` (3,388 s) |
 | flat timing across the hierarchy | setup and hold at SS and FF | PASS: setup +25.8 ps at SS (a tile's SRAM write data), hold +5.1 ps at SS in shift and +6.3 ps in func (`u_cmg.u_out.skid_valid`), +8.0 ps at FF (a tile's SRAM write data) | `scripts/flat_timing.sh` on tile 14 and top 18 (1,357 s), by hand with the command of `make signoff` |
 
 ## RTL freeze
@@ -125,6 +124,22 @@ Changes since the freeze:
     in two cycles at the least.
   - `rtl/scd_tile.sv` drives its merge setting to the top on two new
     south-edge outputs, `seam_w_merge` and `seam_e_merge`, for the ingress.
+- Merged groups at the ingress (cbc7902). Reason: two directed inputs at
+  the top's ports, at both supported lane counts. A beat that had lost eight
+  or more rounds while another patch of its merged group was three rounds
+  ahead stopped the input for good, and beats taken right after a core
+  reset were grouped as if no seam were merged. The bench cases
+  `merge_ahead` and `merge_reset` fail on the RTL before this change and
+  pass on it (`runs/bench_closure.rst`).
+  - `rtl/scd_sin.sv`: while another patch of the head's group is owed empty
+    rounds, the head's own missing rounds go to its tile as an entry of
+    their own, ahead of the beat. A merged tile whose FIFO was full could be
+    waiting in a round that only those rounds brought.
+  - `rtl/scd_sin.sv` and `rtl/scd_top.sv`: after a core reset the ingress
+    judges no beat until every tile has raised `disp_ready` once, which a
+    tile does only with its copy of `CTRL` in place.
+  - The tile's RTL is unchanged, so tile 14 stands. The top was built again
+    (top 19).
 
 ## Status
 
@@ -133,18 +148,27 @@ cases and estimate, the RTL of both levels at full size with `LANES` = 4, the
 bench (twelve runs, all passing on the RTL, with the merged-seam cases), mutants
 and coverage above their bars, the four-state reset check, both levels routed
 to GDS with their views, and SIGNOFF PASS for both levels on the merged-seam
-RTL (tile sign-off 16 on tile 14, top sign-off 18 on top 18). The grid description (`doc/power_grid.rst`)
-and the integration notes (`doc/integration.rst`) are written.
+RTL with the ingress repair (tile sign-off 17 on tile 14, top sign-off 19
+on top 19). The grid description (`doc/power_grid.rst`) and the integration
+notes (`doc/integration.rst`) are written; their figures are those of tile 14
+and top 18, named as such.
 
 Open (the misses among these have their rows in `signoff/pending`):
 
 - Release 1.0 is not made, and no `make signoff` has run through to its
-  closing line on the merged-seam RTL: tile 14's ECO and final stages and
-  all of top 18 were built by hand with the flow's make targets, and the
-  sign-offs and own checks were started by hand with the schedule's
-  commands.
-- The bench takes more than its 40 s aim of RTL simulation: 47.9 s at the
-  top and 42.2 s at the tile, both beside other runs (`bench_time`).
+  closing line on this RTL: tile 14's ECO and final stages and all of top
+  19 were built by hand with the flow's make targets, and the sign-offs and
+  own checks were started by hand with the schedule's commands.
+- Sustained power has not run on tile 14 and top 19 (`own_checks_top19`).
+- The bench takes more than its 40 s aim of RTL simulation at the top: 55.1
+  s in top sign-off 19 beside the IR placements, 36.9 s at the tile in tile
+  sign-off 17 (`bench_time`).
+- Top 19's clock trees carry repairs made after the tree was built: five
+  path copies in the tree stage and eleven group buffers on four level-one
+  clock nets in the ECO, which added up to 92 ps of latency at FF under
+  some register leaves; the ECO's second round then closed hold. The tree
+  builder's flat level-one nets (19 and 27 leaf buffers over 300 um) are
+  not mended at their source.
 - Five mutants survive with no test (tile 5, 92; top 19, 25, 109). Tile 5,
   top 19, 25 and 109 are argued equivalent under the interface and the
   specification, with their RTL lines, in `runs/bench_closure.rst`. Tile 92
@@ -158,11 +182,6 @@ Open (the misses among these have their rows in `signoff/pending`):
 - The tile keeps the scan stage's wirelength-driven placement. The place
   stage checks and reports it, without a timing-driven pass
   (`runs/tile_route.rst`, Placement).
-- The top's FF hold margin is +4.1 ps on top 18, on the input
-  `ring_in[7]` (top 17: +15.0 ps), where the flow read +12.8 ps. The top's
-  ECO reads the SDC before the SPEF, the order that gave the tile's flow a
-  gap at a scan input; whether it explains this one was not checked. SS
-  setup is +39.5 ps (top 17: +32.3 ps).
 - The seam pins are mirrored pin for pin across each channel, but not in bit
   order along the edge, because the floorplan script's `lsearch` reads the
   bit-indexed names as patterns (`doc/integration.rst`).
@@ -173,7 +192,7 @@ Open (the misses among these have their rows in `signoff/pending`):
   region it touched in a phase (`doc/spec.rst`, Decoding quality). The RTL
   follows the model, and nothing was changed for it.
 - `doc/integration.rst` gives the clock tree, clock arrival and reset
-  figures of tile 14 and top 18 and the south pin positions of tile 14's
+  figures of tile 14 and top 18 (not top 19) and the south pin positions of tile 14's
   floorplan; its port budget, scan length and view-correction figures are
   still those of tiles 11 and 13a and tops 11 and 12, named as such.
 - Flat timing reads +6.3 ps of func hold at SS at `u_cmg.u_out.skid_valid`
@@ -215,8 +234,9 @@ to its own log under `build/ci/`.
 on this machine (started at 06:38 on f13e07b), the tile build took 7,801 s
 (peak 15.5 GB) before it was stopped for the tile's hold ECO; by hand, the
 ECO and final stages then took about 28 min, the views 190 s, the tile's
-sign-off 1,814 s; top 18's build took about 94 min from synthesis to GDS
-and its sign-off about 50 min (`runs/tile_route.rst`, `runs/top_route.rst`).
+sign-off 1,814 s; top 19's build took about 90 min from the tree stage to
+GDS (ECO 3,287 s in two rounds) and its sign-off 3,002 s
+(`runs/tile_route.rst`, `runs/top_route.rst`).
 On tile 14 and top 18, flat timing took 1,357 s, sustained power 3,388 s
 and the IR placements about 6 min a batch of four. The
 tile's sign-off runs beside the top's build; the top's sign-off runs alone;
