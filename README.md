@@ -40,8 +40,9 @@ signed off on the RTL before the ingress change.
   reaches the link slices. A `[[crossing]]` entry with its reason now
   covers it, and the run was started again.
 - Scan shift, cell mix, the IR placements and flat timing ran on tile 14 and
-  top 19 by hand with the commands of `make signoff`. Sustained power did
-  not run on this pair (`own_checks_top19` in `signoff/pending`).
+  top 19 by hand with the commands of `make signoff` and pass, with their
+  self-tests. Sustained power did not run on this pair (`own_checks_top19`
+  in `signoff/pending`). `make handoff` collected 18 views from this pair.
 - Release 1.0 is not made, and no single `make signoff` has run through to
   its closing line on this RTL.
 
@@ -77,7 +78,7 @@ figures of both sign-off runs. Every miss stands in `signoff/pending`.
 | four-state reset check | no control output unknown | passes | `tests/xcheck`, CI trial at 5af7369 |
 | static IR drop, per placement at 1.25 x peak | within 3% per rail | PASS, worst 0.939% (placement 7, tile VSS), top rails up to 0.585% (VDD) and 0.802% (VSS), with the power of tile sign-off 17 and top sign-off 19 over the peak burst; its self-test passes | `scripts/ir_placements.py` on tile 14 and top 19, by hand with the command of `make signoff`; the maps and table in `runs/ir/` are top 18's, which had the same worst figures |
 | power, sustained workload | | not run on top 19 (`own_checks_top19`); PASS 173.0 mW at TT on tile 14 and top 18 (cells 77.0 mW, SRAMs 96 mW from the specification's figures) | `scripts/power_sustained.sh` on tile 14 and top 18, by hand with the command of `make signoff` (3,388 s) |
-| flat timing across the hierarchy | setup and hold at SS and FF | PASS: setup +25.8 ps at SS (a tile's SRAM write data), hold +5.1 ps at SS in shift and +6.3 ps in func (`u_cmg.u_out.skid_valid`), +8.0 ps at FF (a tile's SRAM write data) | `scripts/flat_timing.sh` on tile 14 and top 18 (1,357 s), by hand with the command of `make signoff` |
+| flat timing across the hierarchy | setup and hold at SS and FF | PASS: setup +25.8 ps at SS (a tile's SRAM write data), hold +8.0 ps at FF (a tile's SRAM write data), +28.7 ps at SS in both modes (`u_cmg.gen_link[6].u_slice.out_data[58]`, as in top sign-off 19) | `scripts/flat_timing.sh` on tile 14 and top 19 (1,279 s), by hand with the command of `make signoff` |
 
 ## RTL freeze
 
@@ -195,9 +196,10 @@ Open (the misses among these have their rows in `signoff/pending`):
   figures of tile 14 and top 18 (not top 19) and the south pin positions of tile 14's
   floorplan; its port budget, scan length and view-correction figures are
   still those of tiles 11 and 13a and tops 11 and 12, named as such.
-- Flat timing reads +6.3 ps of func hold at SS at `u_cmg.u_out.skid_valid`
-  (+5.1 ps in shift), where top sign-off 18, on the tile views, reads
-  +35.6 ps at the same endpoint. The difference was not looked into.
+- On tile 14 and top 18, flat timing read +6.3 ps of func hold at SS at
+  `u_cmg.u_out.skid_valid`, where top sign-off 18 read +35.6 ps at the same
+  endpoint. On top 19 both read +28.7 ps at SS at one endpoint. The old
+  difference was not explained.
 
 ## Tools
 
