@@ -161,8 +161,9 @@ the beat's own empty rounds take an entry of their own ahead of it instead,
 because a merged tile that is owed rounds can be waiting in a round that only
 they bring.
 
-After a core reset the ingress judges no beat until every tile has raised
-``disp_ready`` once, which a tile does only with its banks cleared and its
+After a core reset the ingress holds the first well-formed beat until every
+tile has raised ``disp_ready`` once (a malformed beat is still dropped at
+once), which a tile does only with its banks cleared and its
 copy of ``CTRL`` in place (Farbauti-SCD specification, What each reset does).
 The groups are then those that ``CTRL`` gives. The first beat is dispatched
 about 260 ``clk`` cycles after the reset ends.

@@ -646,8 +646,9 @@ are done. Rounds in flight inside the decoder are lost, and the first round
 number seen after the reset starts every tile's window again. A core reset ends
 at the second or third rising edge of ``clk`` after ``rst_n`` rises.
 ``syn_tready`` rises with it, so the first beat can be taken at the third or
-fourth rising edge. The ingress holds it until every tile has raised
-``disp_ready``, so that its groups follow the new copies of the config.
+fourth rising edge. The ingress holds the first well-formed beat until every
+tile has raised ``disp_ready``, so that its groups follow the new copies of the
+config.
 
 A ring reset alone returns the ring-domain registers to their reset values,
 the copies of the status counters and of ``FIRST_ROUND`` included, and leaves

@@ -137,8 +137,9 @@ Changes since the freeze:
     their own, ahead of the beat. A merged tile whose FIFO was full could be
     waiting in a round that only those rounds brought.
   - `rtl/scd_sin.sv` and `rtl/scd_top.sv`: after a core reset the ingress
-    judges no beat until every tile has raised `disp_ready` once, which a
-    tile does only with its copy of `CTRL` in place.
+    holds the first well-formed beat until every tile has raised
+    `disp_ready` once, which a tile does only with its copy of `CTRL` in
+    place; a malformed beat is still dropped at once.
   - The tile's RTL is unchanged, so tile 14 stands. The top was built again
     (top 19).
 
