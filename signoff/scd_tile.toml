@@ -1,8 +1,12 @@
 include = "signoff/scd_tile.limits.toml"
 design = "designs/scd_tile.json"
 # The rtl check ran out of time beside the top build (24 registers undecided)
-# and passed alone on the same files.
-patience = 2
+# and passed alone on the same files. At patience 2 it failed so again in
+# make release at 88b042b (first proof stopped after about 2,100 s, then
+# 102 outputs and 1,459 registers taken as different), where tile sign-off
+# 17 had passed it in 1,633 s on the same files; it passes within the time
+# it is given, so the time is doubled.
+patience = 4
 
 [files]
 synth = "build/scd_tile/1_synth.v"
