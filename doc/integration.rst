@@ -6,9 +6,10 @@ its own abstract and timing views, and ``scd_top`` places eight copies of it in
 one row and carries the decoder's ports, the power grid from the bumps down,
 and its own logic in a strip under the tiles. These notes give what an
 integrator needs to place, connect and time them, and what each view assumes.
-Figures name the run that gave them (``runs/runs.rst``): tile 14 and top 18 are
-the current databases, tile sign-off 16 and top sign-off 18 their sign-off
-runs. Figures of older runs (tile 11, top 12) are named as such. The power grid is described in ``doc/power_grid.rst``.
+Figures name the run that gave them (``runs/runs.rst``): tile 14 and top 19 are
+the current databases, tile sign-off 19 and top sign-off 20 their sign-off
+runs, both in the second run of ``make release``. Figures of older runs
+(tile sign-off 16, top 18, tile 11, top 12) are named as such. The power grid is described in ``doc/power_grid.rst``.
 
 Hand-off views
 --------------
@@ -57,8 +58,8 @@ OPEN, or when a file that the sign-off report lists as an input (databases,
 GDS, LEF, Liberty, SDC) has changed since. ``HANDOFF_DIR``, ``HANDOFF_SIGNOFF``,
 ``HANDOFF_TILE_CONFIG`` and ``HANDOFF_TOP_CONFIG`` move its output, the sign-off
 folder and the two configurations. Its runs and the failures it was made to
-show are in ``runs/handoff.rst``. The top is handed over from top sign-off 12,
-which is OPEN (``README.md``).
+show are in ``runs/handoff.rst``. Both levels are handed over from the release
+run's sign-offs, tile sign-off 19 and top sign-off 20, which say SIGNOFF PASS.
 
 Notes on the views:
 
@@ -281,7 +282,7 @@ The tile's clock pins carry its tree's insertion delay in the views as
      - 285.8, 229.8, 197.2
 
 The ranges are those of tile 14's views. The mean arrivals are tile
-sign-off 16's (its port skew items), and its port registers lie within
+sign-off 19's (its port skew items, equal to tile sign-off 16's), and its port registers lie within
 31.0 ps of them (``clk``, SS), against the specification's port skew of
 62.5 ps. The tile's budgets count from that mean, so the top must bring each
 tile's clock pin early by the tile's insertion delay: the tile's registers
@@ -291,7 +292,7 @@ the eight tile pins and balances it against the top's register tree with the
 midpoint of the view's range as the tile's insertion (``flow/top/cts.tcl``).
 The seam links join the port registers of two tiles directly, so the top must
 also hold the eight ``clk`` pins within the specification's port skew of
-62.5 ps of one another. On top 18 (OpenSTA by hand on the final database
+62.5 ps of one another. On top 19 (OpenSTA by hand on the final database
 with the flow's SPEF, the tile views of the corner and propagated clocks,
 one corner a session) the pins see:
 
@@ -303,18 +304,23 @@ one corner a session) the pins see:
      - FF (ps)
      - largest difference, neighbours ``u_tile3`` and ``u_tile4`` at SS (ps)
    * - ``u_tile0/clk`` to ``u_tile7/clk``
-     - 315.6 to 338.0 (west four 333.2 to 338.0, east four 315.6 to 325.1)
-     - 203.9 to 216.0
-     - 16.0
+     - 327.0 to 357.0 (west four 344.2 to 357.0, east four 327.0 to 334.3)
+     - 214.0 to 235.1
+     - 24.2
    * - ``u_tile0/ring_clk`` to ``u_tile7/ring_clk``
-     - 331.2 to 363.5
-     - 217.8 to 240.0
-     - 16.7 (20 ns period)
+     - 313.8 to 342.3
+     - 202.0 to 221.3
+     - 26.8 (20 ns period)
 
-With the tile's mean of 370.4 ps the tiles' registers see ``clk`` at 686 to
-708 ps at SS, around the 711.1 ps mean of the top's own registers in the
-same session (top 12 had 307.4 to 360.3 ps at the pins and 48.8 ps between
-neighbours).
+With the tile's mean of 370.4 ps the tiles' registers see ``clk`` at 697 to
+727 ps at SS. The mean arrival over the ``clk`` pins of the top's registers in
+the same session (4,966 clock pins that OpenSTA's ``all_registers`` gives) is
+755.4 ps (457.8 ps at FF), 28 to 58 ps later. Top 19's ECO added buffers on
+wide nets of the top's register tree after the tree stage had balanced it
+(``runs/top_route.rst``, Top 19); whether they account for all of the
+difference was not checked. Top 18 had
+315.6 to 338.0 ps at the pins, 16.0 ps between neighbours and a top mean of
+711.1 ps; top 12 had 307.4 to 360.3 ps and 48.8 ps between neighbours.
 
 Resets
 ------

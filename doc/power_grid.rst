@@ -300,15 +300,15 @@ peak is 1.25 times the drop at peak.
    * - tile alone at peak, fed at its M6 pins (limit 0.4%)
      - 0.132%
      - 0.128%
-     - tile sign-off 16, on tile 14 at 21.75 mW (TT, peak burst)
+     - tile sign-off 19, on tile 14 at 21.75 mW (TT, peak burst)
    * - top alone at peak, each tile drawing its sign-off power (limit 2.0%)
-     - 0.329% (2.3 mV, at ``u_tile7``)
+     - 0.348% (2.44 mV, at ``clkbuf_tiles_clk``)
      - 0.516% (3.61 mV, at ``u_tile7``)
-     - top sign-off 18, on top 18 at 175.75 mW (TT, peak burst)
+     - top sign-off 20, on top 19 at 175.67 mW (TT, peak burst)
    * - both grids at 1.25 times peak, worst tile cell over the eight placements (limit 3%)
      - 0.736% (placement 7)
      - 0.939% (placement 7)
-     - ``scripts/ir_placements.py`` on tile 14 and top 18, by hand with the command of ``make signoff``
+     - ``scripts/ir_placements.py`` on tile 14 and top 19, in ``make release`` at a66ea19
    * - both grids at 1.25 times peak, worst cell of the top's own logic
      - 0.585% (placement 7)
      - 0.802% (placement 7)
@@ -321,7 +321,7 @@ its pins, and the tile alone 0.128%, so the two levels stay within their
 split between the levels is an estimate. The top's own cells see at most
 0.802 / 1.25 = 0.64% at peak. The peak power in these solves is the
 sign-off power of each level over the peak burst: 21.740 mW a tile and
-1.767 mW for the top's own cells. Each tile includes 12.0 mW of SRAM power
+1.693 mW for the top's own cells. Each tile includes 12.0 mW of SRAM power
 taken from the specification's figures, so every IR figure here is an
 estimate. Tile sign-off 12 read 0.351% for the tile alone on tile 11; we
 have not looked into the difference from the 0.117% to 0.132% of tiles 13a
@@ -339,8 +339,10 @@ ASAP7's technology LEF (``asap7_tech_1x_201209.lef``) gives no
 layer or cut, and nothing else in the kit's platform folder names a current
 limit, so no density can be judged against the kit. We record the peak densities so that they can be checked
 once a limit is known. They come from ``scripts/ir_maps.py --currents 7``, which
-solves placement 7 again with the solver's current output (tile 14 and top 18,
-both grids at 1.25 times peak, the sign-off power tables as above):
+solves placement 7 again with the solver's current output (tile 14 and top 19,
+in ``make release`` at a66ea19, both grids at 1.25 times peak, the sign-off
+power tables as above; at the digits shown, these rows are unchanged from
+tile 14 and top 18):
 
 .. list-table::
    :header-rows: 1

@@ -514,3 +514,46 @@ bench cases and top 19's flow), with an empty ``HOME`` and
 ``CHECK_CORES=10``, beside top 19's route and ECO stages: ``11 passed,
 0 failed``, wall time 1,305 s. The top's function run (bench, mutants and
 coverage) took all of it, and the other group's steps 522 s together.
+
+make release at a66ea19
+-----------------------
+
+The whole schedule under the release bars, from 02:33 to 06:06 (3 h 33 min),
+on a build folder in which every stage was current, with nothing else on the
+machine but our own light work (records, and from 05:09 the strap-current
+solve of ``scripts/ir_maps.py``, about 3.5 GB, beside the sustained-power
+bench). Step times and the sampler's peaks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - step
+     - time (s)
+     - peak (MB)
+   * - 1 to 2
+     - ``tile-build``, ``tile-views`` (up to date)
+     - 3, 2
+     - 22, 19
+   * - 3
+     - ``scd_tile`` (``-j 6``) | ``top-build`` (up to date), ``scan-shift``, selftest, ``cell-mix``, selftest
+     - 2,530 | 2, 405, 83, 6, 3
+     - 17,687 | 7, 5,742, 1,566, 599, 94
+   * - 4
+     - ``scd_top`` (``-j 8``)
+     - 4,444
+     - 36,347
+   * - 5
+     - ``power-sustained`` | ``ir-placements``, selftest, ``flat-timing-selftest``
+     - 4,280 | 968, 510, 656
+     - 18,465 | 16,629, 6,929, 9,405
+   * - 6
+     - ``flat-timing`` | ``power-sustained-selftest``
+     - 1,511 | 638
+     - 19,236 | 10,972
+
+The top's sign-off alone held 36.3 GB at its peak, more than the 30.7 GB that
+the schedule plans for; the schedule keeps it alone. Group 5 held about
+35 GB at its peak (sustained power and the IR placements together), and group
+6 about 30 GB. The top's DRC took 4,435 s of the top's 4,444 s (top sign-off
+19: 3,002 s beside the IR placements and flat timing).

@@ -70,3 +70,19 @@ The views are copies of the files that ``sources.txt`` lists, and
 own extraction. The release-bar runs that followed emptied and rewrote the
 sign-off folders, so those SPEF files were written again; the copies in
 ``build/handoff`` were not compared with them.
+
+Hand-off of release 1.0 (tile 14 and top 19)
+--------------------------------------------
+
+``make release`` ran ``make handoff`` at 06:06 on a66ea19, after tile
+sign-off 19 and top sign-off 20 had said SIGNOFF PASS under the release bars
+and every own check had passed:
+
+::
+
+    scd_tile: sign-off verdict PASS
+    scd_top: sign-off verdict PASS
+    handoff: 18 views in build/handoff
+
+The SPEF views are the release run's own extraction.
+

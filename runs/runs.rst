@@ -415,7 +415,7 @@ taps; the eleven SRAMs of a tile add 4,261.3 um2.
      - ``top_route.rst``, ``signoff_summary.rst``
    * - tile 14
      - f13e07b, merged seams (flow of 4a1bc49: the ECO's hold buffers, with the constraints read again after the SPEF)
-     - GDS and views; tile sign-off 16 SIGNOFF PASS (28 checks), and tile sign-off 17 SIGNOFF PASS (28 checks) on the same layout with the ingress repair of cbc7902 and its bench cases
+     - GDS and views; tile sign-off 16 SIGNOFF PASS (28 checks), and tile sign-off 17 SIGNOFF PASS (28 checks) on the same layout with the ingress repair of cbc7902 and its bench cases; in ``make release``, tile sign-off 18 SIGNOFF FAIL (``rtl`` out of time) and tile sign-off 19 SIGNOFF PASS under the release bars (29 checks)
      - +25.8 (sign-off, SS); +25.8 flow extraction
      - 0
      - +8.0 (sign-off, FF); +7.2 ECO extraction, +8.0 final stage
@@ -445,7 +445,7 @@ taps; the eleven SRAMs of a tile add 4,261.3 um2.
      - ``top_route.rst``, ``signoff_summary.rst``
    * - top 19
      - cbc7902, ingress repair (flow of ebbee21: the tree stage's fork and path copies, the ECO's group buffers on wide clock nets, constraints read after the SPEF; from synthesis on tile 14's views)
-     - GDS; top sign-off 19 SIGNOFF PASS (29 checks) after a first run failed ``crossings``
+     - GDS; top sign-off 19 SIGNOFF PASS (29 checks) after a first run failed ``crossings``; top sign-off 20 SIGNOFF PASS under the release bars (30 checks, ``make release``)
      - +57.8 (sign-off, func SS); +58.4 ECO extraction
      - 0
      - +14.7 (sign-off, FF); +14.7 ECO extraction

@@ -16,69 +16,67 @@ hand-off views and their assumptions are in `doc/integration.rst`.
 
 ## Targets and results
 
-The ingress changed for merged groups (cbc7902; RTL freeze, below). The
-tile's RTL did not change, so tile 14 stands, and the top was built again as
-top 19. Both levels are signed off on this RTL: tile sign-off 17 (tile 14)
-and top sign-off 19 (top 19) each say SIGNOFF PASS (28 and 29 checks;
-`runs/signoff_summary.rst`). The previous pair, tile 14 and top 18, was
-signed off on the RTL before the ingress change.
+Release 1.0 is `make release` at a66ea19 on tile 14 and top 19: the whole
+sign-off schedule under the release bars, then `make handoff`. Tile sign-off
+19 and top sign-off 20 each say SIGNOFF PASS (29 and 30 checks, nothing
+open, every recorded figure within its bar of `runs/signoff.csv`), and every
+own check and self-test passed (`runs/signoff_summary.rst`, make release on
+tile 14 and top 19). The run found both builds current by content hash, so
+it made no layout: tile 14 was built with the flow's make targets (through
+routing in `make signoff`, its ECO and final stages by hand at 4a1bc49) and
+top 19 by `make top-final` at ebbee21. No `make signoff` has run from an empty
+build folder on this RTL.
 
-- Tile sign-off 17 ran on tile 14's layout with the new bench cases
-  `merge_ahead` and `merge_reset`, which fail on the ingress before
-  cbc7902 (`runs/bench_closure.rst`).
-- Top 19 was built from synthesis by `make top-final TOP_TILE_FIRST=`.
-  Three flow faults showed on the way and are mended in the flow
-  (`runs/top_route.rst`, Top 19): the tree balance delayed only one of the
-  top's two trees when a wire buffer sat between their roots (8ffd2e7), a
-  tile's `res_ready` path ran out to a shared inverter and back (the tree
-  stage now copies such a cell beside the path, a59b457), and the ECO now
-  splits clock nets whose buffer loads read over 160 ps (34f1d7c, ebbee21).
-  The top's ECO and final stage now read the constraints after the SPEF
-  (383f503).
-- Top sign-off 19's first run failed `crossings`: `rst_n` reaches the
-  ingress's new `configured` flags through the tiles' `disp_ready`, as it
-  reaches the link slices. A `[[crossing]]` entry with its reason now
-  covers it, and the run was started again.
-- Scan shift, cell mix, the IR placements and flat timing ran on tile 14 and
-  top 19 by hand with the commands of `make signoff` and pass, with their
-  self-tests. Sustained power did not run on this pair (`own_checks_top19`
-  in `signoff/pending`). `make handoff` collected 18 views from this pair.
-- Release 1.0 is not made, and no single `make signoff` has run through to
-  its closing line on this RTL.
+- The first `make release` (at 88b042b) failed: tile sign-off 18's `rtl`
+  check gave up its first proof after about 2,100 s and then read 102
+  outputs as different, the failure tile sign-off 13a had shown. It had
+  passed on the same files in 1,633 s (tile sign-off 17). The tile's
+  configuration now gives the tools twice the time (`patience = 4`,
+  a66ea19), and the second run passed it in 2,120 s.
+- The ingress changed for merged groups at cbc7902 (RTL freeze, below); the
+  tile's RTL did not, so tile 14 stands and the top was built again as top
+  19 (`runs/top_route.rst`, Top 19). Its build mended three flow faults: the
+  tree balance at the fork net (8ffd2e7), path copies in the tree stage
+  (a59b457) and group buffers on wide clock nets in the ECO (34f1d7c,
+  ebbee21); the top's ECO and final stage read the constraints after the
+  SPEF (383f503).
+- Later commits than a66ea19 change documents and records only.
 
-Tile figures below are from tile sign-off 16 or 17 (tile 14) and top figures
-from top sign-off 19 (top 19) (`runs/signoff_summary.rst`), except where an
-older run is named. Runs are listed in `runs/runs.rst`, and `runs/signoff.csv` holds the
-figures of both sign-off runs. Every miss stands in `signoff/pending`.
+Tile figures below are from tile sign-off 19 (tile 14) and top figures from
+top sign-off 20 (top 19), the release run's (`runs/signoff_summary.rst`),
+except where an older run is named; each equals the figure that tile
+sign-off 17 and top sign-off 19 recorded. Runs are listed in
+`runs/runs.rst`, and `runs/signoff.csv` holds the recorded figures of both
+levels. Every miss stands in `signoff/pending`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, tile routed | 1.25 ns, slack at least 0 | setup +25.8 ps at SS (bank write data), hold +8.0 ps (FF, bank write data); setup and hold pass in both modes at SS, TT and FF | tile sign-off 16 (tile 14) |
-| slew and capacitance, tile | Liberty limits, a buffer at each port | passes, worst 0.3162 ns at SS (`u_seam/_19017_/Y`, 0.32 ns allowed), worst capacitance 16.32 fF; every input has a buffer at its pin | tile sign-off 16 (tile 14) |
-| clocks, tile | clock slew 60 ps at TT, port skew 62.5 ps | passes, port skew 31.0 ps, clock slew 38.6 ps | tile sign-off 16 (tile 14) |
-| tile routing, DRC, LVS | clean | routing, DRC and LVS pass, 0 router markers | tile sign-off 16 (tile 14) |
-| tile outline | die area 21,440 to 21,455 um2 (goal) | 21,447 um2 (die 73.008 x 293.760 um, core 71.928 x 291.600 um); goal passes | tile sign-off 16 |
-| tile IR drop at peak | at most 0.4% | 0.132% VDD, 0.128% VSS over the peak burst | tile sign-off 16 (tile 14) |
-| tile power at peak | | 21.75 mW at TT over the peak burst | tile sign-off 16 (tile 14) |
-| core clock at SS, top | 1.25 ns | passes: setup +57.8 ps at SS (`syn_tdata[69]` to the ingress's input slice); hold +14.7 ps at FF in both modes (a dispatch FIFO entry to its link slice), +28.7 ps at SS; shift setup +203.0 ps; port skew 45.0 ps (`clk`, SS) | top sign-off 19 (top 19) |
-| slew and capacitance, top | Liberty limits, a buffer at each port | passes, worst input slew 47.2 ps at SS (`u_tile4/disp_data[60]`, 60 ps allowed), worst capacitance 14.26 fF (23.04 fF allowed); clock slew 30.1 ps at TT | top sign-off 19 (top 19) |
-| top routing, DRC, LVS | clean | no router marker; routing, DRC and LVS pass | top sign-off 19 (top 19) |
-| top power and IR at peak | 2.0% IR | power and IR pass, 175.67 mW at TT over the peak burst, IR 0.348% VDD and 0.516% VSS | top sign-off 19 (top 19) |
-| throughput, 0.5%, four lanes | at most 600 cycles a round | 341.1 cycles | bench `round_cycles`, top sign-off 19 |
+| core clock, tile routed | 1.25 ns, slack at least 0 | setup +25.8 ps at SS (bank write data), hold +8.0 ps (FF, bank write data); setup and hold pass in both modes at SS, TT and FF | tile sign-off 19 (tile 14) |
+| slew and capacitance, tile | Liberty limits, a buffer at each port | passes, worst 0.3162 ns at SS (`u_seam/_19017_/Y`, 0.32 ns allowed), worst capacitance 16.32 fF; every input has a buffer at its pin | tile sign-off 19 (tile 14) |
+| clocks, tile | clock slew 60 ps at TT, port skew 62.5 ps | passes, port skew 31.0 ps, clock slew 38.6 ps | tile sign-off 19 (tile 14) |
+| tile routing, DRC, LVS | clean | routing, DRC and LVS pass, 0 router markers | tile sign-off 19 (tile 14) |
+| tile outline | die area 21,440 to 21,455 um2 (goal) | 21,447 um2 (die 73.008 x 293.760 um, core 71.928 x 291.600 um); goal passes | tile sign-off 19 |
+| tile IR drop at peak | at most 0.4% | 0.132% VDD, 0.128% VSS over the peak burst | tile sign-off 19 (tile 14) |
+| tile power at peak | | 21.75 mW at TT over the peak burst | tile sign-off 19 (tile 14) |
+| core clock at SS, top | 1.25 ns | passes: setup +57.8 ps at SS (`syn_tdata[69]` to the ingress's input slice); hold +14.7 ps at FF in both modes (a dispatch FIFO entry to its link slice), +28.7 ps at SS; shift setup +203.0 ps; port skew 45.0 ps (`clk`, SS) | top sign-off 20 (top 19) |
+| slew and capacitance, top | Liberty limits, a buffer at each port | passes, worst input slew 47.2 ps at SS (`u_tile4/disp_data[60]`, 60 ps allowed), worst capacitance 14.26 fF (23.04 fF allowed); clock slew 30.1 ps at TT | top sign-off 20 (top 19) |
+| top routing, DRC, LVS | clean | no router marker; routing, DRC and LVS pass | top sign-off 20 (top 19) |
+| top power and IR at peak | 2.0% IR | power and IR pass, 175.67 mW at TT over the peak burst, IR 0.348% VDD and 0.516% VSS | top sign-off 20 (top 19) |
+| throughput, 0.5%, four lanes | at most 600 cycles a round | 341.1 cycles | bench `round_cycles`, top sign-off 20 |
 | throughput estimate, 0.5% / 1% | | 133 / 216 cycles a round (model) | `runs/model_estimate.rst` |
-| tile cells | about 52,000 (`doc/spec.rst`, Size) | 52,994 synthesized (tile 14; tile 11: 52,439, 58,371 placed without taps and fill); 48,223 at `LANES` = 3 and 56,742 at 5 (synthesis only, tile 11's RTL) | tile sign-off 16; `runs/tile_lanes.rst` |
-| top cells, own logic | about 16,000 | 19,469 synthesized (top 18: 19,477; top 15: 16,420), 28,734 placed (sign-off `placed_cells`) | top sign-off 19 |
+| tile cells | about 52,000 (`doc/spec.rst`, Size) | 52,994 synthesized (tile 14; tile 11: 52,439, 58,371 placed without taps and fill); 48,223 at `LANES` = 3 and 56,742 at 5 (synthesis only, tile 11's RTL) | tile sign-off 19; `runs/tile_lanes.rst` |
+| top cells, own logic | about 16,000 | 19,469 synthesized (top 18: 19,477; top 15: 16,420), 28,734 placed (sign-off `placed_cells`) | top sign-off 20 |
 | top die | eight tiles in a row, channels at most 10 um | 663.984 x 349.920 um, channels 9.936 um | top 4 on |
-| SLVT share | at most 25% of cells | 18.9% (tile 14), 18.3% (top 19 with its tiles); utilization tile 51.9%, top 75.5% | `scripts/cell_mix.py` on tile 14 and top 19, by hand with the command of `make signoff`; its self-test passes |
-| scan chains | shift through every chain | 8 of 8 pass on the final netlists of tile 14 and top 19 | `scripts/scan_shift.sh` on tile 14 and top 19, by hand with the command of `make signoff`; its self-test passes |
-| bench on RTL | every run passes | 12 of 12 at both levels, with the merged-seam and ingress cases; 55.1 s of RTL simulation at the top beside the IR placements, 36.9 s at the tile beside top 19's build (aim 40 s, `bench_time` in `signoff/pending`) | top sign-off 19, tile sign-off 17 |
-| bench on netlists | every run passes | every run on the synthesis and final netlists (24 items at each level) | tile sign-off 17, top sign-off 19 (gatesim) |
-| mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 15 of 20, tile 28 of 30 and 18 of 20 | top sign-off 19, tile sign-off 17; `runs/bench_closure.rst` |
-| coverage | 90% of lines and branches | top 98.63% of lines and 97.30% of branches; tile 98.48% and 96.96% | top sign-off 19, tile sign-off 17 |
+| SLVT share | at most 25% of cells | 18.9% (tile 14), 18.3% (top 19 with its tiles); utilization tile 51.9%, top 75.5% | `scripts/cell_mix.py` on tile 14 and top 19, in `make release` at a66ea19; its self-test passes |
+| scan chains | shift through every chain | 8 of 8 pass on the final netlists of tile 14 and top 19 | `scripts/scan_shift.sh` on tile 14 and top 19, in `make release` at a66ea19; its self-test passes |
+| bench on RTL | every run passes | 12 of 12 at both levels, with the merged-seam and ingress cases; 53.3 s of RTL simulation at the top and 50.2 s at the tile (aim 40 s, `bench_time` in `signoff/pending`) | top sign-off 20, tile sign-off 19 |
+| bench on netlists | every run passes | every run on the synthesis and final netlists (24 items at each level) | tile sign-off 19, top sign-off 20 (gatesim) |
+| mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 15 of 20, tile 28 of 30 and 18 of 20 | top sign-off 20, tile sign-off 19; `runs/bench_closure.rst` |
+| coverage | 90% of lines and branches | top 98.63% of lines and 97.30% of branches; tile 98.48% and 96.96% | top sign-off 20, tile sign-off 19 |
 | four-state reset check | no control output unknown | passes | `tests/xcheck`, CI trial at 5af7369 |
-| static IR drop, per placement at 1.25 x peak | within 3% per rail | PASS, worst 0.939% (placement 7, tile VSS), top rails up to 0.585% (VDD) and 0.802% (VSS), with the power of tile sign-off 17 and top sign-off 19 over the peak burst; its self-test passes | `scripts/ir_placements.py` on tile 14 and top 19, by hand with the command of `make signoff`; the maps and table in `runs/ir/` are top 18's, which had the same worst figures |
-| power, sustained workload | | not run on top 19 (`own_checks_top19`); PASS 173.0 mW at TT on tile 14 and top 18 (cells 77.0 mW, SRAMs 96 mW from the specification's figures) | `scripts/power_sustained.sh` on tile 14 and top 18, by hand with the command of `make signoff` (3,388 s) |
-| flat timing across the hierarchy | setup and hold at SS and FF | PASS: setup +25.8 ps at SS (a tile's SRAM write data), hold +8.0 ps at FF (a tile's SRAM write data), +28.7 ps at SS in both modes (`u_cmg.gen_link[6].u_slice.out_data[58]`, as in top sign-off 19) | `scripts/flat_timing.sh` on tile 14 and top 19 (1,279 s), by hand with the command of `make signoff` |
+| static IR drop, per placement at 1.25 x peak | within 3% per rail | PASS, worst 0.939% (placement 7, tile VSS), top rails up to 0.585% (VDD) and 0.802% (VSS), with the power of tile sign-off 19 and top sign-off 20 over the peak burst; its self-test passes | `scripts/ir_placements.py` on tile 14 and top 19, in `make release` at a66ea19; maps and table in `runs/ir/` |
+| power, sustained workload | | PASS 172.9 mW at TT (cells 76.9 mW, SRAMs 96 mW from the specification's figures); its self-test passes | `scripts/power_sustained.sh` on tile 14 and top 19, in `make release` at a66ea19 (4,280 s with the gate-level bench's build) |
+| flat timing across the hierarchy | setup and hold at SS and FF | PASS: setup +25.8 ps at SS (a tile's SRAM write data), hold +8.0 ps at FF (a tile's SRAM write data), +28.7 ps at SS in both modes (`u_cmg.gen_link[6].u_slice.out_data[58]`, as in top sign-off 20); its self-test passes | `scripts/flat_timing.sh` on tile 14 and top 19, in `make release` at a66ea19 (1,511 s) |
 
 ## RTL freeze
 
@@ -149,22 +147,26 @@ Closed: the specification and review table, the reference model with its
 cases and estimate, the RTL of both levels at full size with `LANES` = 4, the
 bench (twelve runs, all passing on the RTL, with the merged-seam cases), mutants
 and coverage above their bars, the four-state reset check, both levels routed
-to GDS with their views, and SIGNOFF PASS for both levels on the merged-seam
-RTL with the ingress repair (tile sign-off 17 on tile 14, top sign-off 19
-on top 19). The grid description (`doc/power_grid.rst`) and the integration
-notes (`doc/integration.rst`) are written; their figures are those of tile 14
-and top 18, named as such.
+to GDS with their views, SIGNOFF PASS for both levels on the merged-seam
+RTL with the ingress repair, and release 1.0: `make release` at a66ea19,
+with tile sign-off 19 on tile 14 and top sign-off 20 on top 19 under the
+release bars and every own check passing, and `make handoff`. The grid
+description (`doc/power_grid.rst`) and the integration notes
+(`doc/integration.rst`) are written; their figures are those of tile 14 and
+top 19 where they name them.
 
 Open (the misses among these have their rows in `signoff/pending`):
 
-- Release 1.0 is not made, and no `make signoff` has run through to its
-  closing line on this RTL: tile 14's ECO and final stages and all of top
-  19 were built by hand with the flow's make targets, and the sign-offs and
-  own checks were started by hand with the schedule's commands.
-- Sustained power has not run on tile 14 and top 19 (`own_checks_top19`).
-- The bench takes more than its 40 s aim of RTL simulation at the top: 55.1
-  s in top sign-off 19 beside the IR placements, 36.9 s at the tile in tile
-  sign-off 17 (`bench_time`).
+- No `make signoff` has run from an empty build folder on this RTL. Tile
+  14's ECO and final stages and all of top 19 were built with the flow's
+  make targets by hand; the release run found every stage current by
+  content hash and built nothing. From an empty folder we expect about 8.5
+  h on this machine (the tile's build about 4 h, then its sign-off beside
+  the top's build about 1.6 h, the top's sign-off 1.25 h and the own checks
+  1.6 h, from the times of tile 14, top 19 and the release run), longer
+  than one working session.
+- The bench takes more than its 40 s aim of RTL simulation: 53.3 s at the
+  top and 50.2 s at the tile in the release run (`bench_time`).
 - Top 19's clock trees carry repairs made after the tree was built: five
   path copies in the tree stage and eleven group buffers on four level-one
   clock nets in the ECO, which added up to 92 ps of latency at FF under
@@ -194,9 +196,11 @@ Open (the misses among these have their rows in `signoff/pending`):
   region it touched in a phase (`doc/spec.rst`, Decoding quality). The RTL
   follows the model, and nothing was changed for it.
 - `doc/integration.rst` gives the clock tree, clock arrival and reset
-  figures of tile 14 and top 18 (not top 19) and the south pin positions of tile 14's
+  figures of tile 14 and top 19 and the south pin positions of tile 14's
   floorplan; its port budget, scan length and view-correction figures are
-  still those of tiles 11 and 13a and tops 11 and 12, named as such.
+  still those of tiles 11 and 13a and tops 11 and 12, named as such. On top
+  19 the tiles' registers see `clk` 28 to 58 ps before the mean of the
+  top's registers at SS (3 to 25 ps before it on top 18); this was not looked into beyond the figures.
 - On tile 14 and top 18, flat timing read +6.3 ps of func hold at SS at
   `u_cmg.u_out.skid_valid`, where top sign-off 18 read +35.6 ps at the same
   endpoint. On top 19 both read +28.7 ps at SS at one endpoint. The old
