@@ -557,3 +557,12 @@ the schedule plans for; the schedule keeps it alone. Group 5 held about
 35 GB at its peak (sustained power and the IR placements together), and group
 6 about 30 GB. The top's DRC took 4,435 s of the top's 4,444 s (top sign-off
 19: 3,002 s beside the IR placements and flat timing).
+
+CI trial at 52e4438 on twelve cores
+-----------------------------------
+
+A trial of ``.ci/run`` in a fresh clone of 52e4438 (release 1.0's records;
+the last change that CI reads is the tile configuration's ``patience`` at
+a66ea19), with an empty ``HOME`` and ``CHECK_CORES=12``, alone on the
+machine: ``11 passed, 0 failed``, wall time 1,291 s. The top's function run
+(bench, mutants and coverage) took 1,289 s of it.
